@@ -1,0 +1,162 @@
+.. ===========================================================================
+.. design_review.rst: review findings on the design and their cover
+.. ===========================================================================
+
+=====================
+Design review record
+=====================
+
+1. Findings
+===========
+
+The architecture was read against the requirements by engineers who had no
+part in it, working concrete cases through it. The table below lists each fault
+that they showed, its severity, the fix now in the design, and the test or run
+that covers it. Bench runs are named by their ``+test`` argument; unit benches
+are under ``tests/unit``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A used grant reached the selector's load only with the lane's report,
+       about 6 cycles after the offer. After an occupancy drop of 8 on one pipe
+       at full load, the fill gave that pipe 10 of 16 grants for six cycles,
+       and throughput fell to 10 to 13 descriptors a cycle.
+     - high
+     - Offers to lanes whose last report was a use are charged at once and
+       settled by the report.
+     - ``full_load`` (occupancy steps, throughput figure); selector unit bench
+   * - 2
+     - Loads (100, 101, 101, 102) with sixteen grants gave pipe 0 five, one
+       more than its bus takes in a cycle.
+     - high
+     - Per-lane queues absorb the extra descriptor, and the pending count
+       steers the next cycles away. The limit of four offers was later found
+       to break finding 14 and was removed.
+     - selector unit bench (directed case); ``latency``
+   * - 3
+     - A pipe held not ready for 100 cycles blocked every lane's FIFO, and so
+       every other pipe.
+     - high
+     - Each lane's buffer is linked into one queue per pipe; the scheduler pops
+       per lane and pipe into reserved slots.
+     - ``pipe_stall``; packer unit bench
+   * - 4
+     - Staging queues over the partitions made the packer's arbitration a
+       one-cycle loop across half the die.
+     - medium
+     - The scheduler keeps its counts beside itself and its pops leave from
+       registers.
+     - placed timing of the top at the slow corner
+   * - 5
+     - The tick counter stopped behind the root gate, and the 14-bit time
+       wrapped, so an old entry read as young.
+     - high
+     - Tick counter on the ungated clock, ``GAP`` below 2^13, programmable tick,
+       aging sweep through the in-flight registers.
+     - ``aging`` (idle spells longer than the gap and than 2^14 ticks)
+   * - 6
+     - Clock gates closed through reset and register access, so after reset
+       ``lane_ready`` was unknown and a register access to an idle partition
+       never returned.
+     - high
+     - Every gate enable includes the reset one stage ahead; root and lane
+       enables include BIST, register select and sweep.
+     - four-state reset simulation; ``partial_idle`` (access to an idle
+       partition)
+   * - 7
+     - BIST started in mid-traffic overwrote live descriptors and table words,
+       and the table held random data after reset.
+     - high
+     - BIST waits for the partition to drain, with a status bit; it and every
+       core reset leave the table zeroed.
+     - ``bist``; ``reset_core`` (lookups right after initialization)
+   * - 8
+     - A core reset alone cut the register acknowledge to one core cycle.
+     - medium
+     - The handshake flip-flops on both sides are reset by ``rst_cfg_n``; a
+       request waits for the core reset and initialization.
+     - ``reset_core`` (each cycle of a transfer)
+   * - 9
+     - One source point a bump gave the top 2.2 to 2.9% of drop against its
+       2.0% share.
+     - medium
+     - Each bump is modelled as its pad with points on every M9 strap under
+       it, and the M8 and M9 straps are sized to that model.
+     - top IR run with the bump map on the first floorplan
+   * - 10
+     - An outline sized from the synthesized netlist placed at 70 to 80%.
+     - medium
+     - The outline is sized from the expected placed area, and 63% is held on
+       the placed partition.
+     - first placement with the floorplan check
+   * - 11
+     - With every lane assumed to use its grant, a lone busy lane was offered a
+       pipe ten deeper than the least-loaded one in a quarter of its cycles.
+     - medium
+     - Charged lanes fill first; uncharged lanes fill at a quarter weight, so
+       a lone lane keeps the least-loaded pipe.
+     - ``partial_idle`` (unequal occupancies, every new flowlet checked)
+   * - 12
+     - One scan port pair for chains on two clocks left the ``clk_cfg`` chain
+       with no port.
+     - medium
+     - The top's scan ports are vectors, with chains for each clock.
+     - scan shift simulation through every chain
+   * - 13
+     - The memory read inside the decision loop missed timing by about 180 ps.
+     - note
+     - The read data is registered before the loop.
+     - placed timing of the lane loop at the slow corner
+
+2. Second review
+================
+
+A second reading of the plan found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 14
+     - With all sixteen lanes charged, the limit of four offers a pipe forced
+       four offers to each pipe whatever its occupancy, so a stopped pipe at
+       occupancy 200 kept receiving new flowlets.
+     - high
+     - The limit was removed; the loads with every offer counted decide alone.
+     - ``occupancy``; selector unit bench (stopped pipe)
+   * - 15
+     - Sixteen idle lanes that start together held the same least-loaded
+       offer, so all their new flowlets went to one pipe, 3 to 12 cycles over
+       the latency limit.
+     - high
+     - Uncharged lanes continue the fill at a quarter weight, which spreads
+       equal loads four to a pipe.
+     - selector unit bench (all lanes idle); ``latency``
+   * - 16
+     - A sweep of one set every 16 ticks took exactly 2^13 ticks, so an entry
+       could reach age 2^14 and read as age 0, and a busy bank could delay a
+       visit without bound.
+     - high
+     - One set every 8 ticks, clearing ages of 2^13 and more, with a forced
+       empty slot when a visit is due.
+     - ``aging``; lane lookup unit bench; pipeline model
+   * - 17
+     - A core reset after a register access was sent to a partition, before its
+       reply, left the register port waiting for ever.
+     - high
+     - The core side keeps the access pending and issues it again after the
+       initialization; a write then takes effect.
+     - ``reset_core``; register port unit bench

@@ -1,0 +1,421 @@
+.. ===========================================================================
+.. specification.rst: Longspur-ILB design specification
+.. ===========================================================================
+
+==================================
+Longspur-ILB design specification
+==================================
+
+1. Function
+===========
+
+Longspur-ILB balances the ingress traffic of one 12.8 Tb/s switch cluster
+across its four packet pipelines. Sixteen lanes, one for each 800GbE port of
+eight port groups, each deliver one 128-bit descriptor and its 128-bit flow key
+a cycle. Each lane hashes the key, looks the flow up in its own flowlet table
+and decides a pipe. A flow that was seen within the programmed gap keeps the
+pipe of its flowlet, so that its packets stay in order. Any other packet starts
+a new flowlet, which takes the least-loaded pipe from a selector shared by all
+lanes. A packer places up to four descriptors a cycle on each pipe's 512-bit
+bus. The process is ASAP7 and the core clock is 1.2 GHz.
+
+The block has two levels. The partition ``ilb_port_group`` serves one port
+group with two lanes. It is hardened once and placed eight times
+(``u_group0`` to ``u_group7``, west to east). The top ``ilb_cluster`` holds the
+partitions, the selector, the packer, the register block, the reset
+synchronizers and the clock root. Everything seen at the ports is specified in
+the interface datasheet (``doc/interface.rst``); this document gives the
+implementation and derives its sizes and margins.
+
+The sizing parameter ``LANES`` is the number of lanes in a partition. It is 2,
+the planned and highest value, which gives 16 descriptors a cycle and 96
+memories.
+
+2. Lane
+=======
+
+2.1 Pipeline
+------------
+
+A lane performs one lookup a cycle and never stalls inside. Its stages are
+given below for a descriptor transferred in cycle *a*.
+
+=======  ================================================================
+cycle    stage
+=======  ================================================================
+a        transfer at the pins, input register loads at the end
+a+1      CRC-32 of the key; descriptor written into the free buffer entry
+         at the head of the free list
+a+2      read address at the one table bank that holds the set
+a+3      memory read (218 ps, 240 ps with its derate), data registered
+a+4      tag compare of both ways, age check, forwarding, decision; the
+         decision, the new set word and the port reports are registered
+a+5      set word written back; entry linked onto its pipe's queue
+=======  ================================================================
+
+The read data is registered before the decision, so the memory's read time
+stays out of the decision loop (section 11.3).
+
+2.2 Forwarding
+--------------
+
+The memory is read at the end of cycle *a*\ +2 and returns the old word when a
+word is written at the same edge. The lookups decided in cycles *a*\ +1,
+*a*\ +2 and *a*\ +3 write at the ends of *a*\ +2, *a*\ +3 and *a*\ +4, so none of
+their updates is in the read data. Each of the three in-flight set words is
+held in a register with its set index. The decision takes the youngest
+in-flight word of the same set in place of the registered read data. The
+set-index compares are made one cycle ahead, so the loop from one decision to
+the next lookup's forwarded word holds only the tag compare, the age check, the
+way choice and the word build.
+
+2.3 Table and replacement
+-------------------------
+
+The table of each lane holds 512 sets of two 32-bit entries in four
+``fakeregfile_128x64`` banks. The set index selects the bank (its two low bits)
+and the word. Entry fields, the hit rule and the replacement order are given in
+the interface datasheet, section 4. The replacement order prefers a way of the
+same tag, then an invalid way, then an expired way, and only then evicts a live
+flowlet, which is counted. Two live flows fit in a set, so with random keys an
+eviction becomes likely only when a lane holds several hundred live flows.
+
+2.4 Time and aging
+------------------
+
+The tick counter runs on the partition's ungated clock, so it counts through
+idle spells in which the lanes are gated off. A tick is 2^k cycles with *k* in
+``TICK_SHIFT``. At the reset value of 8 a tick is 213 ns, the 14-bit time wraps
+after 3.5 ms, and the largest gap (2^13 − 1 ticks) is 1.7 ms.
+
+The aging sweep visits one set every 8 ticks and clears ways whose age is 2^13
+or more. The margins are derived as follows. A full sweep takes 512 · 8 = 4,096
+ticks. A way whose age reaches 2^13 is visited within 4,096 ticks plus the wait
+for a free slot, which is at most 8 ticks because the lane then forces one. Its
+age when cleared is therefore below 2^13 + 4,104, well below the wrap at 2^14,
+so a valid way is never read with an aliased age. A way that is read is either
+younger than 2^13, or older and not yet cleared; in both cases its true age is
+below 2^14 and the hit rule (age at most ``GAP`` < 2^13) is exact.
+
+The sweep enters the pipeline in a cycle whose first stage is empty, so it
+needs no second read port and shares the in-flight registers with the lookups.
+The forced slot costs one transfer in 2,048 cycles at the reset tick length,
+which the throughput figure allows (section 11.1).
+
+2.5 Table initialization
+------------------------
+
+After every core reset each lane writes zeros to all 128 words of its four
+banks in parallel, which takes 128 cycles, while ``lane_ready`` stays low. The
+register block waits for the same time before it serves a register access, so
+that a lookup or an access never sees an uninitialized table.
+
+2.6 Descriptor buffer
+---------------------
+
+The descriptor buffer holds 64 entries of 128 bits in two ``fakeregfile_64x64``
+(bits 63:0 and 127:64). Free entries are kept in a FIFO of entry numbers. Used
+entries are linked into four queues, one for each pipe, by a next-entry array
+in flip-flops, with a head and tail for each queue. A flowlet's descriptors all
+join one queue, so they stay in order, and a pipe without room holds back no
+descriptor for another pipe.
+
+In steady state a descriptor holds its entry from cycle *a*\ +1 to its pop in
+cycle *a*\ +8, so a lane at full rate uses about 8 entries, and the rest absorbs
+the imbalance between pipes. ``lane_ready`` falls when fewer free entries remain
+than the transfers that can still arrive before it takes effect.
+
+After each decision the lane reports which pipe's queue grew. When the top
+commands a pop of a pipe's queue, the lane reads the head of that queue and
+sends it, with its new-flowlet flag, three cycles after the command.
+
+3. Top
+======
+
+3.1 Selector
+------------
+
+The selector keeps, for each pipe, the count of grants that are charged but
+not yet in the reported occupancy. The load of a pipe is its occupancy plus
+that count. The charge and fill rule is stated in the interface datasheet,
+section 5.5. It has two phases:
+
+1. In the one-cycle loop, the selector counts how many of the charged lanes'
+   offers go to each pipe and updates the pending counts. The count for pipe
+   *p* is the number of elements (*p*, *j*) among the *C* smallest of the set
+   {(L_q + *j*, *q*)}, ordered by value and then pipe, where *C* is the number
+   of charged lanes. Each element's rank is a sum of four small clipped
+   differences, so the loop needs no serial fill.
+2. One cycle later, from the registered loads and counts, the selector assigns
+   the ranked elements to the charged lanes in rotating order, and fills the
+   uncharged lanes at a quarter of an offer each. The offers are registered and
+   sent to the partitions.
+
+The quarter weight keeps both failure cases of a plain fill away. When sixteen
+idle lanes start together, the quarter fill spreads their offers four to each
+pipe. When one lane is busy with occasional new flowlets among idle lanes, the
+sixteen quarter offers add only 4 to the lowest pipe, so that lane is offered
+the least-loaded pipe whenever the loads differ by four or more.
+
+Every offer to a charged lane is charged at once. The lane's report for that
+offer arrives four cycles after the offer reaches it and settles the charge:
+an unused charged offer is refunded, and a used uncharged offer is charged.
+Each pending grant is retired when the packer sends its new-flowlet descriptor
+and the pipe's reporting delay has passed. There is no limit on the offers to
+one pipe in a cycle, because the loads alone keep the pipes even: a pipe that
+stops receives no offers until the others reach its load.
+
+3.2 Scheduler
+-------------
+
+The scheduler keeps, for each lane and pipe, the number of descriptors waiting
+in that lane's queue for that pipe. Push reports raise the counts and its own
+pops lower them. Each cycle the pipes, in an order that rotates every cycle,
+each take up to four lanes that have a waiting descriptor for them, in a lane
+order that also rotates. A lane is popped at most once a cycle, because its
+buffer has one read port, and an empty queue is never popped. A pipe takes no
+lanes while its registered ready forbids a word. Each pop reserves the next
+slot of that pipe's bus word. The counts, the selection and the update form a
+one-cycle loop that is kept beside the scheduler's input registers.
+
+3.3 Gather
+----------
+
+Each lane returns its popped descriptor at a fixed time, and the gather places
+it in the reserved slot. For each output bit the gather is an AND-OR of sixteen
+lane bits, built as a western and an eastern half that meet in a register at
+the middle of the die. A second register, one flip-flop per output bit, stands
+next to each pin, because only 268 ps of the cycle remain inside the block at
+the pipe pins.
+
+3.4 Register block
+------------------
+
+The register port is a four-phase handshake on ``clk_cfg``. The request is
+registered, synchronized into ``clk_core`` and qualifies the held address and
+data. The acknowledge returns through a synchronizer, and the read data is
+loaded into ``clk_cfg`` flip-flops when it arrives. The handshake flip-flops on
+both sides of the crossing are reset by ``rst_cfg_n`` (synchronized into
+``clk_core`` for the core side). A core reset alone therefore never cuts an
+acknowledge short, and an access that a core reset interrupts is issued again
+after the initialization (interface datasheet, section 6.3).
+
+The register file sits in the ``clk_core`` domain and reaches the partitions
+over a pipelined register bus with a select line for each partition. Each
+partition keeps its own copy of ``GAP`` and ``TICK_SHIFT``, its lane enables,
+its counters and its BIST control.
+
+3.5 Memory BIST
+---------------
+
+A register write requests BIST in one partition. The partition holds its lanes
+not ready and waits until its pipelines and queues are empty, so that no
+descriptor or pending grant is lost, then runs March C− on its twelve memories
+through the wrappers' multiplexers. The test leaves zeros in every table word.
+
+4. Resets
+=========
+
+Each reset is asynchronous at the top's pins and enters its domain through a
+three-stage synchronizer of plain flip-flops, because no ASAP7 scan flip-flop
+has an asynchronous reset. All other flip-flops that need a reset use a
+synchronous one.
+
+The synchronized core reset reaches the eight partitions through a register
+pipeline of equal depth, and the top's own logic through the same depth, so
+that every part leaves reset in the same cycle. Inside a partition it is
+registered twice more: the first stage feeds the clock-gate enables and the
+second resets the flip-flops.
+
+The minimum lengths are derived as follows. A pulse must be sampled by the
+first synchronizer stage at least once, which needs one period plus the setup
+and hold window; two periods cover it, and the datasheet asks for 8
+``clk_core`` cycles to leave margin for the clock-gate stage. Once sampled, the
+reset stays asserted in every register for at least one cycle, which clears
+every pipeline because all resets are synchronous. ``rst_cfg_n`` must be seen
+in both domains. Its minimum of 4 ``clk_cfg`` cycles (16 ns) spans 19
+``clk_core`` cycles. No handshake needs a longer reset, because the core side
+of the register port is reset with the ``clk_cfg`` side and an interrupted core
+access is re-issued.
+
+A reset of one domain alone has the effects below.
+
+================  =====================================================================
+reset             effect
+================  =====================================================================
+``rst_core_n``    lanes not ready, queues and tables cleared, selector and scheduler
+                  cleared, registers back to their reset values; tables initialized
+                  again; the register port keeps its handshake and re-issues an
+                  interrupted access
+``rst_cfg_n``     register port handshake cleared on both sides; traffic and
+                  registers are not affected
+================  =====================================================================
+
+5. Clock gating
+===============
+
+Port groups are often idle, so clock gating follows the hierarchy: one gate at
+each partition's root, one for each lane, and gates for the pipeline stages by
+their valid bits. Every gate is an integrated clock gate (``ICGx1_ASAP7_75t_R``)
+behind the wrapper ``ilb_clock_gate``, with its test enable on ``scan_en``.
+Every enable comes from a flip-flop on the clock above its gate. Every enable
+also includes the reset, taken one stage ahead of the flip-flops that it
+resets, so that gated state is reset with no traffic. The root and lane enables
+also include BIST, a register access to the partition and the aging sweep.
+
+The tick counter, the reset stages, the gate enables and the lane input
+registers stay on the ungated clock. The input registers must load in the
+cycle of a transfer, and an enable for them would have to come from the port in
+that same cycle. They load only on a transfer, so their data does not toggle
+when idle.
+
+The memories are enabled only on access. In the top, the middle and pin
+registers of the gather are gated by the valid bits of the word that they
+hold.
+
+6. Test
+=======
+
+Every flip-flop is on a scan chain except the first stage of each synchronizer.
+Each partition has four chains on ``clk_core``. At the top, chains 0 to 3 pass
+through the eight partitions in turn, with a lockup latch where a chain leaves
+one partition for the next. The top's own ``clk_core`` flip-flops form chains
+4 to 6 and its ``clk_cfg`` flip-flops chain 7. No chain crosses clocks.
+
+7. Memories
+===========
+
+Every lane has four ``fakeregfile_128x64`` for its table and two
+``fakeregfile_64x64`` for its buffer, so a partition has 12 macros and the
+cluster 96. Each macro stands behind a wrapper module (``ilb_sram_128x64``,
+``ilb_sram_64x64``) that owns its BIST multiplexer. A read enable is asserted
+only in a cycle whose data is used, and a write enable only for a write. The
+kit's models of these macros have wrong ports, so the project has its own
+(``macros/``). The macros have a typical-corner Liberty only, so they are timed
+with a 10% derate, and every figure that rests on them is an estimate.
+
+8. Timing budgets
+=================
+
+The period is 833 ps, and 808 ps remain after 25 ps of setup uncertainty. The
+budgets at the top's pins follow in the table below.
+
+================  ============  ============  ===========================================
+interface         outside       inside        consequence
+================  ============  ============  ===========================================
+lane              330 ps        478 ps        partition input register near its pins
+pipe              540 ps        268 ps        flip-flop beside every pipe pin
+register port     2,000 ps      1,975 ps      ``clk_cfg`` flip-flops at the west pins
+================  ============  ============  ===========================================
+
+The partition's lane ports keep the top's budget less the top wire, which runs
+straight north from the lane pins at the die's south edge to the partition's
+south edge and takes about 30 ps. The partition's lane ports therefore have
+360 ps outside and 448 ps inside.
+
+Every other partition port is flip-flop to flip-flop across the top. The
+longest such path runs from the east partition to the middle of the die, about
+450 um, which needs about 400 ps of buffered wire at the slow corner. The top
+gets 650 ps of each such cycle and the partition keeps 158 ps between its pin
+and its flip-flop, enough for about 100 um of wire from its north edge.
+
+Three one-cycle loops set the clock: the lane's decision and forwarding loop,
+the selector's count and charge, and the scheduler's counts and pops. Each is
+kept local, with its inputs registered beside it.
+
+The latency from a lane's transfer to its pipe's bus is given in the table
+below for a descriptor whose pipe has room.
+
+=============  =============================================
+cycle          stage
+=============  =============================================
+a to a+4       lane pipeline to the decision (section 2.1)
+a+5            push report crosses to the scheduler
+a+6            scheduler pops
+a+7            pop command crosses to the partition
+a+8, a+9       buffer read, partition output register
+a+10           transport and western or eastern gather half
+a+11           gather to the pin flip-flops
+a+12           word on the pipe bus
+=============  =============================================
+
+The 12 cycles leave 6 cycles for waiting behind other lanes on a busy pipe
+within the limit of 18. A change of occupancy reaches a decision 5 cycles later
+(pin register, selector register, count, assignment and offer register, and the
+partition's grant register), against the limit of 6.
+
+9. Floorplan
+============
+
+The die is a rectangle. The eight partitions stand in a row along the south
+edge, ``u_group0`` at the west, each flush with the south core edge, with
+plain channels under 12 um between them. The lane pins stand on the south edge
+under their partitions in port-group order. The top's logic fills the band
+north of the row: the scheduler and the selector at the middle, the gather
+along the band, and the pin flip-flops along the north edge beside the pipe
+pins, pipe 0 in the west quarter. The band carries the gather's east-west
+wires on M4 and M6 (about 2,100 of them at the middle), which needs about
+110 um of height. The register block, the synchronizers, and the clock and
+test pins are at the west end of the band.
+
+The partition is taller than wide. Its outline is sized from its expected
+placed area, 1.4 times the synthesized cell area plus the macros, so that the
+placed partition (scan, clock tree, hold buffers and repair included) is at 63%
+utilization, counted as cells, taps and macros over the core. Lane 0's macros
+stand in columns along the west edge, mirrored so that their pins face east
+into the logic, and lane 1's along the east edge with their pins facing west.
+Every macro keeps a halo for the hold buffers at its pins. Each lane's data
+flows from its south pins through the hash and the table to the buffer and on
+to the north pins. The one partition layout is placed eight times in the same
+orientation.
+
+Partitions route signals up to M6 and the top up to M7. M8 and M9 carry power
+only.
+
+10. Power grid and IR drop
+==========================
+
+A partition's grid runs from the M1 rails to M6 straps, which are its supply
+pins. The top adds M7 straps over the whole die, joined to the partitions' M6
+straps by a macro grid, and an M8 and M9 mesh. Bumps stand on a 50 um array
+with VDD and VSS alternating. Each bump is modelled as its landing pad, with
+source points on every M9 strap under the pad.
+
+The static IR drop must stay under 3% per rail at 1.25 times full-load power,
+which is 2.4% at full-load power. The drops of the two levels add, so the
+partition is held to 0.4% from its pins and the top to 2.0% from the bumps.
+
+For IR, a ``fakeregfile_128x64`` counts 1.2 mW and a ``fakeregfile_64x64``
+0.8 mW at one access a cycle, scaled by the enable rate of the full-load
+workload. At full load every lane reads one table bank and writes one each
+cycle, so each table macro has an enable rate of one half and each buffer
+macro of two (one write and one read), giving 2.4 mW of table macros and
+3.2 mW of buffer macros for each lane, about 90 mW for the cluster.
+
+11. Margins
+===========
+
+11.1 Throughput
+---------------
+
+At full load every lane offers a new flowlet every cycle. The sweep's forced
+slot costs each lane one cycle in 2,048 at the reset tick length, so the rate
+is at most 16 · (1 − 1/2048) = 15.99 descriptors a cycle, against a goal of
+15.9. The selector keeps the pipes even, and the scheduler's per-pipe limit of
+four matches the bus.
+
+11.2 Buffer depth
+-----------------
+
+A descriptor waits in the buffer for at least 7 cycles. A pipe held not ready
+fills the lanes' queues for it at up to one entry a cycle per lane, so a lane
+with 64 entries holds about 55 cycles of traffic for a stopped pipe before
+``lane_ready`` falls.
+
+11.3 Decision loop
+------------------
+
+With the read data registered first, the decision loop starts at the
+in-flight registers. It holds a 15-bit tag compare, a 14-bit age subtraction
+and compare, the way choice and the 64-bit word multiplexer, about 20 gate
+levels.
