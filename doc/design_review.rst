@@ -101,8 +101,8 @@ are under ``tests/unit``.
      - With every lane assumed to use its grant, a lone busy lane was offered a
        pipe ten deeper than the least-loaded one in a quarter of its cycles.
      - medium
-     - Charged lanes fill first; uncharged lanes fill at a quarter weight, so
-       a lone lane keeps the least-loaded pipe.
+     - Charged lanes are offered first, and every lane is offered only pipes
+       within 3 of the least load, so a lone lane keeps a least-loaded pipe.
      - ``partial_idle`` (unequal occupancies, every new flowlet checked)
    * - 12
      - One scan port pair for chains on two clocks left the ``clk_cfg`` chain
@@ -142,8 +142,8 @@ A second reading of the plan found the cases below.
        offer, so all their new flowlets went to one pipe, 3 to 12 cycles over
        the latency limit.
      - high
-     - Uncharged lanes continue the fill at a quarter weight, which spreads
-       equal loads four to a pipe.
+     - Uncharged lanes continue the round of eligible pipes after the charged
+       ones, which spreads equal loads four to a pipe.
      - selector unit bench (all lanes idle); ``latency``
    * - 16
      - A sweep of one set every 16 ticks took exactly 2^13 ticks, so an entry
@@ -160,3 +160,11 @@ A second reading of the plan found the cases below.
      - The core side keeps the access pending and issues it again after the
        initialization; a write then takes effect.
      - ``reset_core``; register port unit bench
+   * - 18
+     - The exact sequential fill, in its rank form, missed the selector's
+       one-cycle loop by 200 ps in LVT and 28 ps in SLVT before wires.
+     - high
+     - The rule treats pipes within 3 of the least load as equal and offers
+       them in turn; the loop holds small differences and counts only.
+     - selector unit bench (reference model of the rule); placed timing of
+       the top at the slow corner

@@ -231,14 +231,15 @@ plus its pending grants. A grant is pending from the cycle in which it is
 charged until the occupancy includes its descriptor. A lane is charged when its
 last report (the lookup decided two cycles earlier) took a grant.
 
-The offers of a cycle are made as follows. The charged lanes, in lane order
-starting from a lane that advances by one every cycle, are offered in turn the
-pipe with the least load, each offer adding 1 to that pipe's load. The
-uncharged lanes, in the same order, are then offered in turn the pipe with the
-least load, each offer adding 1/4. Ties go to the lower pipe number. Offers to
-charged lanes are charged at once. Four cycles after the offer reaches the
-lane, its report settles the charge: an unused charged offer is refunded, and
-a used uncharged offer is charged then.
+A pipe is eligible when its load is at most the least load plus 3. The offers
+of a cycle are made as follows. The lanes are taken in lane order, starting from
+a lane that advances by one every cycle, the charged lanes first and then the
+uncharged lanes. They are offered the eligible pipes in turn, in increasing pipe
+number, starting with the lowest eligible pipe and starting again after the
+highest. The loads of a cycle include every charge made in the cycles before
+it. Offers to charged lanes are charged at once. Four cycles after the offer
+reaches the lane, its report settles the charge: an unused charged offer is
+refunded, and a used uncharged offer is charged then.
 
 A change of ``pipe_occupancy`` in cycle *x* reaches the decisions of cycle
 *x*\ +5 and later.

@@ -137,33 +137,40 @@ sends it, with its new-flowlet flag, three cycles after the command.
 
 The selector keeps, for each pipe, the count of grants that are charged but
 not yet in the reported occupancy. The load of a pipe is its occupancy plus
-that count. The charge and fill rule is stated in the interface datasheet,
-section 5.5. It has two phases:
+that count. The rule is stated in the interface datasheet, section 5.5: the
+pipes within 3 of the least load are eligible, and the lanes, charged ones
+first, are offered the eligible pipes in turn.
 
-1. In the one-cycle loop, the selector counts how many of the charged lanes'
-   offers go to each pipe and updates the pending counts. The count for pipe
-   *p* is the number of elements (*p*, *j*) among the *C* smallest of the set
-   {(L_q + *j*, *q*)}, ordered by value and then pipe, where *C* is the number
-   of charged lanes. Each element's rank is a sum of four small clipped
-   differences, so the loop needs no serial fill.
-2. One cycle later, from the registered loads and counts, the selector assigns
-   the ranked elements to the charged lanes in rotating order, and fills the
-   uncharged lanes at a quarter of an offer each. The offers are registered and
-   sent to the partitions.
+The rule is built around its one-cycle loop. The loop state is the count of
+charged offers that each pipe received in the previous cycle. Everything else
+in the load (occupancy, older charges, refunds, late charges and retirements)
+is summed one cycle ahead and registered as pairwise differences between the
+pipes, saturated to a few bits. In the loop each difference only has the two
+counts added, its sign against 3 gives the eligible set, and the new counts
+follow from the number of charged lanes and the size of the eligible set
+(each eligible pipe gets the quotient, and the lowest ones the remainder). One
+cycle later, outside the loop, each lane's place in the rotating order selects
+its pipe, and the offers are registered and sent to the partitions.
 
-The quarter weight keeps both failure cases of a plain fill away. When sixteen
-idle lanes start together, the quarter fill spreads their offers four to each
-pipe. When one lane is busy with occasional new flowlets among idle lanes, the
-sixteen quarter offers add only 4 to the lowest pipe, so that lane is offered
-the least-loaded pipe whenever the loads differ by four or more.
+An exact sequential fill, in which each lane takes the least-loaded pipe with
+the offers before it counted, needs sixteen dependent minimum searches, or a
+rank sum over sixteen elements of each pipe in the loop. Both were synthesized
+and missed the 833 ps loop by 200 ps or more in LVT. The tolerance of 3 costs
+little, because a pipe's occupancy is counted in descriptors and its bus takes
+four a cycle.
+
+The rule covers the failing cases of a plain fill. When sixteen idle lanes
+start together, every pipe is eligible and their offers go four to each pipe.
+When one lane is busy among idle lanes, it is offered only pipes within 3 of
+the least load. A pipe that stops is not eligible, so it receives no offers
+until the others reach its load, and there is no limit on the offers to one
+pipe in a cycle.
 
 Every offer to a charged lane is charged at once. The lane's report for that
 offer arrives four cycles after the offer reaches it and settles the charge:
 an unused charged offer is refunded, and a used uncharged offer is charged.
 Each pending grant is retired when the packer sends its new-flowlet descriptor
-and the pipe's reporting delay has passed. There is no limit on the offers to
-one pipe in a cycle, because the loads alone keep the pipes even: a pipe that
-stops receives no offers until the others reach its load.
+and the pipe's reporting delay has passed.
 
 3.2 Scheduler
 -------------
