@@ -49,11 +49,14 @@ margin for capture. ``rst_cfg_n`` also reaches the core side of the handshake
 through a ``clk_core`` synchronizer, and 4 ``clk_cfg`` cycles are 19
 ``clk_core`` cycles.
 
-While ``rst_core_n`` is low, and for the table initialization after it, every
-``lane_ready`` is low and every ``pipe_valid`` bit is low. Table
-initialization writes zeros to every table word. ``lane_ready`` rises at most
-160 cycles after ``rst_core_n`` rises at the pin. All partitions and the top
-leave reset in the same cycle.
+The core reset takes effect inside the block 6 cycles after ``rst_core_n``
+falls at the pin, after its synchronizer and reset pipeline. From then until
+the reset ends every ``pipe_valid`` bit is low, and every ``lane_ready`` stays
+low until the table initialization after the reset ends. Table initialization
+writes zeros to every table word. ``lane_ready`` rises at most 160 cycles after
+``rst_core_n`` rises at the pin. All partitions and the top leave reset in the
+same cycle. Descriptors transferred before the reset takes effect may be lost;
+none is delivered twice or altered.
 
 3. Lane interface
 =================

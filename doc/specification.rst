@@ -177,13 +177,27 @@ and the pipe's reporting delay has passed.
 
 The scheduler keeps, for each lane and pipe, the number of descriptors waiting
 in that lane's queue for that pipe. Push reports raise the counts and its own
-pops lower them. Each cycle the pipes, in an order that rotates every cycle,
-each take up to four lanes that have a waiting descriptor for them, in a lane
-order that also rotates. A lane is popped at most once a cycle, because its
-buffer has one read port, and an empty queue is never popped. A pipe takes no
-lanes while its registered ready forbids a word. Each pop reserves the next
-slot of that pipe's bus word. The counts, the selection and the update form a
-one-cycle loop that is kept beside the scheduler's input registers.
+pops lower them. A lane is popped at most once a cycle, because its buffer has
+one read port, a pipe takes at most four lanes, its bus width, and an empty
+queue is never popped. A pipe takes no lanes while its registered ready forbids
+a word.
+
+The pops of a cycle are chosen in two rounds. In the first, each pipe owns four
+lanes by a mapping that rotates every cycle, and takes each owned lane that has
+a descriptor waiting for it. In the second, each lane not yet taken asks for
+one pipe that still has room and holds a descriptor of that lane, searching
+onwards from the pipe that owned it, and each pipe takes up to its remaining
+room from those lanes in a lane order that also rotates. Every lane owns every
+pipe at least once in eight cycles, so no queue starves. Each pop reserves the
+next slot of that pipe's bus word, the first round's lanes first.
+
+A search in which the four pipes choose one after another needs about 1.6 ns
+at the slow corner, twice the cycle. The two rounds fit in one cycle and give a
+matching that is nearly as full: at full load with the pipes evenly used every
+descriptor leaves without waiting, and at 90% random load the mean wait rises
+from 3.1 to 4.1 cycles in a cycle model. The counts, the selection and the
+update form a one-cycle loop that is kept beside the scheduler's input
+registers, with the non-empty flags held in flip-flops.
 
 3.3 Gather
 ----------
