@@ -406,7 +406,8 @@ port                        dir  width      timing
                                             the decisions of cycle *x*\ +1
 ``grant_used``              out  2          high in cycle *d*\ +1 when the decision of
                                             cycle *d* took the standing grant
-``grant_used_pipe``         out  4          that grant's pipe
+``grant_used_pipe``         out  4          that grant's pipe, defined while ``grant_used``
+                                            is high
 ``queue_push_valid``        out  2          high in cycle *d*\ +1 for every lookup decided
                                             in cycle *d*; the descriptor is then queued
 ``queue_push_pipe``         out  4          its pipe

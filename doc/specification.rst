@@ -440,3 +440,36 @@ With the read data registered first, the decision loop starts at the
 in-flight registers. It holds a 15-bit tag compare, a 14-bit age subtraction
 and compare, the way choice and the 64-bit word multiplexer, about 20 gate
 levels.
+
+12. Protocol models
+===================
+
+The message protocol between the lanes, the selector and the scheduler, and
+one lane's lookup pipeline, are checked with Murphi models at the smallest size
+at which requests collide (``doc/models.rst``, ``make model``). Their findings
+fixed the rules below, which the RTL follows.
+
+1. The decision forwards the three in-flight words of the lookups decided in
+   the three cycles before it, youngest first, matched by set index. A sweep
+   forwards and registers its word exactly like a lookup. A memory that
+   returned the new word on a same-edge read and write would need only two.
+2. The selector keeps its own record of each offer's pipe and charged flag and
+   settles from that record. ``grant_used_pipe`` has a meaning only while
+   ``grant_used`` is high.
+3. The partition's standing-grant register loads in every cycle, whatever the
+   clock gating, so that a new flowlet always takes the offer of its decision
+   cycle and the selector's charges match the uses.
+4. ``grant_used`` and ``queue_push_valid`` load in every cycle and are low when
+   no lookup was decided. A closed gate never holds them high.
+5. When a pop empties a queue in the cycle in which a new entry is linked to
+   it, the pop applies first and the new entry becomes the head.
+6. A late charge reaches the pending count two cycles after the decision,
+   before its descriptor can retire (twelve cycles at the earliest).
+7. The selector's second phase assigns pipes to the same charged lanes that its
+   first phase counted, from registers loaded with the counts.
+8. Every sweep visit is decided within its interval of 8 ticks.
+9. An entry is linked onto its queue no later than the cycle in which its push
+   report reaches the scheduler's input register.
+
+Each counterexample of a model variant is a bench scenario (``doc/models.rst``,
+section 5).
