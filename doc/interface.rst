@@ -214,7 +214,10 @@ upwards (``0001``, ``0011``, ``0111`` or ``1111``). The descriptors in one word
 come from different lanes; their order among the slots is free. Descriptors of
 one lane for one pipe appear in transfer order. With every pipe ready, a
 descriptor reaches its bus 12 cycles after its transfer when nothing competes
-for its pipe, and at most 18 cycles after it in the workloads of section 8.
+for its pipe, and at most 18 cycles after it while its pipe has room, that is
+while no pipe is sent more descriptors than its bus takes. A backlog that
+builds while a pipe is short of room drains only as fast as the spare slots
+allow.
 
 5.4 Occupancy
 -------------

@@ -66,7 +66,10 @@ module ilb_bist #(
   wire start_request = control_write && control_write_data[0] && (state == STATE_IDLE);
 
   assign control_value = {20'd0, inject_memory, 3'd0, inject_enable, 3'd0, start};
-  assign status_value = {4'd0, {(12-6*LANES){1'b0}}, fail_memory, 12'd0, |fail_memory, done, state == STATE_RUNNING, state == STATE_WAITING};
+  // Failures gather while the test runs and show only once it is done.
+  wire [6*LANES-1:0] fail_reported = done ? fail_memory : {6*LANES{1'b0}};
+
+  assign status_value = {4'd0, {(12-6*LANES){1'b0}}, fail_reported, 12'd0, |fail_reported, done, state == STATE_RUNNING, state == STATE_WAITING};
   assign busy = (state != STATE_IDLE);
 
   // control fields, held while a test waits or runs
