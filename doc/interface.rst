@@ -40,7 +40,7 @@ are listed in the following table.
 reset             minimum low time             clears
 ================  ===========================  ==========================================
 ``rst_core_n``    8 ``clk_core`` cycles        all ``clk_core`` state except the register
-                                               port handshake (section 5.4)
+                                               port handshake (section 6.3)
 ``rst_cfg_n``     4 ``clk_cfg`` cycles         the register port handshake on both sides
 ================  ===========================  ==========================================
 
@@ -49,8 +49,9 @@ margin for capture. ``rst_cfg_n`` also reaches the core side of the handshake
 through a ``clk_core`` synchronizer, and 4 ``clk_cfg`` cycles are 19
 ``clk_core`` cycles.
 
-The core reset takes effect inside the block 6 cycles after ``rst_core_n``
-falls at the pin, after its synchronizer and reset pipeline. From then until
+The core reset takes effect inside the block 8 cycles after ``rst_core_n``
+falls at the pin, after its synchronizer and reset pipeline. From the 9th cycle
+until
 the reset ends every ``pipe_valid`` bit is low, and every ``lane_ready`` stays
 low until the table initialization after the reset ends. Table initialization
 writes zeros to every table word. ``lane_ready`` rises at most 160 cycles after
@@ -303,7 +304,9 @@ request in the first ``clk_cfg`` cycle after      served normally
 ``rst_cfg_n`` rises
 ================================================  ==================================================
 
-While ``rst_cfg_n`` is low, ``cfg_ack`` is low and no request is taken.
+From the 5th ``clk_cfg`` cycle after ``rst_cfg_n`` falls until it rises,
+``cfg_ack`` is low and no request is taken. The host ignores ``cfg_ack`` while
+it holds ``rst_cfg_n`` low.
 
 6.4 Register map
 ----------------
