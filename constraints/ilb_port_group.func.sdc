@@ -1,0 +1,79 @@
+# ============================================================================
+# ilb_port_group.func.sdc: partition constraints, functional mode
+# ============================================================================
+
+# Times in ps, capacitances in fF.
+
+# ---------------------------------------------------------------------------
+# clk_core
+# ---------------------------------------------------------------------------
+
+create_clock -name clk_core -period 833 [get_ports clk_core]
+set_clock_uncertainty -setup 25 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# ---------------------------------------------------------------------------
+# Variation
+# ---------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The register files have a typical view only, so their own delays carry 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+
+# ---------------------------------------------------------------------------
+# Port environment
+# ---------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# ---------------------------------------------------------------------------
+# Lane ports, south edge
+# ---------------------------------------------------------------------------
+
+# the top's 330 ps outside the cluster plus 30 ps of top wire
+set lane_inputs  [get_ports {lane_valid* lane_descriptor* lane_key*}]
+set lane_outputs [get_ports lane_ready*]
+
+set_input_delay  {*}$outside -max 360 $lane_inputs
+set_input_delay  {*}$outside -min 0   $lane_inputs
+set_output_delay {*}$outside -max 360 $lane_outputs
+set_output_delay {*}$outside -min 0   $lane_outputs
+
+# ---------------------------------------------------------------------------
+# Ports towards the top, north edge
+# ---------------------------------------------------------------------------
+
+# Flip-flop to flip-flop across the top, whose wire takes 600 ps. The partition keeps
+# 208 ps, of which 5% OCV on the tree between a port register and the reference takes ~40.
+set north_inputs  [get_ports {rst_core_n grant_pipe* queue_pop_valid* queue_pop_pipe* cfgbus_select cfgbus_write cfgbus_address* cfgbus_write_data*}]
+set north_outputs [get_ports {grant_used* queue_push_valid* queue_push_pipe* egress_valid* egress_descriptor* egress_new_flowlet* cfgbus_read_valid cfgbus_read_data*}]
+
+set_input_delay  {*}$outside -max 600 $north_inputs
+set_input_delay  {*}$outside -min 0   $north_inputs
+set_output_delay {*}$outside -max 600 $north_outputs
+set_output_delay {*}$outside -min 0   $north_outputs
+
+# ---------------------------------------------------------------------------
+# Scan ports, north edge
+# ---------------------------------------------------------------------------
+
+set scan_inputs  [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports scan_out*]
+
+set_input_delay  {*}$outside -max 600 $scan_inputs
+set_input_delay  {*}$outside -min 0   $scan_inputs
+set_output_delay {*}$outside -max 600 $scan_outputs
+set_output_delay {*}$outside -min 0   $scan_outputs
+
+# scan_en changes only while the slow shift clock runs, several cycles ahead of the
+# at-speed capture pulses, so its tree gets two cycles.
+set_multicycle_path -setup 2 -from [get_ports scan_en]
+# hold stays on the launch edge for the two-cycle setup above
+set_multicycle_path -hold 1 -from [get_ports scan_en]

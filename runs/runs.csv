@@ -1,0 +1,20 @@
+run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cells,note
+01,draft of 07:05,synthesis,-573,,,,,5490,,18208,first synthesis; CRC-32 built as a serial XOR chain; slack by the synthesis estimate
+02,draft of 07:05,synthesis,0,,,,,5302,,16671,CRC and counters rebuilt as trees; slack by the synthesis estimate
+03,draft of 07:05,placement,+22.4,0,-10.0,,,5863,59.2,18865,ideal clocks; hold not yet repaired
+04,draft of 07:10,clock tree,-6.7,-20.8,-50.5,,,6006,61.0,20547,RVT tree with 408 to 425 ps of latency; north budgets 650 ps
+05,draft of 07:10,clock tree,+1.5,0,-16.9,,,,,19926,LVT tree with 235 to 255 ps; input registers still miss hold
+06,draft of 07:15,clock tree,+2.8,0,+2.3,,,,,19952,north budgets 600 ps
+07,draft of 07:15,detailed route,-2.3,,+2.6,0,1698,,,,router DRC at the mirrored macros' M4 pins; slack at global route
+08,draft of 07:15,detailed route,+3.3,,+6.1,0,1681,,,,macro pin edge on the M4 wire-end grid alone; slack at global route
+09,draft of 07:15,detailed route,+1.4,0,-1.7,0,0,5972,60.0,19888,no M5 track over a macro pin; slack at global route
+10,draft of 07:15,detailed route,+2.2,0,+6.4,0,0,,60.2,20503,repair after global route; extracted at SS and FF; sign-off slack +6.4 setup +7.9 hold; ports unbuffered
+11,draft of 07:40,placement,-9.1,-117,+6.4,,,5940,61.7,20174,port buffers after stitching; outline from 1.3 times the cell area; ideal clocks
+11,draft of 07:40,clock tree,+0.7,0,+1.2,,,6044,62.8,21020,LVT tree 218 to 234 ps; 493 hold buffers
+11,draft of 07:40,detailed route,+4.5,0,+1.6,0,0,6071,63.0,21471,extracted at SS and FF; sign-off slack +5.0 setup +5.4 hold; electrical and clocks pass
+12,draft of 07:50,placement,+15.3,0,+6.1,,,5930,61.7,20011,lane pins in one ordered group a port (OpenROAD's pin placer fits them too)
+12,draft of 07:50,clock tree,+5.0,0,+10.1,,,6031,62.8,20947,
+12,draft of 07:50,detailed route,+6.9,0,+5.9,0,0,6048,62.9,21281,sign-off slack +12.7 setup +7.1 hold; one hold buffer's output slew 452 ps over the 320 ps limit
+13,RTL of 08:29,placement,-66.1,-528,+6.2,,,5921,61.6,19886,decision_new_reg to grant_used[0]; ideal clocks
+13,RTL of 08:29,clock tree,+4.6,0,+4.7,,,6027,,20776,design repair after hold repair
+13,RTL of 08:29,detailed route,+7.6,0,+6.8,0,0,6045,62.9,21123,sign-off slack +9.4 setup +9.3 hold; 12 sign-off checks pass
