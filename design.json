@@ -14,8 +14,6 @@
     "rtl/ilb_counter64.v",
     "rtl/ilb_group_regs.v",
     "rtl/ilb_port_group.v",
-    "rtl/ilb_selector_difference.v",
-    "rtl/ilb_selector_rank.v",
     "rtl/ilb_selector.v",
     "rtl/ilb_scheduler_count.v",
     "rtl/ilb_scheduler_pick.v",
@@ -80,7 +78,8 @@
   "model": "model/ilb_model.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "ilb_port_group"
   ],
   "platform": "asap7",
   "flow": {

@@ -31,8 +31,6 @@
     "top": "ilb_tb",
     "files": [
       "rtl/ilb_sync.v",
-      "rtl/ilb_selector_difference.v",
-      "rtl/ilb_selector_rank.v",
       "rtl/ilb_selector.v",
       "rtl/ilb_scheduler_count.v",
       "rtl/ilb_scheduler_pick.v",

@@ -213,7 +213,6 @@ module ilb_tb;
   endfunction
 
   function automatic logic [63:0] mix64(input logic [63:0] value);
-    /*verilator no_inline_task*/
     logic [63:0] mixed;
     mixed = value + 64'h9E3779B97F4A7C15;
     mixed = (mixed ^ (mixed >> 30)) * 64'hBF58476D1CE4E5B9;
@@ -227,7 +226,6 @@ module ilb_tb;
 
   // byte 0 is key[7:0] and goes first, as zlib crc32 takes a byte string
   function automatic logic [31:0] crc32_key(input logic [127:0] key);
-    /*verilator no_inline_task*/
     logic [31:0] crc;
     crc = 32'hFFFFFFFF;
     for (int index = 0; index < 128; index++) begin
@@ -252,7 +250,6 @@ module ilb_tb;
   logic [31:0] run_salt;
 
   function automatic logic [127:0] descriptor_of(input int identity, input int lane, input logic [31:0] salt);
-    /*verilator no_inline_task*/
     logic [63:0] high;
     logic [63:0] middle;
     high = mix64({salt, 32'(identity)});
