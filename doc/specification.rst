@@ -337,8 +337,10 @@ south edge and takes about 30 ps. The partition's lane ports therefore have
 Every other partition port is flip-flop to flip-flop across the top. The
 longest such path runs from the east partition to the middle of the die, about
 450 um, which needs about 400 ps of buffered wire at the slow corner. The top
-gets 650 ps of each such cycle and the partition keeps 158 ps between its pin
-and its flip-flop, enough for about 100 um of wire from its north edge.
+gets 600 ps of each such cycle and the partition keeps 208 ps between its pin
+and its flip-flop. A first split of 650 and 158 ps left the partition's input
+registers no window between setup and hold once the clock tree's variation was
+counted (runs/02_port_register_hold.rst).
 
 Three one-cycle loops set the clock: the lane's decision and forwarding loop,
 the selector's count and charge, and the scheduler's counts and pops. Each is

@@ -382,13 +382,6 @@ module ilb_tb;
   longint event_evict_maybe[LANES][$];
   longint event_sent       [PIPES][$];
 
-  function automatic longint count_upto(ref longint events[$], input longint cycle);
-    int index;
-    index = events.size();
-    while (index > 0 && events[index - 1] > cycle) index--;
-    return longint'(index);
-  endfunction
-
 
   // one lookup, in transfer order, at its decision cycle
   function automatic void decide_lookup(input int identity);
@@ -1411,9 +1404,17 @@ module ilb_tb;
   localparam int KIND_ACCEPTED = 0;
   localparam int KIND_SENT = 1;
 
+  // events in order of cycle, counted up to and including a cycle
   function automatic longint events_upto(input int kind, input int index, input longint cycle);
-    if (kind == KIND_ACCEPTED) return count_upto(event_accepted[index], cycle);
-    return count_upto(event_sent[index], cycle);
+    int count;
+    if (kind == KIND_ACCEPTED) begin
+      count = event_accepted[index].size();
+      while (count > 0 && event_accepted[index][count - 1] > cycle) count--;
+    end else begin
+      count = event_sent[index].size();
+      while (count > 0 && event_sent[index][count - 1] > cycle) count--;
+    end
+    return longint'(count);
   endfunction
 
   // a counter read while it counts returns its value in some cycle of the access
