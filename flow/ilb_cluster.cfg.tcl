@@ -1,0 +1,127 @@
+# ============================================================================
+# ilb_cluster.cfg.tcl: cluster top settings by stage
+# ============================================================================
+
+set top_module          ilb_cluster
+
+# ---------------------------------------------------------------------------
+# Partition views
+# ---------------------------------------------------------------------------
+
+# The partition is a hardened block: its LEF and one Liberty view a corner,
+# written from the partition's database by abstract.tcl.
+set partition_module    ilb_port_group
+set partition_views     $::env(PARTITION_VIEWS)
+set partition_lef       $partition_views/$partition_module.lef
+
+lappend macro_names     $partition_module
+lappend macro_lefs      $partition_lef
+
+# each corner's partition view joins the kit's libraries of that corner
+rename kit_cell_libs kit_standard_cell_libs
+proc kit_cell_libs {corner} {
+    global partition_views partition_module
+    concat [kit_standard_cell_libs $corner] [list $partition_views/${partition_module}_$corner.lib]
+}
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+set synth_effort        medium
+set synth_leak_price    0.04
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# partitions, west to east
+set partition_count     8
+set partition_prefix    u_group
+
+# A partition's origin stays on the common grid of the sites and the M3 and M5
+# tracks, so its pins lie on the top's tracks.
+set partition_grid      0.432
+set least_channel       2.0
+set core_margin         1.08
+
+# band north of the partitions for the gather's east-west wires on M4 and M6
+set band_height         110.16
+
+# top's logic kept out of the channels and off the partitions
+set partition_halo      0.54
+
+# pin layers; pipe pins north in four quarters, lane pins under their partitions
+set pin_layers_ver      {M5 M7}
+set pin_layers_hor      {M4 M6}
+set lane_pin_layer      M3
+set west_pins           {clk_core clk_cfg rst_core_n rst_cfg_n cfg_* scan_*}
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+# The band's straps stand twice as dense as the partition's: the adders of the
+# scheduler and register block draw the most current per area at full load.
+set strap_pitch_m5      2.16
+set strap_offset_m5     1.08
+set strap_pitch_m6      2.16
+set strap_offset_m6     1.08
+set strap_width_m7      0.544
+set strap_pitch_m7      4.32
+set strap_offset_m7     2.16
+set strap_width_m8      1.6
+set strap_pitch_m8      5.2
+set strap_offset_m8     1.0
+set strap_width_m9      1.6
+set strap_pitch_m9      5.2
+set strap_offset_m9     1.0
+
+# via spacing above M6 (V6 and V8 rules)
+set cut_pitch_m6_m7     0.078
+set cut_pitch_m8_m9     0.114
+
+# resistance per square of M8 and M9, which the platform leaves out
+set resistance_m8       8.4e-3
+set resistance_m9       8.9e-3
+
+# ---------------------------------------------------------------------------
+# Bumps
+# ---------------------------------------------------------------------------
+
+set bump_pitch          50.0
+set bump_pad            16.0
+set bump_layer          M9
+
+# supply at the typical corner, where power and IR drop are judged
+set supply_volts        0.70
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# partition chains 0 to 3; the top's own chains 4 to 6 on clk_core, 7 on clk_cfg
+set partition_chains    4
+set core_chains         {4 5 6}
+set cfg_chain           7
+set lockup_cell         DLLx1_ASAP7_75t_R
+set scan_chains         8
+
+# first stages of synchronizers, never on a chain
+set scan_exclude        {*sync_stage1*}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place_density       0.50
+
+# pin flip-flops of the gather, selector and scheduler, by their port
+set pin_register_rows   16

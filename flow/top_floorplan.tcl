@@ -1,0 +1,167 @@
+# ============================================================================
+# top_floorplan.tcl: partition row, band rows, taps and pins
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+
+read_verilog $build_dir/1_synth.v
+link_design $top_module
+read_sdc $sdc_file
+source $rc_file
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# ---------------------------------------------------------------------------
+# Partition row along the south edge
+# ---------------------------------------------------------------------------
+
+set partitions {}
+for {set index 0} {$index < $partition_count} {incr index} {
+    set inst [$block findInst $partition_prefix$index]
+    if {$inst eq "NULL"} {
+        error "floorplan: no instance $partition_prefix$index"
+    }
+    lappend partitions $inst
+}
+set master [[lindex $partitions 0] getMaster]
+set partition_width  [microns [$master getWidth]]
+set partition_height [microns [$master getHeight]]
+
+# Channels are the least gap that keeps every origin on the common grid.
+set partition_pitch [expr {ceil(($partition_width + $least_channel) / $partition_grid) * $partition_grid}]
+set channel [expr {$partition_pitch - $partition_width}]
+set row_x   [expr {ceil($core_margin / $partition_grid) * $partition_grid}]
+set row_y   $core_margin
+
+# ---------------------------------------------------------------------------
+# Outline: the row below, the band above
+# ---------------------------------------------------------------------------
+
+set core_width  [expr {($partition_count - 1) * $partition_pitch + $partition_width}]
+set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set band_bottom [expr {$row_y + $partition_height}]
+set core_height [expr {ceil(($partition_height + $band_height) / $row_height) * $row_height}]
+set die_width   [expr {$row_x + $core_width + $row_x}]
+set die_height  [expr {$row_y + $core_height + $row_y}]
+puts [format "floorplan: partitions %.3f x %.3f um at a pitch of %.3f um, channels %.3f um" \
+    $partition_width $partition_height $partition_pitch $channel]
+puts [format "floorplan: die %.3f x %.3f um, band %.3f um from y = %.3f um" \
+    $die_width $die_height [expr {$core_height - $partition_height}] $band_bottom]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $row_x $row_y [expr {$row_x + $core_width}] [expr {$row_y + $core_height}]]
+source $tracks_file
+
+set index 0
+foreach inst $partitions {
+    set x [expr {$row_x + $index * $partition_pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x $row_y] -orientation R0
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %s at (%.3f, %.3f)" [$inst getName] $x $row_y]
+    incr index
+}
+
+# ---------------------------------------------------------------------------
+# Rows in the band only
+# ---------------------------------------------------------------------------
+
+# The channels carry only the grid above M6, so the top's cells and taps stay
+# north of the partitions and their halo.
+set band_rows_from [expr {round(($band_bottom + $partition_halo) * $dbu)}]
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] < $band_rows_from} {
+        odb::dbRow_destroy $row
+    }
+}
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# ---------------------------------------------------------------------------
+# Lane pins straight below their partition pins
+# ---------------------------------------------------------------------------
+
+# Lane l is lane l % 2 of partition l / 2; a bus bit keeps its place in the
+# lane's 128-bit word.
+proc lane_pin {port} {
+    global partition_prefix
+    regexp {^(.*)\[([0-9]+)\]$} $port -> base bit
+    set width [expr {$base in {lane_valid lane_ready} ? 2 : 256}]
+    list $partition_prefix[expr {$bit / $width}] "$base\[[expr {$bit % $width}]\]"
+}
+
+set lane_ports [lmap port [get_ports {lane_valid* lane_ready* lane_descriptor* lane_key*}] { get_name $port }]
+foreach port $lane_ports {
+    lassign [lane_pin $port] inst_name pin_name
+    set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set width [microns [expr {[$box xMax] - [$box xMin]}]]
+    place_pin -pin_name $port -layer $lane_pin_layer -location [list $x 0] \
+        -pin_size [list $width [expr {4 * $width}]] -force_to_die_boundary
+}
+puts "floorplan: [llength $lane_ports] lane pins below their partitions"
+
+# ---------------------------------------------------------------------------
+# Pipe pins on the north edge, pipe 0 in the west quarter
+# ---------------------------------------------------------------------------
+
+proc bits {base first count} {
+    set names {}
+    for {set bit $first} {$bit < $first + $count} {incr bit} {
+        lappend names "$base\[$bit\]"
+    }
+    return $names
+}
+
+# Each quarter of the core's width gets its pipe's pins, spread evenly on M5
+# tracks in the order occupancy, ready, valid and bus, so the pin flip-flops
+# below them can stand in bit order too. The outer pins keep clear of the
+# die's corners, where the rows end.
+set pin_layer    [lindex $pin_layers_ver 0]
+set pin_grid     [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]]
+lassign [$pin_grid getGridPatternX 0] track_origin track_count track_step
+set track_origin [microns $track_origin]
+set track_step   [microns $track_step]
+set pin_width    [microns [[[ord::get_db_tech] findLayer $pin_layer] getWidth]]
+set pin_inset    4.0
+set quarter      [expr {($core_width - 2 * $pin_inset) / 4}]
+
+for {set pipe 0} {$pipe < 4} {incr pipe} {
+    set names [concat \
+        [bits pipe_occupancy [expr {12 * $pipe}] 12] \
+        [bits pipe_ready $pipe 1] \
+        [bits pipe_valid [expr {4 * $pipe}] 4] \
+        [bits pipe_bus [expr {512 * $pipe}] 512]]
+    set start [expr {$row_x + $pin_inset + $pipe * $quarter}]
+    set gap   [expr {$quarter / [llength $names]}]
+    set index 0
+    foreach name $names {
+        set track [expr {round(($start + ($index + 0.5) * $gap - $track_origin) / $track_step)}]
+        set x [expr {$track_origin + $track * $track_step}]
+        place_pin -pin_name $name -layer $pin_layer -location [list $x $die_height] \
+            -pin_size [list $pin_width [expr {8 * $pin_width}]] -force_to_die_boundary
+        incr index
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Register port, clocks, resets and test on the west edge of the band
+# ---------------------------------------------------------------------------
+
+set names [lmap port [get_ports $west_pins] { get_name $port }]
+set_io_pin_constraint -pin_names $names -region left:$band_bottom-[expr {$row_y + $core_height}]
+
+place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver
+
+# ---------------------------------------------------------------------------
+# Checkpoint
+# ---------------------------------------------------------------------------
+
+report_design_area
+write_db  $build_dir/2_floorplan.odb
+write_def $build_dir/2_floorplan.def

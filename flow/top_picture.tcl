@@ -1,0 +1,14 @@
+# ============================================================================
+# top_picture.tcl: layout picture of the top's DEF
+# ============================================================================
+
+set level $::env(LEVEL)
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/$level.cfg.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
