@@ -51,7 +51,8 @@ set_clock_latency 0 [all_clocks]
 # Build
 # ---------------------------------------------------------------------------
 
-synthesize -effort $synth_effort
+# the inner stages guide eqcheck and leave the netlist as it is
+synthesize -effort $synth_effort -stages $build_dir/synth_stages
 
 report_results                    > $build_dir/reports/synth_results.txt
 report_cell_usage                 > $build_dir/reports/synth_cells.txt

@@ -13,6 +13,9 @@ LAYOUT_RUN    = $(LAYOUT_TOOL) -exit
 # pictures: OpenROAD, which reads DEF
 PICTURE_RUN   = QT_QPA_PLATFORM=offscreen openroad -exit
 
+# GDS merge: KLayout's Python module
+GDS_RUN       = $(PYTHON_EXE)
+
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
 
 # laypnr's tree builder trades skew for slack unless bounded; the bound (ps)

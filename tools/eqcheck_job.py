@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eqcheck_job.py: netlist copy and eqcheck job file
+# ============================================================================
+
+import argparse
+import os
+import re
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--top", required=True)
+parser.add_argument("--inputs", required=True, help="folder one below the job's")
+parser.add_argument("--remove-port", action="append", default=[])
+parser.add_argument("--clocks", required=True)
+parser.add_argument("--constants", action="append", default=[])
+parser.add_argument("--lib", action="append", default=[])
+parser.add_argument("--wall", type=int, required=True)
+parser.add_argument("--threads", type=int, default=4)
+args = parser.parse_args()
+
+# ---------------------------------------------------------------------------
+# Netlist copy without the removed outputs
+# ---------------------------------------------------------------------------
+
+# A removed output stays as a wire, so its drivers keep their load.
+text = open(args.netlist).read()
+header = re.search(r"module\s+" + re.escape(args.top) + r"\s*\((.*?)\);", text, re.S)
+if not header:
+    raise SystemExit(f"eqcheck_job: no module {args.top} in {args.netlist}")
+ports = [name.strip() for name in header.group(1).split(",")]
+for port in args.remove_port:
+    if port not in ports:
+        raise SystemExit(f"eqcheck_job: {args.top} has no port {port}")
+kept = [name for name in ports if name not in args.remove_port]
+body_start = header.end()
+body = text[body_start:]
+for port in args.remove_port:
+    body, count = re.subn(r"\boutput(\s*\[[^\]]*\])?\s+" + re.escape(port) + r"\s*;",
+                          lambda match: "wire" + (match.group(1) or "") + " " + port + ";",
+                          body, count=1)
+    if count != 1:
+        raise SystemExit(f"eqcheck_job: no output declaration of {port}")
+text = (text[:header.start()] + f"module {args.top} (" + ", ".join(kept) + ");"
+        + body)
+netlist_copy = os.path.join(args.inputs, "netlist.v")
+with open(netlist_copy, "w") as handle:
+    handle.write(text)
+
+# ---------------------------------------------------------------------------
+# Job file, paths from the job's folder
+# ---------------------------------------------------------------------------
+
+folder = os.path.basename(os.path.normpath(args.inputs))
+constants = ", ".join(item.replace("=", ": ") for item in args.constants)
+clocks = ", ".join(f"'{name}'" for name in args.clocks.split())
+libraries = ", ".join(f"'{os.path.realpath(lib)}'" for lib in args.lib)
+print(f"""input_paths:
+  - ['{folder}/reference.v', '{folder}/reference.v.boxes']
+  - ['{folder}/netlist.v', '{folder}/reference.v.boxes']
+verilog_design1_top: '{args.top}'
+verilog_design2_top: '{args.top}'
+liberty_files: [{libraries}]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [{clocks}]
+constants: {{{constants}}}
+hints: ['{folder}/stages']
+report_json: 'report.json'
+log_file: 'eqcheck_run.log'
+budget_wall_s: {args.wall}
+threads: {args.threads}""")

@@ -1,0 +1,79 @@
+# ============================================================================
+# sim.mk: scan shift and reset simulations
+# ============================================================================
+
+# Included by the Makefile after tools.mk. LEVEL selects the netlist of the
+# scan shift run; the reset run is on the cluster RTL whatever LEVEL says.
+
+SIM_TOOL        := poppy
+SIM_RUN          = $(SIM_TOOL) sim --threads 4
+SIM_SEED        ?= 1
+SIM_BUILD       := build/v1
+
+.PHONY: scan-shift scan-shift-bad scan-netlists reset-x reset-x-bad
+
+# ---------------------------------------------------------------------------
+# Netlists from the latest layout of each level
+# ---------------------------------------------------------------------------
+
+# the last stage that a level has reached
+latest_layout    = $(firstword $(foreach stage,8_final 7_route 6_cts 5_place,$(wildcard build/$(1)/$(stage).odb)))
+
+PARTITION_LAYOUT ?= $(call latest_layout,ilb_port_group)
+CLUSTER_LAYOUT   ?= $(call latest_layout,ilb_cluster)
+
+$(SIM_BUILD)/ilb_port_group.v: $(PARTITION_LAYOUT)
+$(SIM_BUILD)/ilb_cluster.v: $(CLUSTER_LAYOUT)
+
+$(SIM_BUILD)/%.v:
+	@test -n "$^" || { echo "SCAN FAIL no layout of $* to take a netlist from"; exit 1; }
+	mkdir -p $(SIM_BUILD)
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(firstword $^)) $(abspath $@) > $(SIM_BUILD)/write_$*.tcl
+	$(LAYOUT_RUN) -threads 4 $(SIM_BUILD)/write_$*.tcl > $(SIM_BUILD)/write_$*.log 2>&1 || \
+	    { tail -20 $(SIM_BUILD)/write_$*.log; exit 1; }
+
+# the flow's own final netlist where a level has one
+level_netlist    = $(or $(wildcard build/$(1)/8_final.v),$(SIM_BUILD)/$(1).v)
+
+scan-netlists: $(call level_netlist,ilb_port_group) $(if $(CLUSTER_LAYOUT),$(call level_netlist,ilb_cluster))
+
+# ---------------------------------------------------------------------------
+# Scan shift: every chain at the shift period, from an unknown state
+# ---------------------------------------------------------------------------
+
+SCAN_CHAINS_ilb_port_group   := 4
+SCAN_CHAINS_ilb_cluster      := 8
+SCAN_NETLISTS_ilb_port_group := $(call level_netlist,ilb_port_group)
+SCAN_NETLISTS_ilb_cluster    := $(call level_netlist,ilb_cluster) $(call level_netlist,ilb_port_group)
+SCAN_DEFINES_ilb_cluster     := +define+SCAN_CLUSTER
+SCAN_CUT_CHAIN               ?= 1
+
+SCAN_PREPARE = python3 scripts/scan_shift.py --top $(LEVEL) --chains $(SCAN_CHAINS_$(LEVEL)) \
+               $(foreach netlist,$(SCAN_NETLISTS_$(LEVEL)),--netlist $(netlist))
+SCAN_SIM     = $(SIM_RUN) -nospecify $(SCAN_DEFINES_$(LEVEL)) --top scan_shift_tb --seed $(SIM_SEED) -f
+
+scan-shift: $(SCAN_NETLISTS_$(LEVEL))
+	$(SCAN_PREPARE) --out $(SIM_BUILD)/scan/$(LEVEL)
+	$(SCAN_SIM) $(SIM_BUILD)/scan/$(LEVEL)/files.f 2>&1 | tee $(SIM_BUILD)/scan/$(LEVEL)/sim.log
+	grep -q "^SCAN PASS $(SCAN_CHAINS_$(LEVEL)) chains" $(SIM_BUILD)/scan/$(LEVEL)/sim.log
+
+# one chain cut in a netlist copy: that chain must fail and the others pass
+scan-shift-bad: $(SCAN_NETLISTS_$(LEVEL))
+	$(SCAN_PREPARE) --out $(SIM_BUILD)/scan/$(LEVEL).cut --cut $(SCAN_CUT_CHAIN)
+	! $(SCAN_SIM) $(SIM_BUILD)/scan/$(LEVEL).cut/files.f > $(SIM_BUILD)/scan/$(LEVEL).cut/sim.log 2>&1
+	grep "^SCAN" $(SIM_BUILD)/scan/$(LEVEL).cut/sim.log
+	test "$$(grep -c '^SCAN FAIL chain' $(SIM_BUILD)/scan/$(LEVEL).cut/sim.log)" = 1
+	grep -q "^SCAN FAIL chain $(SCAN_CUT_CHAIN) " $(SIM_BUILD)/scan/$(LEVEL).cut/sim.log
+	@echo "SCAN BAD INPUT FAILED AS EXPECTED"
+
+# ---------------------------------------------------------------------------
+# Four-state reset of the cluster RTL
+# ---------------------------------------------------------------------------
+
+RESET_SIM = $(SIM_RUN) --top reset_x_tb --seed $(SIM_SEED) -f
+
+reset-x:
+	RESET_SIM="$(RESET_SIM)" BUILD_DIR=$(abspath $(SIM_BUILD)) bash scripts/reset_x.sh good
+
+reset-x-bad:
+	RESET_SIM="$(RESET_SIM)" BUILD_DIR=$(abspath $(SIM_BUILD)) bash scripts/reset_x.sh bad
