@@ -24,16 +24,22 @@ export SDC       := $(FUNC_SDC)
 export RTL_FILES := $(RTL_LIST)
 
 include tools/tools.mk
+include tools/eqcheck.mk
+
+# the cluster top's targets
+ifneq ($(wildcard tools/ilb_cluster.mk),)
+include tools/ilb_cluster.mk
+endif
 
 FLOW_COMMON  := flow/kit.tcl flow/load.tcl flow/reports.tcl $(CONFIG) $(FUNC_SDC)
 
 # a level may replace a stage's script with flow/LEVEL.STAGE.tcl
 stage_script  = $(firstword $(wildcard flow/$(LEVEL).$(1).tcl) flow/$(1).tcl)
 
-.PHONY: all synth floorplan pdn scan place cts route picture check-floorplan check-floorplan-bad \
-        lint test bench signoff early routed-checks versions clean-level
+.PHONY: all synth floorplan pdn scan place cts route final picture check-floorplan \
+        check-floorplan-bad lint test bench signoff early routed-checks versions clean-level FORCE
 
-all: route
+all: final
 
 # ---------------------------------------------------------------------------
 # Layout flow, one checkpoint a stage
@@ -46,35 +52,86 @@ scan:      $(BUILD)/4_scan.odb
 place:     $(BUILD)/5_place.odb
 cts:       $(BUILD)/6_cts.odb
 route:     $(BUILD)/7_route.odb
+final:     $(BUILD)/8_final.odb $(BUILD)/8_final.gds
 
 # the level's RTL files, as its design description lists them
 $(RTL_LIST): $(DESIGN_JSON)
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
 
-$(BUILD)/1_synth.v: $(RTL_LIST) $(RTL_SOURCES) $(FUNC_SDC) $(CONFIG) flow/kit.tcl tools/synth.tcl
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stage depends on the stamp of its inputs alone. The stamp is checked on
+# every call and rewritten only when an input's content has changed, so new
+# dates (a fresh checkout, a build folder kept from an earlier session) or an
+# upstream stage that ran again to the same result rebuild nothing.
+STAMPS := $(BUILD)/stamps
+
+inputs_synth     = $(RTL_LIST) $(RTL_SOURCES) $(FUNC_SDC) $(CONFIG) flow/kit.tcl tools/synth.tcl
+inputs_floorplan = $(BUILD)/1_synth.v $(call stage_script,floorplan) $(FLOW_COMMON)
+inputs_pdn       = $(BUILD)/2_floorplan.odb $(call stage_script,pdn) $(FLOW_COMMON)
+inputs_scan      = $(BUILD)/3_pdn.odb $(call stage_script,scan) $(FLOW_COMMON)
+inputs_place     = $(BUILD)/4_scan.odb $(call stage_script,place) flow/stitch.tcl $(FLOW_COMMON)
+inputs_cts       = $(BUILD)/5_place.odb $(call stage_script,cts) tools/tools.mk $(FLOW_COMMON)
+inputs_route     = $(BUILD)/6_cts.odb $(call stage_script,route) $(FLOW_COMMON)
+inputs_final     = $(BUILD)/7_route.odb $(call stage_script,final) $(FLOW_COMMON)
+inputs_gds       = $(BUILD)/8_final.def scripts/gds_merge.py
+
+STAGES := synth floorplan pdn scan place cts route final gds
+$(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage).sha256: $$(inputs_$(stage))))
+
+$(STAMPS)/%.sha256: FORCE
+	@python3 scripts/stamp.py $@ $(inputs_$*)
+
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha256
 	$(SYNTH_RUN) 2>&1 | tee $(BUILD)/logs/1_synth.log
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(call stage_script,floorplan) $(FLOW_COMMON)
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha256
 	$(LAYOUT_RUN) $(call stage_script,floorplan) 2>&1 | tee $(BUILD)/logs/2_floorplan.log
 
-$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(call stage_script,pdn) $(FLOW_COMMON)
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sha256
 	$(LAYOUT_RUN) $(call stage_script,pdn) 2>&1 | tee $(BUILD)/logs/3_pdn.log
 
-$(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb $(call stage_script,scan) $(FLOW_COMMON)
+$(BUILD)/4_scan.odb: $(STAMPS)/scan.sha256
 	$(LAYOUT_RUN) $(call stage_script,scan) 2>&1 | tee $(BUILD)/logs/4_scan.log
 
-$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb $(call stage_script,place) flow/stitch.tcl $(FLOW_COMMON)
+$(BUILD)/5_place.odb: $(STAMPS)/place.sha256
 	$(LAYOUT_RUN) $(call stage_script,place) 2>&1 | tee $(BUILD)/logs/5_place.log
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb $(call stage_script,cts) $(FLOW_COMMON)
+$(BUILD)/6_cts.odb: $(STAMPS)/cts.sha256
 	$(LAYOUT_RUN) $(call stage_script,cts) 2>&1 | tee $(BUILD)/logs/6_cts.log
 
-$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb $(call stage_script,route) $(FLOW_COMMON)
+$(BUILD)/7_route.odb: $(STAMPS)/route.sha256
 	$(LAYOUT_RUN) $(call stage_script,route) 2>&1 | tee $(BUILD)/logs/7_route.log
 
-picture: $(BUILD)/5_place.odb
-	PICTURE_DEF=$(BUILD)/5_place.def PICTURE_PNG=$(BUILD)/5_place.png PICTURE_RESOLUTION=0.1 \
+# fill, checks, database, DEF, netlist and a SPEF a corner
+$(BUILD)/8_final.odb $(BUILD)/8_final.def &: $(STAMPS)/final.sha256
+	$(LAYOUT_RUN) $(call stage_script,final) 2>&1 | tee $(BUILD)/logs/8_final.log
+
+# The register files have no layout of their own: they stay empty cells, and
+# sign-off treats them as black boxes.
+$(BUILD)/8_final.gds: $(STAMPS)/gds.sha256
+	$(GDS_RUN) scripts/gds_merge.py --def $(BUILD)/8_final.def --top $(LEVEL) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach lef,$(KIT_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(KIT_GDS),--gds $(gds)) \
+	    --empty 'fakeregfile_.*' --out $@ 2>&1 | tee $(BUILD)/logs/8_gds.log
+
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+KIT_GDS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+picture: $(BUILD)/8_final.odb
+	PICTURE_DEF=$(BUILD)/8_final.def PICTURE_PNG=$(BUILD)/8_final.png PICTURE_RESOLUTION=0.25 \
 	    $(PICTURE_RUN) flow/picture.tcl
 
 clean-level:
@@ -108,9 +165,9 @@ routed-checks: $(BUILD)/7_route.odb
 	signoff run signoff/$(LEVEL).toml --only $(ROUTED_CHECKS) -D layout=7_route -j 4 \
 	    --out build/signoff/$(LEVEL).route
 
-signoff:
-	@echo "make signoff: the final stage (GDS merge, hand-off LEF, Liberty, netlist and SPEF), the top level and eqcheck are not built yet"
-	@exit 1
+# the level rebuilt to GDS, its equivalence check, then the whole sign-off
+signoff: final eqcheck
+	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL)
 
 # ---------------------------------------------------------------------------
 # Checks of the sources

@@ -72,8 +72,7 @@ set_input_delay  {*}$outside -min 0   $scan_inputs
 set_output_delay {*}$outside -max 600 $scan_outputs
 set_output_delay {*}$outside -min 0   $scan_outputs
 
-# scan_en changes only while the slow shift clock runs, several cycles ahead of the
-# at-speed capture pulses, so its tree gets two cycles.
-set_multicycle_path -setup 2 -from [get_ports scan_en]
-# hold stays on the launch edge for the two-cycle setup above
-set_multicycle_path -hold 1 -from [get_ports scan_en]
+# The top ties scan_en low in the functional mode, so scan paths and the clock
+# gates' test enables are off. It switches only under the tester's 100 MHz
+# shift clock, and that switch is timed in neither mode.
+set_case_analysis 0 [get_ports scan_en]

@@ -1,5 +1,5 @@
 # ============================================================================
-# ilb_port_group.func.sdc: partition constraints, scan shift mode
+# ilb_port_group.shift.sdc: partition constraints, scan shift mode
 # ============================================================================
 
 # Times in ps, capacitances in fF.

@@ -6,7 +6,7 @@ set timing_corners {slow fast}
 source $::env(FLOW_DIR)/load.tcl
 
 read_db $build_dir/5_place.odb
-read_sdc $sdc_file
+read_constraints
 source $rc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
@@ -34,7 +34,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$tool_
 
 # port budgets now count from the tree's mean arrival at the registers
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement

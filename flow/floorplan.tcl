@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/load.tcl
 
 read_verilog $build_dir/1_synth.v
 link_design $top_module
-read_sdc $sdc_file
+read_constraints
 source $rc_file
 
 set block [ord::get_db_block]

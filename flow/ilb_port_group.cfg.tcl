@@ -38,7 +38,9 @@ set middle_pins_span    16.0
 # Power grid
 # ---------------------------------------------------------------------------
 
-set strap_pitch_m5      4.32
+# M5 at half the M6 pitch: at 4.32 um the rails and their via stacks to M5
+# dropped 0.42% against the partition's 0.4%, worst among the lane input buffers
+set strap_pitch_m5      2.16
 set strap_offset_m5     1.08
 set strap_pitch_m6      4.32
 set strap_offset_m6     1.08

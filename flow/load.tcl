@@ -28,3 +28,15 @@ foreach corner $timing_corners {
 }
 
 set_thread_count $::env(THREADS)
+
+# ---------------------------------------------------------------------------
+# Constraints for the flow
+# ---------------------------------------------------------------------------
+
+# The functional SDC holds scan_en low. The flow frees it again, so that the
+# scan paths get hold repair for the shift mode, and leaves its setup untimed.
+proc read_constraints {} {
+    read_sdc $::sdc_file
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}

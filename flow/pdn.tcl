@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/load.tcl
 
 read_db $build_dir/2_floorplan.odb
-read_sdc $sdc_file
+read_constraints
 
 # ---------------------------------------------------------------------------
 # Supply nets

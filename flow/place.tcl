@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/load.tcl
 
 read_db $build_dir/4_scan.odb
-read_sdc $sdc_file
+read_constraints
 source $rc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells

@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl: global and detailed routing, fill, extracted timing
+# route.tcl: global and detailed routing, extracted timing
 # ============================================================================
 
 set timing_corners {slow fast}
@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/load.tcl
 
 read_db $build_dir/6_cts.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 set_propagated_clock [all_clocks]
 source $rc_file
 set_wire_rc -clock -layer $clock_wire_layer
@@ -38,14 +38,6 @@ report_worst_slack -min
 # ---------------------------------------------------------------------------
 
 detailed_route -output_drc $build_dir/reports/7_route_drc.rpt -verbose 0
-
-# ---------------------------------------------------------------------------
-# Fill
-# ---------------------------------------------------------------------------
-
-filler_placement $filler_cells
-global_connect
-check_placement
 
 write_db  $build_dir/7_route.odb
 write_def $build_dir/7_route.def

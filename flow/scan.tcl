@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/load.tcl
 
 read_db $build_dir/3_pdn.odb
-read_sdc $sdc_file
+read_constraints
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

@@ -18,3 +18,7 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cells,
 13,RTL of 08:29,placement,-66.1,-528,+6.2,,,5921,61.6,19886,decision_new_reg to grant_used[0]; ideal clocks
 13,RTL of 08:29,clock tree,+4.6,0,+4.7,,,6027,,20776,design repair after hold repair
 13,RTL of 08:29,detailed route,+7.6,0,+6.8,0,0,6045,62.9,21123,sign-off slack +9.4 setup +9.3 hold; 12 sign-off checks pass
+top-01,draft of 09:33,placement,-411.6,-527309,-7.7,,,53085,68,69555,ilb_cluster; first floorplan and placement; partition views from its routed database of 07:57; ideal clocks; no timing repair in the flow
+top-01r,draft of 09:33,placement,+22.1,0,,,,,,,ilb_cluster; the same placement with repair_timing -setup in a trial session; ideal clocks
+14,RTL of 09:33,final,+17.8,0,+1.8,0,0,,,21116,sign-off slack; M5 straps 4.32 um; IR 0.417% VDD 0.405% VSS against 0.4%; 25 of 27 checks pass
+15,RTL of 09:33,final,+2.7,0,+10.1,0,0,,,21249,M5 straps 2.16 um; flow slack; whole sign-off stopped on a bench that does not build
