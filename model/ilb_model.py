@@ -217,6 +217,51 @@ def least_loaded(loads):
     return min(range(PIPES), key=lambda pipe: (loads[pipe], pipe))
 
 
+SETTLE_DELAY = 4
+
+
+@dataclass
+class Selector:
+    """Pending grants and offers of the selector, one call a cycle.
+
+    A charged offer is pending from its cycle on. An offer is settled by the
+    report that comes SETTLE_DELAY cycles later: an unused charged offer is
+    refunded, a used uncharged one is charged. A grant leaves the pending
+    count when the occupancy includes its descriptor (retired).
+    """
+    lanes: int = LANES
+    start: int = 0
+    pending: list = field(default_factory=lambda: [0] * PIPES)
+    made: list = field(default_factory=list)
+
+    def loads(self, occupancy):
+        return [occupancy[pipe] + self.pending[pipe] for pipe in range(PIPES)]
+
+    def cycle(self, occupancy, charged, used=None, retired=(0, 0, 0, 0)):
+        """Offers of this cycle, then the charges, settlements and retirements.
+
+        used holds, for each lane, whether its report for the offer made
+        SETTLE_DELAY cycles earlier took the grant.
+        """
+        result = offers(self.loads(occupancy), charged, self.start)
+        self.made.append((result, list(charged)))
+        if len(self.made) > SETTLE_DELAY:
+            old_offers, old_charged = self.made.pop(0)
+            for lane in range(self.lanes):
+                taken = bool(used[lane]) if used is not None else False
+                if old_charged[lane] and not taken:
+                    self.pending[old_offers[lane]] -= 1
+                elif taken and not old_charged[lane]:
+                    self.pending[old_offers[lane]] += 1
+        for lane in range(self.lanes):
+            if charged[lane]:
+                self.pending[result[lane]] += 1
+        for pipe in range(PIPES):
+            self.pending[pipe] -= retired[pipe]
+        self.start = (self.start + 1) % self.lanes
+        return result
+
+
 # ----------------------------------------------------------------------------
 # Pipe occupancy as the bench reports it
 # ----------------------------------------------------------------------------

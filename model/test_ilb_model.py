@@ -194,6 +194,71 @@ def test_eligible_margin():
     assert model.eligible_pipes([0, 14, 14, 14]) == [0]
 
 
+def test_uncharged_lanes_continue_round():
+    charged = [lane in (3, 4, 5) for lane in range(16)]
+    result = model.offers([0, 1, 2, 3], charged, first_lane=3)
+    assert [result[lane] for lane in (3, 4, 5)] == [0, 1, 2]
+    assert [result[lane] for lane in (6, 7, 8, 9, 10)] == [3, 0, 1, 2, 3]
+    assert [result[lane] for lane in (0, 1, 2)] == [1, 2, 3]
+
+
+def test_start_lane_wraps():
+    result = model.offers([0, 0, 9, 0], [False] * 16, first_lane=14)
+    assert model.eligible_pipes([0, 0, 9, 0]) == [0, 1, 3]
+    assert result[14] == 0 and result[15] == 1 and result[0] == 3 and result[1] == 0
+    assert result[13] == 0
+
+
+def test_eligible_boundary():
+    assert model.eligible_pipes([10, 13, 14, 40]) == [0, 1]
+    result = model.offers([10, 13, 14, 40], [False] * 16, first_lane=0)
+    assert result == [0, 1] * 8
+
+
+def test_selector_idle_start_spreads():
+    selector = model.Selector()
+    first = selector.cycle([0] * 4, [False] * 16)
+    assert all(first.count(pipe) == 4 for pipe in range(4))
+    assert selector.pending == [0, 0, 0, 0]
+    assert selector.start == 1
+
+
+def test_selector_charges_refunds_and_late_charges():
+    selector = model.Selector()
+    charged = [lane == 0 for lane in range(16)]
+    offered = selector.cycle([0] * 4, charged)
+    assert offered[0] == 0 and selector.pending == [1, 0, 0, 0]
+
+    # the charge counts in the next cycle's loads
+    second = selector.cycle([0, 0, 0, 0], [False] * 16)
+    assert second[1] == 0
+    for _ in range(2):
+        selector.cycle([0] * 4, [False] * 16)
+
+    # lane 0 left its charged offer unused; lane 5 used an uncharged one
+    used = [lane == 5 for lane in range(16)]
+    selector.cycle([0] * 4, [False] * 16, used=used)
+    assert selector.pending[0] == 0
+    assert selector.pending[offered[5]] == 1 and sum(selector.pending) == 1
+
+    # the descriptor reaches the occupancy and the grant retires
+    retired = [0] * 4
+    retired[offered[5]] = 1
+    selector.cycle([0] * 4, [False] * 16, retired=retired)
+    assert selector.pending == [0, 0, 0, 0]
+
+
+def test_selector_lone_lane_near_least():
+    selector = model.Selector()
+    occupancy = [20, 0, 30, 30]
+    charged = [lane == 7 for lane in range(16)]
+    for _ in range(24):
+        loads = selector.loads(occupancy)
+        offered = selector.cycle(occupancy, charged, used=charged)
+        assert loads[offered[7]] <= min(loads) + 3
+    assert selector.pending == [4, 20, 0, 0]
+
+
 def test_least_loaded_ties_low():
     assert model.least_loaded([3, 1, 1, 2]) == 1
 
