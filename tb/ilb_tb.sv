@@ -29,6 +29,7 @@ module ilb_tb;
   localparam int WINDOW_START = 512;
   localparam int WINDOW_LENGTH = 4096;
   localparam int TIME_MODULUS = 16384;
+  localparam int SWEEP_SLOT_SPACING = 2048;
   localparam int OCCUPANCY_MAX = 4095;
 
   // Cycles after a reset pin falls by which the bench expects the reset at
@@ -240,6 +241,86 @@ module ilb_tb;
 
   function automatic int crc_tag(input logic [31:0] crc);
     return int'(crc[23:9]);
+  endfunction
+
+  // ==========================================================================
+  // Keys of chosen flows
+  // ==========================================================================
+
+  // The hash of a 16-byte key is affine, so a key difference changes
+  // crc[23:0] by a fixed linear map. Two eliminations, one over the key bits
+  // upwards and one downwards, give a key difference for any wanted change.
+  logic [23:0]  hash_column [128];
+  logic [23:0]  basis_vector [2][24];
+  logic [127:0] basis_mask [2][24];
+
+  function automatic void add_hash_column(input int order, input int bit_index);
+    logic [23:0]  vector;
+    logic [127:0] mask;
+    vector = hash_column[bit_index];
+    mask = 128'(1) << bit_index;
+    for (int lead = 23; lead >= 0; lead--) begin
+      if (vector[lead]) begin
+        if (basis_vector[order][lead] == '0) begin
+          basis_vector[order][lead] = vector;
+          basis_mask[order][lead] = mask;
+          return;
+        end
+        vector ^= basis_vector[order][lead];
+        mask ^= basis_mask[order][lead];
+      end
+    end
+  endfunction
+
+  function automatic void build_hash_basis();
+    logic [31:0] zero_crc;
+    zero_crc = crc32_key('0);
+    for (int bit_index = 0; bit_index < 128; bit_index++) begin
+      hash_column[bit_index] = 24'(crc32_key(128'(1) << bit_index) ^ zero_crc);
+    end
+    for (int lead = 0; lead < 24; lead++) begin
+      basis_vector[0][lead] = '0;
+      basis_vector[1][lead] = '0;
+    end
+    for (int step = 0; step < 128; step++) begin
+      add_hash_column(0, step);
+      add_hash_column(1, 127 - step);
+    end
+  endfunction
+
+  // a key difference that changes crc[23:0] by change
+  function automatic logic [127:0] hash_difference(input int order, input logic [23:0] change);
+    logic [127:0] mask;
+    mask = '0;
+    for (int lead = 23; lead >= 0; lead--) begin
+      if (change[lead]) begin
+        change ^= basis_vector[order][lead];
+        mask ^= basis_mask[order][lead];
+      end
+    end
+    if (change != '0) fail("no key difference for a change of the flow hash");
+    return mask;
+  endfunction
+
+  // another key of the same flow, differing from key in bit bit_index
+  function automatic logic [127:0] same_flow_key(input logic [127:0] key, input int bit_index);
+    logic [127:0] other;
+    other = key ^ (128'(1) << bit_index) ^ hash_difference(bit_index < 64 ? 1 : 0, hash_column[bit_index]);
+    if (other[bit_index] == key[bit_index] || ((crc32_key(other) ^ crc32_key(key)) & 32'hFFFFFF) != '0) begin
+      fail($sformatf("no key of the same flow differs in key bit %0d", bit_index));
+    end
+    return other;
+  endfunction
+
+  // a key whose crc[23:0] is flow, near key
+  function automatic logic [127:0] key_of_flow(input logic [127:0] key, input logic [23:0] flow);
+    logic [127:0] other;
+    logic [31:0]  crc;
+    crc = crc32_key(key);
+    other = key ^ hash_difference(0, crc[23:0] ^ flow);
+    crc = crc32_key(other);
+    if (crc[23:0] !== flow) fail($sformatf("key of flow %h not found", flow));
+    return other;
   endfunction
 
   // ==========================================================================
@@ -617,6 +698,18 @@ module ilb_tb;
   int     stall_latency_max = 0;
   longint step_cycle[$];
   int     step_pipe[$];
+  bit     latency_measured = 1;
+
+  // start lane of the selector's offers, once a probe has fixed it
+  longint round_reference_cycle = -1;
+  int     round_reference_lane = 0;
+  int     probes_checked = 0;
+  int     probes_skipped = 0;
+
+  // ready-low cycles of each lane while the sweep bound is watched
+  bit     sweep_watch = 0;
+  longint last_ready_low [LANES];
+  longint bist_rise_at [LANES];
 
   // ==========================================================================
   // Resets seen at the pins
@@ -659,6 +752,7 @@ module ilb_tb;
     gap_setting = 256;
     shift_setting = 8;
     lane_forced_low = '0;
+    round_reference_cycle = -1;
   endfunction
 
   function automatic void on_core_reset_fall();
@@ -798,8 +892,8 @@ module ilb_tb;
 
     // latency
     latency = int'(now - record_transfer[identity]);
-    if (latency > latency_max) latency_max = latency;
-    if (latency < latency_min) latency_min = latency;
+    if (latency_measured && latency > latency_max) latency_max = latency;
+    if (latency_measured && latency < latency_min) latency_min = latency;
     if (latency < LATENCY_UNCONTENDED) begin
       fail($sformatf("descriptor %0d reached pipe %0d %0d cycles after its transfer", identity, pipe, latency));
     end
@@ -1047,10 +1141,22 @@ module ilb_tb;
         fail($sformatf("lane_ready[%0d] high while its lane is disabled", lane));
       end
 
+      // A lane with room and an idle cycle in every sweep interval is held
+      // low only by the forced sweep slot, once in 2,048 cycles at most.
+      if (sweep_watch && checks_armed && !core_in_reset && !lane_forced_low[lane] && !lane_bist_hold[lane] &&
+          lane_ready[lane] === 1'b0) begin
+        if (last_ready_low[lane] >= 0 && now - last_ready_low[lane] < SWEEP_SLOT_SPACING) begin
+          fail($sformatf("lane_ready[%0d] low in cycles %0d and %0d, less than %0d cycles apart", lane,
+                         last_ready_low[lane], now, SWEEP_SLOT_SPACING));
+        end
+        last_ready_low[lane] = now;
+      end
+
       // lane_ready comes back at the end of a BIST, with zeros in the table
       if (lane_bist_hold[lane] && lane_ready[lane] === 1'b1) begin
         lane_bist_hold[lane] = 0;
         bist_ready_rise = now;
+        bist_rise_at[lane] = now;
         if (pending_lookup[lane].size() > 0) fail($sformatf("lane %0d took transfers during its BIST", lane));
         clear_lane_table(lane);
       end
@@ -1384,12 +1490,14 @@ module ilb_tb;
         if (data < low || data > high) begin
           fail($sformatf("NEW_LO lane %0d reads %0d, expected %0d to %0d", lane, data, low, high));
         end
+        cfg_expect(lane_counter_address(lane, OFFSET_NEW + 1), '0, $sformatf("NEW_HI lane %0d", lane));
         cfg_read(lane_counter_address(lane, OFFSET_EVICTIONS), data);
         low = event_evict_sure[lane].size();
         high = low + event_evict_maybe[lane].size();
         if (data < low || data > high) begin
           fail($sformatf("EVICTIONS_LO lane %0d reads %0d, expected %0d to %0d", lane, data, low, high));
         end
+        cfg_expect(lane_counter_address(lane, OFFSET_EVICTIONS + 1), '0, $sformatf("EVICTIONS_HI lane %0d", lane));
       end
     end
     if (with_sent) begin
@@ -1499,10 +1607,128 @@ module ilb_tb;
     end
   endfunction
 
+  function automatic void watch_sweep_slots(input bit enable);
+    sweep_watch = enable;
+    for (int lane = 0; lane < lane_total; lane++) last_ready_low[lane] = -1;
+  endfunction
+
+  // ==========================================================================
+  // Selector round with known loads
+  // ==========================================================================
+
+  // With every lane idle and every grant retired, the loads are the held
+  // occupancies. Sixteen new flowlets transferred in one cycle then take the
+  // eligible pipes in turn from the start lane of their decision cycle.
+  task automatic selector_probe(input int occupancy [PIPES]);
+    int     eligible [$];
+    int     least;
+    int     first;
+    int     start_count;
+    int     found;
+    int     expected;
+    int     pipe_of [LANES];
+    bit     fits [LANES];
+    bit     usable;
+    longint transfer;
+    longint decision;
+    string  pipes;
+
+    least = occupancy[0];
+    for (int pipe = 1; pipe < pipe_total; pipe++) if (occupancy[pipe] < least) least = occupancy[pipe];
+    for (int pipe = 0; pipe < pipe_total; pipe++) if (occupancy[pipe] <= least + 3) eligible.push_back(pipe);
+    occupancy_mode = HELD;
+    for (int pipe = 0; pipe < pipe_total; pipe++) occupancy_held[pipe] = occupancy[pipe];
+    wait_cycles(OCCUPANCY_TO_DECISION + 4);
+
+    // a start lane known from before must have moved since
+    transfer = next_cycle() + 1;
+    if (round_reference_cycle >= 0 && (transfer + DECISION_DELAY - round_reference_cycle) % 4 == 0) transfer++;
+    first = descriptor_count;
+    for (int lane = 0; lane < lane_total; lane++) add_script(lane, new_flow_key(lane), transfer);
+    wait_cycles(int'(transfer - next_cycle()) + 48);
+
+    usable = descriptor_count == first + LANES;
+    for (int identity = first; identity < descriptor_count; identity++) begin
+      if (record_transfer[identity] != transfer || !record_new_sure[identity] || !record_delivered[identity]) begin
+        usable = 0;
+      end else begin
+        pipe_of[record_lane[identity]] = record_pipe[identity];
+      end
+    end
+    if (!usable) begin
+      probes_skipped++;
+      $display("NOTE cycle %0d: selector probe skipped, its transfers were not all new flowlets of one cycle", now);
+      return;
+    end
+    probes_checked++;
+
+    decision = transfer + DECISION_DELAY;
+    start_count = 0;
+    found = -1;
+    for (int start = 0; start < lane_total; start++) begin
+      fits[start] = 1;
+      for (int lane = 0; lane < lane_total; lane++) begin
+        if (pipe_of[lane] != eligible[((lane - start + LANES) % LANES) % eligible.size()]) fits[start] = 0;
+      end
+      if (fits[start]) begin
+        start_count++;
+        found = start;
+      end
+    end
+    pipes = "";
+    for (int lane = 0; lane < lane_total; lane++) pipes = {pipes, $sformatf("%0d", pipe_of[lane])};
+    if (start_count == 0) begin
+      fail($sformatf("new flowlets of lanes 0 to 15 decided in cycle %0d took pipes %s, not a round of eligible pipes %p (occupancy %p)",
+                     decision, pipes, eligible, occupancy));
+    end else if (round_reference_cycle >= 0) begin
+      expected = int'((round_reference_lane + decision - round_reference_cycle) % LANES);
+      if (!fits[expected]) begin
+        fail($sformatf("offers of decision cycle %0d (pipes %s) do not start from lane %0d, one lane a cycle on from lane %0d in cycle %0d",
+                       decision, pipes, expected, round_reference_lane, round_reference_cycle));
+      end
+    end else if (start_count == 1) begin
+      round_reference_cycle = decision;
+      round_reference_lane = found;
+    end
+  endtask
+
+  // Each pipe in turn is put at the edge of the eligible set, so that a
+  // grant left pending on it after the traffic shows.
+  task automatic selector_probes();
+    int base;
+    int occupancy [PIPES];
+
+    set_traffic(16'hFFFF, 0, 0, 0);
+    latency_measured = 0;
+    wait_cycles(30);
+    base = 64 + random_below(512);
+
+    occupancy = '{base, base, base, base};
+    selector_probe(occupancy);
+    occupancy = '{base, base + 2, base + 4, base + 3};
+    selector_probe(occupancy);
+    for (int pipe = 0; pipe < pipe_total; pipe++) begin
+      occupancy = '{base, base, base, base};
+      occupancy[pipe] = base + 3;
+      selector_probe(occupancy);
+    end
+    occupancy = '{base + 4, base, base + 9, base + 1};
+    selector_probe(occupancy);
+    occupancy = '{base + 7, base + 5, base, base + 4};
+    selector_probe(occupancy);
+    occupancy = '{base + 1, base + 3, base + 2, base + 4};
+    selector_probe(occupancy);
+
+    latency_measured = 1;
+    stop_traffic();
+    follow_occupancy();
+  endtask
+
   task automatic finish_run();
     finishing = 1;
-    $display("RUN %s seed %0d: %0d cycles, %0d descriptors, latency %0d to %0d, %0d lookups left open by tick timing",
-             test_name, seed, next_cycle(), descriptor_count, latency_min, latency_max, lookups_unsure);
+    $display("RUN %s seed %0d: %0d cycles, %0d descriptors, latency %0d to %0d, %0d lookups left open by tick timing, %0d of %0d selector probes checked",
+             test_name, seed, next_cycle(), descriptor_count, latency_min, latency_max, lookups_unsure,
+             probes_checked, probes_checked + probes_skipped);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1545,7 +1771,10 @@ module ilb_tb;
 
   task automatic test_latency();
     power_up(0);
-    follow_occupancy();
+    watch_sweep_slots(1);
+
+    // the first offers after reset, every load equal
+    selector_probes();
 
     // mixed hits and new flowlets
     room_known_limit = 2;
@@ -1560,6 +1789,9 @@ module ilb_tb;
     wait_cycles(1000);
     drain(2000);
     room_known_limit = 0;
+    room_unknown_limit = 0;
+    selector_probes();
+    watch_sweep_slots(0);
     $display("FIGURE lane_to_pipe_cycles %0d", latency_max);
     check_counters(16'h00FF, 1);
   endtask
@@ -1631,6 +1863,7 @@ module ilb_tb;
     real idle_start_ns;
     real idle_end_ns;
     power_up(0);
+    watch_sweep_slots(1);
 
     // sparse new flowlets among hits, small occupancy differences
     lowest = random_below(PIPES);
@@ -1672,6 +1905,7 @@ module ilb_tb;
     idle_end_ns = $realtime / 1.0ns;
     $display("FIGURE idle_start_ns %0.1f", idle_start_ns);
     $display("FIGURE idle_end_ns %0.1f", idle_end_ns);
+    watch_sweep_slots(0);
 
     // register access to a partition that has been idle throughout
     cfg_expect(group_address(5, OFFSET_LANE_ENABLE), 32'h3, "LANE_ENABLE group 5");
@@ -1685,6 +1919,7 @@ module ilb_tb;
     lane_forced_low[11] = 0;
     cfg_write_register(group_address(5, OFFSET_LANE_ENABLE), 32'h3);
     wait_lanes_ready(200);
+    selector_probes();
     check_counters(16'h1111, 1);
   endtask
 
@@ -1722,6 +1957,7 @@ module ilb_tb;
     drain(3000);
     room_known_limit = 0;
     room_unknown_limit = 0;
+    selector_probes();
     $display("FIGURE stall_ready_pipe_cycles %0d", stall_latency_max);
     check_counters(16'hF00F, 1);
   endtask
@@ -1744,6 +1980,25 @@ module ilb_tb;
     bit running;
 
     power_up(0);
+
+    // Sets fresh from the table initialization hold invalid ways of tag 0.
+    // A key of tag 0 must still take way 0, which the eviction that follows
+    // shows: within one tick the tie goes to way 0, so the key is evicted.
+    traffic_lanes = 16'hFFFF;
+    cycle = next_cycle() + 10;
+    for (int lane = 0; lane < lane_total; lane++) begin
+      set_index = random_below(SETS);
+      triple[0] = key_of_flow(fresh_key(lane), {15'd0, 9'(set_index)});
+      triple[1] = key_in_set(lane, set_index, 0, -1);
+      triple[2] = key_in_set(lane, set_index, 0, crc_tag(crc32_key(triple[1])));
+      add_script(lane, triple[0], cycle);
+      add_script(lane, triple[1], cycle + 1);
+      add_script(lane, triple[2], cycle + 2);
+      add_script(lane, triple[0], cycle + 3);
+    end
+    wait_scripts(200);
+    wait_cycles(40);
+
     set_tick_shift(0);
     set_gap(4000);
     wait_cycles(300);
@@ -1808,6 +2063,22 @@ module ilb_tb;
         end
         cycle += 20;
       end
+
+      // Keys of one flow that differ in one key bit, for every key bit, and
+      // keys whose flows differ in one bit of crc[23:0], for every such bit.
+      // Each hash bit must depend on exactly its own key bits.
+      for (int bit_index = 0; bit_index < 128; bit_index++) begin
+        single = new_flow_key(lane);
+        add_script(lane, single, cycle);
+        add_script(lane, same_flow_key(single, bit_index), cycle + 1 + bit_index % 3);
+        cycle += 3 + bit_index % 3;
+      end
+      for (int bit_index = 0; bit_index < 24; bit_index++) begin
+        single = new_flow_key(lane);
+        add_script(lane, single, cycle);
+        add_script(lane, single ^ hash_difference(0, 24'(1) << bit_index), cycle + 1 + bit_index % 3);
+        cycle += 3 + bit_index % 3;
+      end
     end
 
     // the least-loaded pipe moves, so that a lost update shows as a pipe change
@@ -1828,7 +2099,7 @@ module ilb_tb;
       end
     join
     drain(3000);
-    follow_occupancy();
+    selector_probes();
     check_counters(16'hFFFF, 1);
   endtask
 
@@ -2184,11 +2455,129 @@ module ilb_tb;
     wait_lanes_ready(300);
   endtask
 
+  function automatic void check_lane_low_between(input int lane, input longint from, input longint to);
+    for (longint cycle = from; cycle < to; cycle++) begin
+      if (cycle > 0 && lane_ready_at[cycle % HISTORY][lane] !== 1'b0) begin
+        fail($sformatf("lane_ready[%0d] high in cycle %0d, during the BIST of its partition", lane, cycle));
+        break;
+      end
+    end
+  endfunction
+
+  // START in every partition, each injecting into one memory; a pipe held
+  // not ready meanwhile keeps descriptors in the partitions' buffers
+  task automatic bist_round(input int inject_memory [GROUPS], input int held_pipe);
+    logic [31:0] status;
+    logic [31:0] expected;
+    longint      started [GROUPS];
+    bit          holding [GROUPS];
+    bit          seen_waiting [GROUPS];
+    bit          seen_running [GROUPS];
+    bit          finished [GROUPS];
+    int          left;
+    int          sweeps;
+
+    follow_occupancy();
+    set_traffic(16'hFFFF, 100, 90, 6);
+    wait_cycles(200);
+    if (held_pipe >= 0) begin
+      ready_low_mask[held_pipe] = 1;
+      occupancy_override[held_pipe] = 4000;
+      wait_cycles(100);
+    end
+
+    for (int group = 0; group < group_total; group++) begin
+      cfg_write_register(group_address(group, OFFSET_BIST_CONTROL), 32'h11 | (32'(inject_memory[group]) << 8));
+      started[group] = access_ack_cycle;
+      wait_cycles(ENABLE_LIMIT + 1);
+      for (int side = 0; side < 2; side++) begin
+        if (lane_ready[2 * group + side] !== 1'b0) begin
+          fail($sformatf("lane_ready[%0d] high %0d cycles after START", 2 * group + side, ENABLE_LIMIT + 1));
+        end
+        bist_rise_at[2 * group + side] = -1;
+        lane_bist_hold[2 * group + side] = 1;
+      end
+
+      // a partition that still holds a descriptor for the stopped pipe must wait for it
+      holding[group] = 0;
+      for (int identity = 0; identity < descriptor_count; identity++) begin
+        if (record_lane[identity] / 2 == group && !record_lossable[identity] && !record_delivered[identity] &&
+            record_flowlet[identity] >= 0 && held_pipe >= 0 && flowlet_pipe[record_flowlet[identity]] == held_pipe) begin
+          holding[group] = 1;
+        end
+      end
+      seen_waiting[group] = 0;
+      seen_running[group] = 0;
+      finished[group] = 0;
+    end
+
+    left = GROUPS;
+    sweeps = 0;
+    while (left > 0 && sweeps < 60) begin
+      for (int group = 0; group < group_total; group++) begin
+        if (!finished[group]) begin
+          cfg_read(group_address(group, OFFSET_BIST_STATUS), status);
+          if (bist_rise_at[2 * group] >= 0 && access_request_cycle > bist_rise_at[2 * group] && !status[2]) begin
+            fail($sformatf("lane_ready of group %0d rose in cycle %0d but BIST_STATUS reads %h later", group,
+                           bist_rise_at[2 * group], status));
+          end
+          if (status[0] && status[1]) fail($sformatf("group %0d BIST_STATUS %h: WAITING and RUNNING together", group, status));
+          if (status[2] && (status[0] || status[1])) fail($sformatf("group %0d BIST_STATUS %h: DONE with WAITING or RUNNING", group, status));
+          if ((status[0] || status[1]) && (status[3:2] != 0 || status[27:16] != 0)) begin
+            fail($sformatf("group %0d BIST_STATUS %h: a result shown before the end of the test", group, status));
+          end
+          if (status[0]) begin
+            if (seen_running[group]) fail($sformatf("group %0d BIST_STATUS back to WAITING after RUNNING", group));
+            seen_waiting[group] = 1;
+          end
+          if ((status[1] || status[2]) && !seen_running[group]) begin
+            for (int identity = 0; identity < descriptor_count; identity++) begin
+              if (record_lane[identity] / 2 == group && !record_lossable[identity] &&
+                  (!record_delivered[identity] || record_delivery[identity] > access_ack_cycle)) begin
+                fail($sformatf("descriptor %0d of group %0d still held when BIST left WAITING", identity, group));
+                break;
+              end
+            end
+          end
+          if (status[1] || status[2]) seen_running[group] = 1;
+          if (status[2]) begin
+            finished[group] = 1;
+            left--;
+            expected = BIST_DONE | BIST_FAIL | (32'h1 << (16 + inject_memory[group]));
+            if (status !== expected) begin
+              fail($sformatf("group %0d BIST_STATUS %h after INJECT on memory %0d, expected %h", group, status,
+                             inject_memory[group], expected));
+            end
+            if (held_pipe >= 0 && holding[group] && !seen_waiting[group]) begin
+              fail($sformatf("group %0d BIST_STATUS never showed WAITING while a pipe held its descriptors", group));
+            end
+            cfg_expect(group_address(group, OFFSET_BIST_CONTROL), 32'h10 | (32'(inject_memory[group]) << 8),
+                       $sformatf("BIST_CONTROL of group %0d after the test", group));
+            for (int side = 0; side < 2; side++) begin
+              check_lane_low_between(2 * group + side, started[group] + ENABLE_LIMIT,
+                                     bist_rise_at[2 * group + side] >= 0 ? bist_rise_at[2 * group + side] : next_cycle());
+            end
+          end
+        end
+      end
+
+      // the held pipe restarts after every partition has been seen once
+      sweeps++;
+      if (held_pipe >= 0 && sweeps == 1) begin
+        ready_low_mask[held_pipe] = 0;
+        occupancy_override[held_pipe] = -1;
+      end
+    end
+    if (left > 0) fail($sformatf("%0d partitions never reached BIST DONE", left));
+    wait_lanes_ready(300);
+  endtask
+
   task automatic test_bist();
     int group;
     int macro;
     int old_pipe;
     int lowest;
+    int inject [GROUPS];
     logic [127:0] kept [2][4];
 
     power_up(0);
@@ -2248,10 +2637,17 @@ module ilb_tb;
     drain(3000);
     check_counters(16'h3 << (2 * group), 1);
 
-    // then in each other memory of the partition
-    for (int other = 1; other < 12; other++) begin
-      bist_wait(group, 1, (macro + other) % 12, 0);
-    end
+    // Every partition at once, first with a stopped pipe holding their
+    // descriptors and then in traffic. Between them the two rounds inject a
+    // fault into every memory number, and a table memory in every partition.
+    for (int partition = 0; partition < GROUPS; partition++) inject[partition] = partition;
+    bist_round(inject, random_below(PIPES));
+    wait_cycles(100);
+    for (int partition = 0; partition < GROUPS; partition++) inject[partition] = 8 + partition % 4;
+    bist_round(inject, -1);
+    drain(3000);
+    selector_probes();
+    check_counters(16'hFFFF, 1);
   endtask
 
   // ==========================================================================
@@ -2584,6 +2980,8 @@ module ilb_tb;
       pool_limit[lane] = 0;
       avoid_budget[lane] = 0;
       lane_transfers[lane] = 0;
+      last_ready_low[lane] = -1;
+      bist_rise_at[lane] = -1;
       for (int pipe = 0; pipe < pipe_total; pipe++) last_delivered[lane][pipe] = -1;
     end
     for (int pipe = 0; pipe < pipe_total; pipe++) begin
@@ -2613,6 +3011,7 @@ module ilb_tb;
         crc32_key(128'h0) !== 32'hECBB4B55) begin
       fail("flow hash model disagrees with zlib crc32");
     end
+    build_hash_basis();
 
     case (test_name)
       "full_load":    watchdog_cycles = 12000;
