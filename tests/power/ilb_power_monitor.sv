@@ -39,19 +39,20 @@ module ilb_power_monitor (
   real    window_to_ns = -1.0;
   longint cycle = 0;
   longint window_cycles = 0;
-  bit     in_window;
 
   initial begin
     void'($value$plusargs("window_from_ns=%f", window_from_ns));
     void'($value$plusargs("window_to_ns=%f", window_to_ns));
   end
 
+  function automatic bit in_window();
+    return ($realtime / 1ns >= window_from_ns) && ($realtime / 1ns < window_to_ns);
+  endfunction
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (in_window) window_cycles <= window_cycles + 1;
+    if (in_window()) window_cycles <= window_cycles + 1;
   end
-
-  always @(*) in_window = ($realtime / 1ns >= window_from_ns) && ($realtime / 1ns < window_to_ns);
 
   // ==========================================================================
   // Counts, macros 0-3 table banks, 4-5 buffer halves
@@ -117,7 +118,7 @@ module ilb_power_monitor (
     for (int index = 0; index < 6; index++) begin
       if (read_enable[index]) begin
         reads[index]++;
-        if (in_window) window_reads[index]++;
+        if (in_window()) window_reads[index]++;
         if (bist_active) begin
           bist_reads[index]++;
           if (!(index < 4 ? bist_table_read_enable : bist_buffer_read_enable)) reads_unowned++;
@@ -131,7 +132,7 @@ module ilb_power_monitor (
 
       if (write_enable[index]) begin
         writes[index]++;
-        if (in_window) window_writes[index]++;
+        if (in_window()) window_writes[index]++;
         if (bist_active) begin
           bist_writes[index]++;
           if (!(index < 4 ? bist_table_write_enable : bist_buffer_write_enable)) writes_unowned++;
