@@ -24,6 +24,7 @@ export SDC       := $(FUNC_SDC)
 export RTL_FILES := $(RTL_LIST)
 
 include tools/tools.mk
+-include tools/sim.mk
 include tools/eqcheck.mk
 
 # the cluster top's targets
