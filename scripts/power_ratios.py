@@ -5,6 +5,7 @@
 
 import argparse
 import concurrent.futures
+import json
 import os
 import re
 import subprocess
@@ -22,6 +23,24 @@ ANNOTATION_MIN = 0.95
 def fail(message):
     print(f"POWER FAIL: {message}")
     sys.exit(1)
+
+
+def build_simulator(netlist, bench, work):
+    """The bench with every partition at gate level, the top in RTL."""
+    files = json.load(open("design.json"))["files"]
+    files = [name for name in files if name != "rtl/ilb_port_group.v"]
+    cells = os.path.join(work, "cells.v")
+    subprocess.run([sys.executable, "tests/power/cell_models.py", "--netlist", netlist,
+                    "--kit", os.path.join(os.environ["PLATFORM_DIR"], "verilog", "stdcell"), "--out", cells], check=True)
+    command = ["verilator", "--binary", "--timing", "--trace", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--timescale", "1ns/1ps", "--top-module", "ilb_power_top",
+               "-Mdir", os.path.join(work, "sim"), "-o", "ilb_power_top", "tests/power/trace.vlt"]
+    command += files + [netlist, cells, "macros/fakeregfile_128x64.v", "macros/fakeregfile_64x64.v",
+                        "tb/cells/ICGx1_ASAP7_75t_R.v", bench, "tests/power/ilb_power_top.sv"]
+    with open(os.path.join(work, "sim.log"), "w") as handle:
+        if subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode != 0:
+            fail(f"the gate-level bench did not build, see {work}/sim.log")
+    return os.path.join(work, "sim", "ilb_power_top")
 
 
 def run_bench(simulator, plusargs, log, extra=()):
@@ -66,15 +85,20 @@ def power_of(report_dir):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--simulator", required=True)
+    parser.add_argument("--simulator", help="a gate-level bench already built")
+    parser.add_argument("--netlist", default="build/ilb_port_group/8_final.v")
+    parser.add_argument("--bench", default="tb/ilb_tb.sv")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--idle-limit", type=float, default=0.15)
     parser.add_argument("--partial-limit", type=float, default=0.40)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--annotation-min", type=float, default=ANNOTATION_MIN)
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
+    if not args.simulator:
+        args.simulator = build_simulator(args.netlist, args.bench, args.work)
 
     # windows from the bench's figures
     limits = {}
@@ -94,6 +118,9 @@ def main():
                   [f"+dump_file={vcd}", f"+dump_from_ns={start}", f"+dump_to_ns={end}"])
         if not os.path.exists(vcd):
             fail(f"no activity dump for the {window} window")
+        subprocess.run([sys.executable, "tests/power/vcd_pins.py", "--netlist", args.netlist, "--vcd", vcd,
+                        "--scope", "u_group*", "--out", os.path.join(args.work, f"{window}.pins.vcd")], check=True)
+        os.remove(vcd)
 
     # power of every partition instance in every window
     def analyse(job):
@@ -101,7 +128,7 @@ def main():
         report_dir = os.path.join(args.work, f"{window}_group{group}")
         environment = dict(os.environ,
                            POWER_LEVEL="ilb_port_group", POWER_DEF=args.layout, POWER_SPEF=args.spef,
-                           POWER_VCD=os.path.join(args.work, f"{window}.vcd"),
+                           POWER_VCD=os.path.join(args.work, f"{window}.pins.vcd"),
                            POWER_SCOPE=f"ilb_power_top/tb/dut/u_group{group}",
                            POWER_REPORT_DIR=report_dir, THREADS="1")
         with open(report_dir + ".log", "w") as handle:
@@ -123,7 +150,7 @@ def main():
         macros = 0.0
         for group in range(GROUPS):
             groups, coverage = results[(window, group)]
-            if coverage < ANNOTATION_MIN:
+            if coverage < args.annotation_min:
                 fail(f"{window} window, u_group{group}: {100 * coverage:.1f}% of pins annotated")
             cell = groups["Total"] - groups["Macro"]
             cells += cell
