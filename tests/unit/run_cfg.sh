@@ -40,4 +40,4 @@ verilator --binary --timing -j 4 \
 }
 
 "$work/obj/Vilb_cfg_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 | tee "$work/run.log"
-tail -1 "$work/run.log" | grep -q '^BENCH PASS$'
+grep -q '^BENCH PASS$' "$work/run.log" && ! grep -q 'BENCH FAIL' "$work/run.log"
