@@ -22,3 +22,5 @@ top-01,draft of 09:33,placement,-411.6,-527309,-7.7,,,53085,68,69555,ilb_cluster
 top-01r,draft of 09:33,placement,+22.1,0,,,,,,,ilb_cluster; the same placement with repair_timing -setup in a trial session; ideal clocks
 14,RTL of 09:33,final,+17.8,0,+1.8,0,0,,,21116,sign-off slack; M5 straps 4.32 um; IR 0.417% VDD 0.405% VSS against 0.4%; 25 of 27 checks pass
 15,RTL of 09:33,final,+2.7,0,+10.1,0,0,,,21249,M5 straps 2.16 um; flow slack; whole sign-off stopped on a bench that does not build
+16,RTL of 09:33,final,+14.8,0,+7.5,0,0,,,21249,sign-off of run 15's layout (M5 straps 2.16 um): IR met; failed only on the two pending IR rows that no longer failed
+17,RTL of 09:33,final,+14.8,0,+7.5,0,0,,,21249,sign-off of run 15's layout with the IR rows removed: SIGNOFF PASS ilb_port_group (27 passed)

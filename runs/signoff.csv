@@ -1,4 +1,14 @@
 name,figure,value
+ilb_port_group,bench_descriptors_per_cycle,15.9692
+ilb_port_group,bench_idle_end_ns,3834.7
+ilb_port_group,bench_idle_start_ns,2585.2
+ilb_port_group,bench_lane_to_pipe_cycles,12
+ilb_port_group,bench_occupancy_to_choice_cycles,5
+ilb_port_group,bench_partial_end_ns,2485.3
+ilb_port_group,bench_partial_start_ns,1632.3
+ilb_port_group,bench_stall_ready_pipe_cycles,12
+ilb_port_group,bench_window_end_ns,3971.7
+ilb_port_group,bench_window_start_ns,559.8
 ilb_port_group,cell_area_um2,2807.44
 ilb_port_group,core_area_um2,5906.47
 ilb_port_group,die_area_um2,9866.43
@@ -6,6 +16,7 @@ ilb_port_group,excepted_endpoints,0
 ilb_port_group,exceptions,2
 ilb_port_group,hold_slack_ns,0.00745
 ilb_port_group,period_ns,0.833
+ilb_port_group,power_mw,44.2175
 ilb_port_group,setup_slack_ns,0.014819
 ilb_port_group,synth_cells,16907
 ilb_port_group,timed_endpoints,18304
