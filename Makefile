@@ -38,6 +38,7 @@ FLOW_COMMON  := flow/kit.tcl flow/load.tcl flow/reports.tcl $(CONFIG) $(FUNC_SDC
 stage_script  = $(firstword $(wildcard flow/$(LEVEL).$(1).tcl) flow/$(1).tcl)
 
 .PHONY: all synth floorplan pdn scan place cts route final picture check-floorplan \
+        check-top-floorplan check-top-floorplan-bad slvt-share \
         check-floorplan-bad lint test bench signoff early routed-checks versions clean-level FORCE
 
 all: final
@@ -151,6 +152,31 @@ check-floorplan: $(BUILD)/5_place.odb
 check-floorplan-bad:
 	! python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --config $(CONFIG) \
 	    --lef-dir $(PLATFORM_DIR)/lef
+
+# The top's floorplan rules, on its final layout by default
+TOP_CHECK_STAGE ?= 8_final
+
+check-top-floorplan: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb
+	python3 scripts/check_top_floorplan.py --def $(TOP_BUILD)/$(TOP_CHECK_STAGE).def \
+	    --config $(TOP_CONFIG) --lef-dir $(PARTITION_VIEWS)
+
+# The check must report partitions out of order, off the edge, turned or too
+# far apart, a pipe pin on the south edge, a pin on M8 and a wire on M8.
+check-top-floorplan-bad: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb
+	python3 tests/cases/make_bad_top_def.py --def $(TOP_BUILD)/$(TOP_CHECK_STAGE).def \
+	    --out $(TOP_BUILD)/bad_floorplan.def
+	! python3 scripts/check_top_floorplan.py --def $(TOP_BUILD)/bad_floorplan.def --config $(TOP_CONFIG) \
+	    --lef-dir $(PARTITION_VIEWS) > $(TOP_BUILD)/bad_floorplan.txt
+	for rule in orientation order 'south edge' channels 'pipe pins' 'lane pins' 'pin layers' 'routing layers'; do \
+	    grep -q "^FAIL $$rule:" $(TOP_BUILD)/bad_floorplan.txt || { echo "not reported: $$rule"; exit 1; }; \
+	done
+
+# SLVT share of each level's final layout, and of the whole cluster
+slvt-share: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb build/ilb_port_group/8_final.odb
+	python3 scripts/slvt_share.py --def build/ilb_port_group/8_final.def
+	python3 scripts/slvt_share.py --def $(TOP_BUILD)/$(TOP_CHECK_STAGE).def
+	python3 scripts/slvt_share.py --def $(TOP_BUILD)/$(TOP_CHECK_STAGE).def \
+	    --partition-def build/ilb_port_group/8_final.def
 
 # ---------------------------------------------------------------------------
 # Sign-off
