@@ -9,77 +9,136 @@ Power: full, partial and idle load
 1. Method
 =========
 
-The cluster testbench runs with every partition instance replaced by the
-partition's final netlist (``build/ilb_port_group/8_final.v``) and the top in
-RTL. The wrapper ``tests/power/ilb_power_top.sv`` instantiates the testbench
-and dumps one window to a VCD file, and ends the run at the window's end. The
-windows are the ones that the testbench prints:
+The cluster testbench runs in the four-state event simulator with every
+partition instance replaced by the partition's final netlist
+(``build/ilb_port_group/8_final.v``) and the top in RTL. The simulator keeps
+every net of the netlist, so each cell pin of the dump carries its own
+activity. ``tests/power/cell_models.py`` writes the cell models from the kit's
+RVT Verilog, renamed for the L and SL cells. The flip-flops keep the kit's
+tables without their timing section, and every clock gate size uses the
+project's gate model ``tb/cells/ICGx1_ASAP7_75t_R.v``.
 
-=========  ====================  ===================================  ==================
-window     run                   figures                              length
-=========  ====================  ===================================  ==================
-full       ``full_load``         ``window_start_ns``, ``window_end_ns``  4,096 cycles
-partial    ``partial_idle``      ``partial_start_ns``, ``partial_end_ns``  1,024 cycles
-idle       ``partial_idle``      ``idle_start_ns``, ``idle_end_ns``      1,500 cycles
-=========  ====================  ===================================  ==================
+``scripts/power_ratios.py`` first runs ``full_load`` and ``partial_idle`` to
+the end at gate level. Each run must print ``BENCH PASS`` and gives its window
+figures. It then runs each window again, and the wrapper
+``tests/power/ilb_power_top.sv`` dumps the eight partitions from the window's
+start and ends the run at its end. ``scripts/power.tcl`` reads the final DEF
+and SPEF with the typical libraries and the functional SDC (1.2 GHz), reads
+the window's VCD scoped at one partition instance and reports power. The
+script sums the standard-cell power (total less the macro group) of the eight
+instances and compares the ratios with the limits. It fails when a run does
+not pass, a window figure, dump or report is missing, fewer than 95% of the
+pins of any instance are annotated, or a ratio is over its limit.
 
-Verilator folds most combinational cells of the netlist into expressions and
-keeps only some nets and the flip-flops' and clock gates' pins, while OpenSTA's
-``read_vcd`` takes activity by instance and pin. ``tests/power/vcd_pins.py``
-therefore declares every netlist pin whose net survives in the dump as one
-more variable with that net's identifier code. ``scripts/power.tcl`` reads the
-final DEF and SPEF with the typical libraries and the functional SDC (1.2 GHz),
-reads the window's VCD scoped at one partition instance and reports power.
-``scripts/power_ratios.py`` runs the windows, the eight instances in each, sums
-the standard-cell power (total less the macro group) and compares the ratios
-with the specification's limits. It fails when a run does not pass, a window
-figure, dump or report is missing, fewer than 95% of the pins are annotated,
-or a ratio is over its limit.
+The limits are at most 15% of full-load standard-cell power when idle and at
+most 40% at partial load, where partial load is one busy lane in each of four
+partitions (lanes 0, 4, 8 and 12). Each window is measured over its first
+1,024 cycles, to keep a run to about nine minutes on three cores. The windows
+are listed below.
 
-The command used for the figures below was:
+=========  ================  ==========================================  ============  ========
+window     run               figures                                     bench length  measured
+=========  ================  ==========================================  ============  ========
+full       ``full_load``     ``window_start_ns``, ``window_end_ns``      4,096 cycles  1,024
+partial    ``partial_idle``  ``partial_start_ns``, ``partial_end_ns``    1,024 cycles  1,024
+idle       ``partial_idle``  ``idle_start_ns``, ``idle_end_ns``          1,500 cycles  1,024
+=========  ================  ==========================================  ============  ========
+
+The figures below come from this command, which took 9 minutes:
 
 .. code-block:: text
 
-   PLATFORM_DIR=$FLOW_HOME/platforms/asap7 python3 scripts/power_ratios.py \
-       --simulator build/p1/gate_sim/obj/ilb_power_top \
-       --def build/ilb_port_group/8_final.def --spef build/ilb_port_group/8_final_slow.spef \
-       --work build/p1/ratios_70 --jobs 5 --annotation-min 0.70
-
-The bench used was the committed ``tb/ilb_tb.sv``, because the working copy
-did not compile at the time. The SPEF is the final stage's slow-corner
-extraction, the only one written, read with typical cell libraries.
+   taskset -c 12-14 make power
 
 2. Results
 ==========
 
-The standard-cell power of the eight partitions in each window is given
-below. The partitions' figures are estimates, because only 71.5% of the pins
-carry simulated activity (section 4) and the rest is propagated by OpenSTA.
+Every pin of every instance was annotated in every window (83,602 pins of
+83,602). Both gate-level runs passed and printed the same figures and run
+summaries as the RTL in the same simulator (``descriptors_per_cycle``
+15.9617). The standard-cell power of the eight partitions is given below.
 
-=========  ===============  ===============  ===========  =======
-window     cells, busy      cells, other     cells, all   ratio
-           partition        partition        partitions
-=========  ===============  ===============  ===========  =======
-full       16.40 mW         (all busy)       131.20 mW    100%
-partial    9.30 to 9.40 mW  1.92 mW          45.18 mW     34.44%
-idle       (none busy)      2.00 to 2.01 mW  16.04 mW     12.23%
-=========  ===============  ===============  ===========  =======
+=========  =================  ===============  ===========  =======
+window     cells, busy        cells, other     cells, all   ratio
+           partition          partition        partitions
+=========  =================  ===============  ===========  =======
+full       14.68 to 14.71 mW  (all busy)       117.52 mW    100%
+partial    8.46 to 8.48 mW    1.77 to 1.78 mW  40.99 mW     34.87%
+idle       (none busy)        1.87 to 1.94 mW  15.25 mW     12.98%
+=========  =================  ===============  ===========  =======
 
-Both ratios are under the specification's limits (15% idle, 40% partial), for
-the partitions only. The top's standard cells are not included, because the
-top has no final netlist yet. At partial load the busy partitions are
-``u_group0``, ``u_group2``, ``u_group4`` and ``u_group6`` (lanes 0, 4, 8 and 12).
-An idle partition draws 1.02 mW in flip-flops and 0.48 mW in its clock network,
-mostly the ungated input registers, tick counter, reset stages and gate
-enables.
+Both ratios are under their limits, for the partitions only. The lines of the
+summary that decide the result are:
+
+.. code-block:: text
+
+   full     partitions  cells  117.524 mW  macros  633.142 mW  measured 559.8 to 1412.8 ns of 559.8 to 3971.7 ns  unknown at start 0.77%
+   partial  partitions  cells   40.986 mW  macros  167.566 mW  measured 1632.3 to 2485.3 ns of 1632.3 to 2485.3 ns  unknown at start 32.13%
+   idle     partitions  cells   15.253 mW  macros   16.613 mW  measured 2585.2 to 3438.2 ns of 2585.2 to 3834.7 ns  unknown at start 32.13%
+   ratio idle/full      12.98%  limit 15%
+   ratio partial/full   34.87%  limit 40%
+   POWER PASS
+
+The split of one partition (``u_group0``) by group is given below, in mW.
+
+=========  ==========  =============  =====  =======
+window     sequential  combinational  clock  leakage
+=========  ==========  =============  =====  =======
+full       6.78        4.42           3.50   0.011
+partial    4.20        2.14           2.13   0.011
+idle       0.95        0.51           0.49   0.012
+=========  ==========  =============  =====  =======
+
+The idle power of a partition that is never busy (``u_group1``, whole idle
+window) is split by cells below, from ``report_power -instances`` on that
+dump summed by instance name (taken once, outside ``make power``). The lane
+input registers and the lane port
+buffers draw a third of it. The input registers stay on the ungated clock,
+as the specification requires, and the port buffers switch because the
+testbench changes the descriptor and key pins of idle lanes (0.29 mW and
+0.09 mW). A partition that was busy before the idle window draws 0.07 mW more
+than one that never was.
+
+==================================  ========
+cells                               mW
+==================================  ========
+lane input registers (512 flops)    0.61
+clock tree buffers                  0.48
+lane port input buffers             0.39
+tick counter                        0.07
+the rest                            0.32
+all                                 1.86
+==================================  ========
+
+The column "unknown at start" is the share of the partitions' net bits that
+are x at the window's first time step. These are flip-flops without a reset
+that were never loaded, most of them behind a gate that stayed closed. They
+do not toggle in the window.
 
 The macro group of the report comes from the register files' typical Liberty
-alone and is an estimate: 79.1 mW for a partition's 12 macros at full load,
-1.9 mW idle (1.55 mW of it leakage). It is far above the 1.2 mW and 0.8 mW at
-one access a cycle that the specification counts for IR, and is kept out of
-the ratios.
+alone and is an estimate: 79.1 mW for a partition's 12 macros at full load and
+2.1 mW idle (1.55 mW of it leakage). It is far above the specification's
+figures for IR and is kept out of the ratios.
 
-3. Register file enables
+3. Whole windows
+================
+
+``make power POWER_CYCLES=4096 POWER_BUILD=build/pw/whole`` measures the whole
+windows (4,096 cycles at full load, 1,500 idle) in about 10 minutes, with a
+2.8 GB dump at full load. Its figures agree with the 1,024-cycle run to within
+0.7%, as given below. Every pin was again annotated, and the run passed.
+
+=============  ===============  ===============
+figure         1,024 cycles     whole window
+=============  ===============  ===============
+full           117.52 mW        117.70 mW
+partial        40.99 mW         40.99 mW
+idle           15.25 mW         15.15 mW
+idle / full    12.98%           12.87%
+partial/full   34.87%           34.82%
+=============  ===============  ===============
+
+4. Register file enables
 ========================
 
 The bind ``tests/power/ilb_power_bind.sv`` puts ``ilb_power_monitor`` into every
@@ -88,9 +147,9 @@ RTL lane. At each rising edge of the macros' clock it samples ``ren_in`` and
 
 * A table read needs a lookup or sweep in the read stage for that bank
   (``stage2_valid`` and the set's bank bits), and its data must be loaded into
-  the stage 4 register at the next edge of the next cycle. A read whose set has
-  a younger word in flight is counted apart as forwarded: it is performed, but
-  the forwarded word replaces its data.
+  the stage 4 register at the next edge. A read whose set has a younger word in
+  flight is counted apart as forwarded: it is performed, but the forwarded word
+  replaces its data.
 * A table write needs the table initialization, or a pending write-back
   (a decided lookup, or a sweep that clears a way) to that bank.
 * A buffer write needs a descriptor in the first stage (``stage1_valid``).
@@ -100,31 +159,33 @@ RTL lane. At each rising edge of the macros' clock it samples ``ren_in`` and
 * No enable is high while the lane is idle (nothing in flight, buffer empty),
   outside initialization and BIST.
 
-The whole ``full_load`` and ``partial_idle`` runs (RTL) gave the counts below.
+``make power-enables`` runs the whole ``full_load`` and ``partial_idle`` runs on
+the cluster RTL in the simulator, summed over the 16 lanes, with the counts
+below.
 
 ================  ========  =========  ======  =======  ========  =========
 run               used      forwarded  unused  without  without   in idle
                   reads     reads      reads   access   access    lane
                                                (reads)  (writes)
 ================  ========  =========  ======  =======  ========  =========
-``full_load``     233,057   479        0       0        0         0
-``partial_idle``  30,003    3,705      0       0        0         0
+``full_load``     233,088   464        0       0        0         0
+``partial_idle``  30,415    3,725      0       0        0         0
 ================  ========  =========  ======  =======  ========  =========
 
 No macro was enabled in a cycle in which it neither reads nor writes. The
 forwarded reads are real reads whose data is not used. They can be known in
 the read stage (same set in stage 3, stage 4 or the write stage) and
 suppressed there, which would save about 0.2% of table reads at full load and
-11% in the partial workload, whose flows repeat. The rates over the windows
-are given below, per macro and cycle.
+11% in the partial workload, whose flows repeat. The rates over the whole
+windows, per macro and cycle, are given below.
 
 =========  ========================  ======  ======  ===========
 window     macros                    read    write   enable rate
 =========  ========================  ======  ======  ===========
-full       every table bank          0.250   0.250   0.50
-full       every buffer half         0.998   1.000   2.00
-partial    busy lanes, table bank    0.250   0.250   0.50
-partial    busy lanes, buffer half   1.000   1.000   2.00
+full       every table bank          0.250   0.250   0.500
+full       every buffer half         0.998   1.000   1.997
+partial    busy lanes, table bank    0.250   0.250   0.500
+partial    busy lanes, buffer half   1.000   1.000   2.000
 partial    other lanes               0       0       0
 idle       every table bank          0.0002  0       0.0002
 idle       every buffer half         0       0       0
@@ -133,40 +194,73 @@ idle       every buffer half         0       0       0
 The idle reads are the aging sweep. The full-load rates match those that the
 specification uses for IR.
 
-4. IR power
+5. IR power
 ===========
 
 With the specification's macro figures, a partition at full load counts
-16.4 mW of standard cells and 11.2 mW of macros (four table banks at 0.6 mW
-and two buffer halves at 1.6 mW for each lane), 27.6 mW in all. The eight
-partitions count 131.2 mW and 89.6 mW, 220.8 mW in all. The top's own
+14.7 mW of standard cells and 11.2 mW of macros (four table banks at 0.6 mW
+and two buffer halves at 1.6 mW for each lane), 25.9 mW in all. The eight
+partitions count 117.5 mW and 89.6 mW, 207.1 mW in all. The top's own
 full-load power is not measured.
 
-5. Failures
+6. Before and after
+===================
+
+The first method ran the bench in Verilator, which folds most combinational
+cells into expressions, so that only 71.5% of the pins carried simulated
+activity and OpenSTA propagated the rest. That run passed only with the
+annotation limit lowered to 70%. Its figures are compared below with this
+run. The earlier run measured the whole full and idle windows on an older
+copy of the bench.
+
+===================  ==============  ==============
+figure               Verilator       simulator
+===================  ==============  ==============
+pins annotated       71.5%           100.0%
+full, 8 partitions   131.20 mW       117.52 mW
+partial              45.18 mW        40.99 mW
+idle                 16.04 mW        15.25 mW
+idle / full          12.23%          12.98%
+partial / full       34.44%          34.87%
+===================  ==============  ==============
+
+7. Failures
 ===========
 
-The first complete run failed on annotation:
+The first complete Verilator run failed on annotation:
 
 .. code-block:: text
 
    POWER FAIL: full window, u_group0: 39.6% of pins annotated
 
-OpenSTA annotated only the pins of instances that the dump kept as scopes
-(the flip-flops and clock gates) and ignored net variables. ``vcd_pins.py``
-was then added and took the annotation to 71.5%, where the 95% check still
-fails. The remaining pins are on nets that the simulator folded away.
-Building the bench with ``--public-flat-rw`` should keep them. That build was
-started but not completed.
+Pin variables copied from the surviving nets took it to 71.5%, where the 95%
+check still failed. The gate-level bench was then moved to the four-state
+simulator, which reached 100%.
 
-A run with the idle limit set to 10% failed as it should, on the idle ratio
-of 12.23%.
+``make power-bad`` takes the idle window from the ``full_load`` run, which
+prints no idle figures. The script must fail, and it did:
 
-6. Not run
-==========
+.. code-block:: text
 
-* The partition windows at 95% annotation, so the figures above are estimates.
-* The top's standard-cell power, which waits for its final netlist. Its
-  RTL activity does not map onto a synthesized netlist's internal names.
-* The forced-open clock gate case. The ratio limit was used as the bad input
+   cell_models.py: 251 cells written to build/pw/ratios_bad/cells.v
+   POWER FAIL: the run prints no FIGURE idle_start_ns (build/pw/ratios_bad/full_load.log)
+   POWER BAD INPUT FAILED AS EXPECTED
+
+8. Not measured
+===============
+
+* The top's standard cells, because the top has no final netlist yet. The
+  ratios hold for the partitions alone.
+* Glitch power. The simulation has zero delay, so every net changes at most
+  once a step. Glitches grow with activity, so the full-load figure is low and
+  the ratios err on the high side.
+* The typical-corner extraction, which the flow does not write. The SPEF is
+  the final stage's slow-corner extraction (the fast file is the same),
+  read with typical cell libraries.
+* One seed for each workload. The figures of section 2 cover the first
+  1,024 cycles of each window, which section 3 checks against the whole
+  windows.
+* Leakage with the states of the unknown nets, which OpenSTA does not take
+  from the dump.
+* The forced-open clock gate case. A missing window was used as the bad input
   instead.
-* The typical-corner extraction, which the flow does not write.

@@ -54,5 +54,5 @@ read_vcd -scope $scope $activity
 
 file mkdir $report_dir
 report_activity_annotation > $report_dir/annotation.txt
-report_power > $report_dir/power.txt
-report_power -instances [get_cells -filter "is_macro"] > $report_dir/macros.txt
+report_power -digits 5 > $report_dir/power.txt
+report_power -digits 5 -instances [get_cells -filter "is_macro"] > $report_dir/macros.txt

@@ -8,32 +8,16 @@ import os
 import re
 import sys
 
-FLAVOURS = ("L", "R", "SL")
 COMBINATIONAL_FILES = (
     "asap7sc7p5t_AO_RVT_TT_201020.v",
     "asap7sc7p5t_OA_RVT_TT_201020.v",
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
 )
-
-# Verilator has no UDP tables, so the sequential cells get models of their own.
-SCAN_FLOP = """module {name} (QN, D, SE, SI, CLK);
-  output reg QN;
-  input D, SE, SI, CLK;
-  always @(posedge CLK) QN <= ~(SE ? SI : D);
-endmodule
-"""
-
-CLOCK_GATE = """module {name} (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input ENA, SE, CLK;
-  reg enable_latch;
-  /* verilator lint_off LATCH */
-  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;
-  /* verilator lint_on LATCH */
-  assign GCLK = CLK & enable_latch;
-endmodule
-"""
+SEQUENTIAL_FILE = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
+PRIMITIVES = ("altos_dff_err", "altos_dff")
+CLOCK_GATE_FILE = "tb/cells/ICGx1_ASAP7_75t_R.v"
+CLOCK_GATE_CELL = "ICGx1_ASAP7_75t_R"
 
 
 def main():
@@ -45,29 +29,44 @@ def main():
 
     used = set(re.findall(r"^\s+(\w+_ASAP7_75t_(?:L|R|SL))\s", open(args.netlist).read(), re.M))
 
-    # combinational bodies, by base name
+    # The kit ships RVT models only, and every flavour shares its function.
     bodies = {}
     for file_name in COMBINATIONAL_FILES:
         text = open(os.path.join(args.kit, file_name)).read()
         for match in re.finditer(r"^module\s+(\w+)_ASAP7_75t_R\s*(\(.*?^endmodule)", text, re.M | re.S):
-            body = re.sub(r"^\s*specify.*?endspecify\s*$", "", match.group(2), flags=re.M | re.S)
-            bodies[match.group(1)] = body
+            bodies[match.group(1)] = re.sub(r"^\s*specify.*?endspecify\s*$", "", match.group(2),
+                                            flags=re.M | re.S)
+
+    # Flip-flops lose their timing section. Its checks drive the delayed_*
+    # copies of the inputs, which would float, so the function reads the
+    # inputs directly.
+    text = open(os.path.join(args.kit, SEQUENTIAL_FILE)).read()
+    for match in re.finditer(r"^module\s+(SDFH\w+)_ASAP7_75t_R\s*(\(.*?^endmodule)", text, re.M | re.S):
+        body = re.sub(r"^\s*// Timing.*?(?=^endmodule)", "", match.group(2), flags=re.M | re.S)
+        body = re.sub(r"^\s*wire delayed_D, .*$", "", body, flags=re.M)
+        bodies[match.group(1)] = re.sub(r"delayed_(D|SE|SI|CLK)\b", r"\1", body)
+    primitives = [re.search(rf"^primitive {name} .*?^endprimitive", text, re.M | re.S).group(0)
+                  for name in PRIMITIVES]
+
+    # every clock gate size on the project's own gate model
+    clock_gate = open(CLOCK_GATE_FILE).read()
+    clock_gate = clock_gate[clock_gate.index(f"module {CLOCK_GATE_CELL}"):]
 
     models = []
     for name in sorted(used):
-        base, flavour = re.match(r"(\w+)_ASAP7_75t_(L|R|SL)$", name).groups()
-        if base.startswith("SDFH"):
-            models.append(SCAN_FLOP.format(name=name))
-        elif base.startswith("ICG"):
-            models.append(CLOCK_GATE.format(name=name))
+        base = re.match(r"(\w+)_ASAP7_75t_(?:L|R|SL)$", name).group(1)
+        if name == CLOCK_GATE_CELL:
+            continue
+        if base.startswith("ICG"):
+            models.append(clock_gate.replace(f"module {CLOCK_GATE_CELL}", f"module {name}"))
         elif base in bodies:
-            models.append("module " + name + " " + bodies[base] + "\n")
+            models.append(f"module {name} {bodies[base]}\n")
         else:
             sys.exit(f"cell_models.py: no model for {name}")
 
     with open(args.out, "w") as handle:
         handle.write("`timescale 1ns / 1ps\n\n")
-        handle.write("\n".join(models))
+        handle.write("\n\n".join(primitives + models) + "\n")
     print(f"cell_models.py: {len(models)} cells written to {args.out}")
 
 
