@@ -77,3 +77,37 @@ reset-x:
 
 reset-x-bad:
 	RESET_SIM="$(RESET_SIM)" BUILD_DIR=$(abspath $(SIM_BUILD)) bash scripts/reset_x.sh bad
+
+# ---------------------------------------------------------------------------
+# Power from gate-level activity: partitions at full, partial and idle load
+# ---------------------------------------------------------------------------
+
+# One simulator thread a run, because the runs go side by side.
+POWER_BUILD       ?= build/pw
+POWER_JOBS        ?= 3
+POWER_CYCLES      ?= 1024
+POWER_SIM          = $(SIM_TOOL) sim --threads 1 -nospecify --timescale 1ns/1ps
+POWER_PARTITION   := build/ilb_port_group
+POWER_RATIOS       = python3 scripts/power_ratios.py --simulator "$(POWER_SIM)" \
+                     --netlist $(POWER_PARTITION)/8_final.v --def $(POWER_PARTITION)/8_final.def \
+                     --spef $(POWER_PARTITION)/8_final_slow.spef --jobs $(POWER_JOBS) \
+                     --window-cycles $(POWER_CYCLES)
+
+.PHONY: power power-bad power-enables
+
+power: $(POWER_PARTITION)/8_final.v $(POWER_PARTITION)/8_final.def $(POWER_PARTITION)/8_final_slow.spef
+	mkdir -p $(POWER_BUILD)
+	$(POWER_RATIOS) --work $(POWER_BUILD)/ratios 2>&1 | tee $(POWER_BUILD)/power.log
+
+# the idle window taken from a run that has none: the check must fail
+power-bad: $(POWER_PARTITION)/8_final.v
+	mkdir -p $(POWER_BUILD)
+	! $(POWER_RATIOS) --work $(POWER_BUILD)/ratios_bad --run "idle=full_load +seed=1" \
+	    > $(POWER_BUILD)/power_bad.log 2>&1
+	cat $(POWER_BUILD)/power_bad.log
+	grep -q "^POWER FAIL: the run prints no FIGURE idle_start_ns" $(POWER_BUILD)/power_bad.log
+	@echo "POWER BAD INPUT FAILED AS EXPECTED"
+
+# register file enables against their accesses, cluster RTL
+power-enables:
+	python3 tests/power/sram_enables.py --simulator "$(POWER_SIM)" --work $(POWER_BUILD)/enables
