@@ -68,14 +68,10 @@ set_output_delay {*}$core_outside -min 0   $pipe_outputs
 # Test, west edge
 # ---------------------------------------------------------------------------
 
-# Chains 0 to 6 hold clk_core flip-flops and chain 7 the clk_cfg ones. scan_en
-# is timed against clk_core alone; its paths to clk_cfg flip-flops fall under
-# the crossing bound below.
+# Chains 0 to 6 hold clk_core flip-flops and chain 7 the clk_cfg ones.
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
-set_input_delay  {*}$core_outside -max 400 [get_ports scan_en]
-set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
 # The chains reach across the die from the west pins, so the tester's side
 # of a capture cycle is kept short.
 set_input_delay  {*}$core_outside -max 100 $core_scan_inputs
@@ -83,11 +79,14 @@ set_input_delay  {*}$core_outside -min 0   $core_scan_inputs
 set_output_delay {*}$core_outside -max 100 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0   $core_scan_outputs
 
-# scan_en changes only while the slow shift clock runs, several cycles ahead of
-# the at-speed capture pulses, so its tree across the die gets two cycles.
-set_multicycle_path -setup 2 -from [get_ports scan_en]
-# hold stays on the launch edge for the two-cycle setup above
-set_multicycle_path -hold 1 -from [get_ports scan_en]
+# scan_en's delay serves the flow, which frees it for hold repair.
+set_input_delay  {*}$core_outside -max 400 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
+
+# The functional mode holds scan_en low, as the partition's does, so scan
+# paths and the clock gates' test enables are off. scan_en switches only under
+# the tester's 100 MHz shift clock; the switch is timed in neither mode.
+set_case_analysis 0 [get_ports scan_en]
 
 # ---------------------------------------------------------------------------
 # Core reset, west edge
