@@ -32,11 +32,22 @@ read_sdc $view_dir/${level}.abstract.sdc
 set_propagated_clock [all_clocks]
 source $rc_file
 
-# extracted parasitics where the routed database has them beside it
-set spef_file [file rootname $::env(ABSTRACT_SOURCE)].spef
-if {[file exists $spef_file]} {
+# Extracted parasitics where the database has them beside it: the final
+# stage writes one file a corner (the kit's single extraction model serves
+# the typical corner too), the routing stage one for both.
+set spef_root [file rootname $::env(ABSTRACT_SOURCE)]
+set spef_file {}
+foreach candidate [list ${spef_root}_$::env(ABSTRACT_CORNER).spef ${spef_root}_slow.spef ${spef_root}.spef] {
+    if {[file exists $candidate]} {
+        set spef_file $candidate
+        break
+    }
+}
+if {$spef_file ne ""} {
+    puts "abstract: parasitics from $spef_file"
     read_spef $spef_file
 } else {
+    puts "abstract: no parasitics beside the database, placement estimate"
     estimate_parasitics -placement
 }
 
