@@ -294,6 +294,12 @@ The memories are enabled only on access. In the top, the middle and pin
 registers of the gather are gated by the valid bits of the word that they
 hold.
 
+The power targets count standard cells alone, from simulation activity:
+power with every lane idle is at most 15% of full load, and with four of the
+sixteen lanes busy (lanes 0, 4, 8 and 12, the partial-load run) at most 40%.
+No memory is enabled in a cycle in which it neither reads nor writes. At most
+32% of the cells are SLVT cells.
+
 6. Test
 =======
 
@@ -377,9 +383,15 @@ under their partitions in port-group order. The top's logic fills the band
 north of the row: the scheduler and the selector at the middle, the gather
 along the band, and the pin flip-flops along the north edge beside the pipe
 pins, pipe 0 in the west quarter. The band carries the gather's east-west
-wires on M4 and M6 (about 2,100 of them at the middle), which needs about
-110 um of height. The register block, the synchronizers, and the clock and
-test pins are at the west end of the band.
+wires on M2, M4 and M6. The gather joins its two halves' slot buses at the
+middle register, and the output buses leave it again for the four quarters,
+so up to 5,378 nets cross one vertical line of the band (counted on the
+placed top of run top-02), not the 2,100 that a gather with one bus would
+need. At 110 um the band overflowed in global routing (run top-02); the band
+is 151.2 um tall (run top-04 routes globally without overflow). The selector
+and scheduler stand 8 um clear of the partitions' north edge, where the
+partitions' pins enter the band. The register block, the synchronizers, and
+the clock and test pins are at the west end of the band.
 
 The partition is taller than wide. Its outline is sized from its expected
 placed area, 1.4 times the synthesized cell area plus the macros, so that the

@@ -45,17 +45,23 @@ set partition_grid      0.432
 set least_channel       2.0
 set core_margin         1.08
 
-# band north of the partitions for the gather's east-west wires on M4 and M6
-set band_height         110.16
+# Band north of the partitions for the gather's east-west wires on M2, M4 and
+# M6. Up to 5,378 nets cross one line of the band, because both halves' slot
+# buses meet at the middle register and the output buses leave it again: at
+# 110 um, global routing overflowed (run top-02); at 151 um it does not.
+set band_height         151.20
 
 # top's logic kept out of the channels and off the partitions
 set partition_halo      0.54
 
-# pin layers; pipe pins north in four quarters, lane pins under their partitions
+# pin layers; pipe pins north in four quarters; lane pins under their
+# partitions take the layer of the partition pin above them
 set pin_layers_ver      {M5 M7}
 set pin_layers_hor      {M4 M6}
-set lane_pin_layer      M3
 set west_pins           {clk_core clk_cfg rst_core_n rst_cfg_n cfg_* scan_*}
+
+# pipe pins keep this far from the core's west and east ends
+set pipe_pin_inset      4.0
 
 # ---------------------------------------------------------------------------
 # Power grid
@@ -125,3 +131,41 @@ set place_density       0.50
 
 # pin flip-flops of the gather, selector and scheduler, by their port
 set pin_register_rows   16
+
+# ---------------------------------------------------------------------------
+# Timing repair in placement
+# ---------------------------------------------------------------------------
+
+# Placement repairs setup with ideal clocks; the tree and routing repair again.
+set setup_margin        0
+set hold_margin         10
+
+# the estimates of placement and global routing read slews low against extraction
+set slew_margin         10
+set cap_margin          10
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# One tree a clock from the west pins. The partitions' clock pins are sinks
+# with the insertion delay of their timing views (max_clock_tree_path), so the
+# tree reaches them that much earlier than the top's own flip-flops.
+set cts_root_buffer     BUFx16f_ASAP7_75t_L
+set cts_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer    M5
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Over the partitions only M7 is free; the band's logic uses M2 to M7. The
+# router keeps 15% of each layer's tracks in reserve.
+set route_adjustment    0.15
+
+# ---------------------------------------------------------------------------
+# Repair on the routed top
+# ---------------------------------------------------------------------------
+
+set eco_rounds          3
+set eco_hold_margin     5

@@ -95,13 +95,27 @@ proc lane_pin {port} {
     list $partition_prefix[expr {$bit / $width}] "$base\[[expr {$bit % $width}]\]"
 }
 
+# Each pin takes the layer of the partition pin above it (M3 or M5), so that
+# every lane net is one straight wire: with all of them on M3, the nets to
+# the partition's M5 pins changed layer in the 1 um below the partition and
+# left some 5,000 violations on M3 and M4 there (run top-05).
+proc pin_layer {iterm} {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            return [[$shape getTechLayer] getName]
+        }
+    }
+    error "floorplan: [[$iterm getMTerm] getName] has no pin shape"
+}
+
 set lane_ports [lmap port [get_ports {lane_valid* lane_ready* lane_descriptor* lane_key*}] { get_name $port }]
 foreach port $lane_ports {
     lassign [lane_pin $port] inst_name pin_name
-    set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set box [$iterm getBBox]
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set width [microns [expr {[$box xMax] - [$box xMin]}]]
-    place_pin -pin_name $port -layer $lane_pin_layer -location [list $x 0] \
+    place_pin -pin_name $port -layer [pin_layer $iterm] -location [list $x 0] \
         -pin_size [list $width [expr {4 * $width}]] -force_to_die_boundary
 }
 puts "floorplan: [llength $lane_ports] lane pins below their partitions"
@@ -128,8 +142,8 @@ lassign [$pin_grid getGridPatternX 0] track_origin track_count track_step
 set track_origin [microns $track_origin]
 set track_step   [microns $track_step]
 set pin_width    [microns [[[ord::get_db_tech] findLayer $pin_layer] getWidth]]
-set pin_inset    4.0
-set quarter      [expr {($core_width - 2 * $pin_inset) / 4}]
+set pin_inset    $pipe_pin_inset
+set quarter      [expr {$core_width / 4}]
 
 for {set pipe 0} {$pipe < 4} {incr pipe} {
     set names [concat \
@@ -137,8 +151,10 @@ for {set pipe 0} {$pipe < 4} {incr pipe} {
         [bits pipe_ready $pipe 1] \
         [bits pipe_valid [expr {4 * $pipe}] 4] \
         [bits pipe_bus [expr {512 * $pipe}] 512]]
-    set start [expr {$row_x + $pin_inset + $pipe * $quarter}]
-    set gap   [expr {$quarter / [llength $names]}]
+    # the quarter's own span, less the inset at the core's two ends
+    set start [expr {$row_x + $pipe * $quarter + ($pipe == 0 ? $pin_inset : 0)}]
+    set end   [expr {$row_x + ($pipe + 1) * $quarter - ($pipe == 3 ? $pin_inset : 0)}]
+    set gap   [expr {($end - $start) / [llength $names]}]
     set index 0
     foreach name $names {
         set track [expr {round(($start + ($index + 0.5) * $gap - $track_origin) / $track_step)}]

@@ -155,10 +155,19 @@ foreach entry $pin_registers {
 # register block and synchronizers at the west end
 # ---------------------------------------------------------------------------
 
+# The selector and scheduler stand 8 um clear of the partitions' north edge,
+# where the partitions' pins enter the band: against that edge, global
+# routing overflowed there (runs top-02 and top-04). The middle register in
+# each pipe's quarter in place of the middle (run top-03) cut the wires
+# across the middle but missed setup by 114 ps at placement, since every
+# lane's take signal then fans out along the whole band.
+
 set band_bottom [expr {[lindex [lindex [lsort -integer -index 0 \
     [lmap row [$block getRows] { list [[$row getBBox] yMin] }]] 0] 0] / double($dbu)}]
 set middle [expr {[$die dx] / 2.0 / $dbu}]
 
+# Members are registers whose names match one of the regular expressions and
+# that no earlier fence took.
 proc fence {name box patterns} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -169,24 +178,30 @@ proc fence {name box patterns} {
     set members 0
     foreach inst [$block getInsts] {
         # pin registers already stand by their pins
-        if {![is_register $inst] || [$inst isFixed]} continue
+        if {![is_register $inst] || [$inst isFixed] || [$inst getGroup] ne "NULL"} continue
+        # the database escapes the brackets of generated names
+        set inst_name [string map {\\ {}} [$inst getName]]
         foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
+            if {[regexp $pattern $inst_name]} {
                 $group addInst $inst
                 incr members
                 break
             }
         }
     }
+    if {!$members} {
+        error "place: fence $name holds no register"
+    }
     puts "place: fence $name holds $members registers"
 }
 
-fence gather_middle [list [expr {$middle - 30}] [expr {$band_bottom + 30}] [expr {$middle + 30}] [expr {$band_bottom + 80}]] \
-    {u_gather.middle_*}
-fence arbiters [list [expr {$middle - 40}] $band_bottom [expr {$middle + 40}] [expr {$band_bottom + 28}]] \
-    {u_selector.* u_scheduler.*}
-fence register_block [list [expr {[[$block getCoreArea] xMin] / double($dbu)}] $band_bottom 70 [expr {$band_bottom + 100}]] \
-    {u_regs.* u_cfg_port.* u_reset.*}
+set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+fence gather_middle [list [expr {$middle - 30}] [expr {$band_bottom + 40}] [expr {$middle + 30}] [expr {$band_bottom + 90}]] \
+    {^u_gather\.middle_}
+fence arbiters [list [expr {$middle - 40}] [expr {$band_bottom + 8}] [expr {$middle + 40}] [expr {$band_bottom + 36}]] \
+    {^u_selector\. ^u_scheduler\.}
+fence register_block [list $core_west $band_bottom 70 [expr {$band_bottom + 100}]] \
+    {^u_regs\. ^u_cfg_port\. ^u_reset\.}
 
 # ---------------------------------------------------------------------------
 # Global placement
@@ -205,9 +220,12 @@ estimate_parasitics -placement
 repair_design
 
 # ---------------------------------------------------------------------------
-# Legal placement
+# Legal placement, setup repair with ideal clocks
 # ---------------------------------------------------------------------------
 
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 check_placement

@@ -5,10 +5,14 @@
 include = "signoff/ilb_cluster.limits.toml"
 design = "design.json"
 
+# -D layout=7_route judges an earlier stage of the flow
+[vars]
+layout = "8_final"
+
 [files]
 synth = "build/ilb_cluster/1_synth.v"
-def   = "build/ilb_cluster/8_final.def"
-gds   = "build/ilb_cluster/8_final.gds"
+def   = "build/ilb_cluster/$layout.def"
+gds   = "build/ilb_cluster/$layout.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
