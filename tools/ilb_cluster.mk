@@ -12,7 +12,7 @@ TOP_FUNC_SDC    := constraints/$(TOP_LEVEL).func.sdc
 TOP_SHIFT_SDC   := constraints/$(TOP_LEVEL).shift.sdc
 
 # partition database that the top's views are written from
-PARTITION_DB    ?= build/ilb_port_group/7_route.odb
+PARTITION_DB    ?= build/ilb_port_group/8_final.odb
 PARTITION_VIEWS := $(TOP_BUILD)/partition
 PARTITION_LIBS  := $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/ilb_port_group_$(corner).lib)
 
@@ -28,10 +28,38 @@ TOP_ENV = LEVEL=$(TOP_LEVEL) BUILD_DIR=$(TOP_BUILD) FLOW_DIR=flow SDC=$(TOP_FUNC
           RTL_FILES=$(TOP_RTL_LIST) PARTITION_VIEWS=$(PARTITION_VIEWS) THREADS=$(THREADS)
 TOP_COMMON := flow/kit.tcl flow/load.tcl $(TOP_CONFIG) $(TOP_FUNC_SDC) $(PARTITION_LIBS)
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-bumps top-scan top-place top-ir \
-        top-picture top-early top-all
+.PHONY: top-views top-synth top-floorplan top-pdn top-bumps top-scan top-place top-cts \
+        top-route top-final top-gds top-ir top-picture top-early top-routed-checks top-all
 
-top-all: top-place top-ir top-picture
+top-all: top-gds top-ir top-picture
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# As at the partition, a stage depends on the stamp of its inputs alone, and
+# the stamp is rewritten only when an input's content changes.
+TOP_STAMPS := $(TOP_BUILD)/top_stamps
+
+top_inputs_synth     = $(TOP_RTL_LIST) $(wildcard $(TOP_RTL_SOURCES)) $(TOP_COMMON) tools/synth.tcl
+top_inputs_floorplan = $(TOP_BUILD)/1_synth.v flow/top_floorplan.tcl $(TOP_COMMON) $(PARTITION_VIEWS)/ilb_port_group.lef
+top_inputs_pdn       = $(TOP_BUILD)/2_floorplan.odb flow/top_pdn.tcl $(TOP_COMMON)
+top_inputs_bumps     = $(TOP_BUILD)/3_pdn.odb scripts/ir_bumps.tcl $(TOP_CONFIG)
+top_inputs_scan      = $(TOP_BUILD)/3_pdn.odb flow/scan.tcl $(TOP_COMMON)
+top_inputs_place     = $(TOP_BUILD)/4_scan.odb flow/top_place.tcl flow/top_stitch.tcl flow/reports.tcl $(TOP_COMMON) $(TOP_SHIFT_SDC)
+top_inputs_cts       = $(TOP_BUILD)/5_place.odb flow/cts.tcl flow/reports.tcl tools/tools.mk $(TOP_COMMON)
+top_inputs_route     = $(TOP_BUILD)/6_cts.odb flow/top_route.tcl $(TOP_COMMON)
+top_inputs_eco       = $(TOP_BUILD)/7_1_routed.odb flow/top_eco.tcl flow/reports.tcl $(TOP_COMMON)
+top_inputs_final     = $(TOP_BUILD)/7_route.odb flow/final.tcl flow/reports.tcl $(TOP_COMMON)
+top_inputs_gds       = $(TOP_BUILD)/8_final.def build/ilb_port_group/8_final.gds scripts/gds_merge.py
+top_inputs_ir        = $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/bumps/VDD.vsrc flow/top_ir.tcl $(TOP_COMMON)
+top_inputs_views     = $(PARTITION_DB) flow/abstract.tcl constraints/ilb_port_group.func.sdc
+
+TOP_STAGES := synth floorplan pdn bumps scan place cts route eco final gds ir views
+$(foreach stage,$(TOP_STAGES),$(eval $(TOP_STAMPS)/$(stage).sha256: $$(top_inputs_$(stage))))
+
+$(TOP_STAMPS)/%.sha256: FORCE
+	@python3 scripts/stamp.py $@ $(top_inputs_$*)
 
 # ---------------------------------------------------------------------------
 # Partition views, one session a corner
@@ -39,7 +67,7 @@ top-all: top-place top-ir top-picture
 
 top-views: $(PARTITION_LIBS) $(PARTITION_VIEWS)/ilb_port_group.lef
 
-$(PARTITION_VIEWS)/ilb_port_group_%.lib: $(PARTITION_DB) flow/abstract.tcl constraints/ilb_port_group.func.sdc
+$(PARTITION_VIEWS)/ilb_port_group_%.lib: $(TOP_STAMPS)/views.sha256
 	mkdir -p $(TOP_BUILD)/logs
 	LEVEL=ilb_port_group FLOW_DIR=flow SDC=constraints/ilb_port_group.func.sdc THREADS=$(THREADS) \
 	ABSTRACT_SOURCE=$(PARTITION_DB) ABSTRACT_DIR=$(PARTITION_VIEWS) ABSTRACT_CORNER=$* \
@@ -58,7 +86,7 @@ $(TOP_RTL_LIST): design.json
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
 
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL_LIST) $(wildcard $(TOP_RTL_SOURCES)) $(TOP_COMMON) tools/synth.tcl
+$(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth.sha256
 	$(TOP_ENV) $(TOP_PIN) $(SYNTH_RUN) 2>&1 | tee $(TOP_BUILD)/logs/1_synth.log
 
 # ---------------------------------------------------------------------------
@@ -71,21 +99,48 @@ top-bumps:     $(TOP_BUILD)/bumps/VDD.vsrc
 top-scan:      $(TOP_BUILD)/4_scan.odb
 top-place:     $(TOP_BUILD)/5_place.odb
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v flow/top_floorplan.tcl $(TOP_COMMON) $(PARTITION_VIEWS)/ilb_port_group.lef
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha256
 	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_floorplan.tcl 2>&1 | tee $(TOP_BUILD)/logs/2_floorplan.log
 
-$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/top_pdn.tcl $(TOP_COMMON)
+$(TOP_BUILD)/3_pdn.odb: $(TOP_STAMPS)/pdn.sha256
 	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_pdn.tcl 2>&1 | tee $(TOP_BUILD)/logs/3_pdn.log
 
-$(TOP_BUILD)/bumps/VDD.vsrc: $(TOP_BUILD)/3_pdn.odb scripts/ir_bumps.tcl $(TOP_CONFIG)
+$(TOP_BUILD)/bumps/VDD.vsrc: $(TOP_STAMPS)/bumps.sha256
 	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) scripts/ir_bumps.tcl 2>&1 | tee $(TOP_BUILD)/logs/3_bumps.log
 
 # the partition's scan swap serves the top too, with the top's exclusions
-$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb flow/scan.tcl $(TOP_COMMON)
+$(TOP_BUILD)/4_scan.odb: $(TOP_STAMPS)/scan.sha256
 	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/scan.tcl 2>&1 | tee $(TOP_BUILD)/logs/4_scan.log
 
-$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top_place.tcl flow/top_stitch.tcl flow/reports.tcl $(TOP_COMMON) $(TOP_SHIFT_SDC)
+$(TOP_BUILD)/5_place.odb: $(TOP_STAMPS)/place.sha256
 	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_place.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_place.log
+
+# The partition's stages serve the top from here on, with the top's settings.
+top-cts:   $(TOP_BUILD)/6_cts.odb
+top-route: $(TOP_BUILD)/7_route.odb
+top-final: $(TOP_BUILD)/8_final.odb
+top-gds:   $(TOP_BUILD)/8_final.gds
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_STAMPS)/cts.sha256
+	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/cts.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_cts.log
+
+$(TOP_BUILD)/7_1_routed.odb: $(TOP_STAMPS)/route.sha256
+	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_route.log
+
+# repair on extracted parasitics, as an ECO on the routed database
+$(TOP_BUILD)/7_route.odb: $(TOP_STAMPS)/eco.sha256
+	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_eco.log
+
+$(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def &: $(TOP_STAMPS)/final.sha256
+	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/8_final.log
+
+# the partitions' own GDS joins the kit's cells; their register files stay empty
+$(TOP_BUILD)/8_final.gds: $(TOP_STAMPS)/gds.sha256
+	$(GDS_RUN) scripts/gds_merge.py --def $(TOP_BUILD)/8_final.def --top $(TOP_LEVEL) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach lef,$(KIT_LEFS) $(PARTITION_VIEWS)/ilb_port_group.lef,--lef $(lef)) \
+	    $(foreach gds,$(KIT_GDS) build/ilb_port_group/8_final.gds,--gds $(gds)) \
+	    --empty 'fakeregfile_.*' --out $@ 2>&1 | tee $(TOP_BUILD)/logs/8_gds.log
 
 # ---------------------------------------------------------------------------
 # Static IR drop from the bumps, estimated power
@@ -93,7 +148,7 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top_place.tcl flow/top_st
 
 top-ir: $(TOP_BUILD)/reports/ir_VDD.txt
 
-$(TOP_BUILD)/reports/ir_VDD.txt: $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/bumps/VDD.vsrc flow/top_ir.tcl $(TOP_COMMON)
+$(TOP_BUILD)/reports/ir_VDD.txt: $(TOP_STAMPS)/ir.sha256
 	$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(TOP_PIN) openroad -exit flow/top_ir.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_ir.log
 
 # ---------------------------------------------------------------------------
@@ -109,3 +164,12 @@ $(TOP_BUILD)/5_place.png: $(TOP_BUILD)/5_place.odb flow/top_picture.tcl
 top-early: $(TOP_BUILD)/5_place.odb
 	$(TOP_PIN) signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_BUILD)/5_place.def \
 	    --out build/signoff/$(TOP_LEVEL).early
+
+# sign-off's checks that a routed database without GDS allows
+top-routed-checks: $(TOP_BUILD)/7_route.odb
+	$(TOP_PIN) signoff run signoff/$(TOP_LEVEL).toml --only $(ROUTED_CHECKS) -D layout=7_route -j 8 \
+	    --out build/signoff/$(TOP_LEVEL).route
+
+# the whole sign-off of the top, the partition's first
+top-signoff: top-gds
+	$(TOP_PIN) signoff run signoff/$(TOP_LEVEL).toml -j 8 --out build/signoff/$(TOP_LEVEL)
