@@ -39,7 +39,7 @@ stage_script  = $(firstword $(wildcard flow/$(LEVEL).$(1).tcl) flow/$(1).tcl)
 
 .PHONY: all synth floorplan pdn scan place cts route final picture check-floorplan \
         check-top-floorplan check-top-floorplan-bad slvt-share \
-        check-floorplan-bad lint test bench signoff early routed-checks versions clean-level FORCE
+        check-floorplan-bad lint test bench early routed-checks versions clean-level FORCE
 
 all: final
 
@@ -179,6 +179,64 @@ slvt-share: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb build/ilb_port_group/8_final.odb
 	    --partition-def build/ilb_port_group/8_final.def
 
 # ---------------------------------------------------------------------------
+# Flat timing across the levels, one session a mode and corner
+# ---------------------------------------------------------------------------
+
+FLAT_DIR  := build/flat
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).log)
+
+flat_mode   = $(word 1,$(subst -, ,$(1)))
+flat_corner = $(word 2,$(subst -, ,$(1)))
+flat_env    = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(call flat_mode,$(1)) FLAT_CORNER=$(call flat_corner,$(1)) \
+              FLAT_REPORTS=$(FLAT_DIR)/$(1) FLAT_TOP_CONFIG=$(TOP_CONFIG) FLAT_CLOCK_REPORT=1 \
+              FLAT_TOP_NETLIST=$(TOP_BUILD)/8_final.v FLAT_PARTITION_NETLIST=build/ilb_port_group/8_final.v \
+              FLAT_TOP_SPEF=$(TOP_BUILD)/8_final_$(call flat_corner,$(1)).spef \
+              FLAT_PARTITION_SPEF=build/ilb_port_group/8_final_$(call flat_corner,$(1)).spef \
+              FLAT_SDC=constraints/ilb_cluster.$(call flat_mode,$(1)).sdc
+
+$(FLAT_DIR)/%.log: $(TOP_BUILD)/8_final.odb build/ilb_port_group/8_final.odb scripts/flat_timing.tcl scripts/clock_report.tcl
+	mkdir -p $(FLAT_DIR)
+	$(call flat_env,$*) $(TOP_PIN) sta -no_init -exit scripts/flat_timing.tcl > $@.tmp 2>&1; \
+	    status=$$?; mv $@.tmp $@; grep "^FLAT\|^FAIL" $@; test $$status -eq 0 || { mv $@ $@.failed; exit 1; }
+
+# the partition's SPEF left out: the run must fail on the missing input
+flat-timing-bad: $(TOP_BUILD)/8_final.odb build/ilb_port_group/8_final.odb
+	mkdir -p $(FLAT_DIR)
+	! $(call flat_env,func-slow) FLAT_PARTITION_SPEF=$(FLAT_DIR)/missing.spef FLAT_REPORTS=$(FLAT_DIR)/bad \
+	    $(TOP_PIN) sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/bad.log 2>&1
+	grep -q "^FAIL missing input partition_spef" $(FLAT_DIR)/bad.log
+	@echo "FLAT BAD INPUT FAILED AS EXPECTED"
+
+# ---------------------------------------------------------------------------
+# IR maps of each rail, from the sign-off runs' static analysis
+# ---------------------------------------------------------------------------
+
+# drop limits: 0.4% in a partition, 2.0% for the top's own grid and bumps
+IR_LIMIT_ilb_port_group := 0.4
+IR_LIMIT_ilb_cluster    := 2.0
+IR_BIN_ilb_port_group   := 1
+IR_BIN_ilb_cluster      := 4
+
+.PHONY: ir-maps ir-maps-bad
+ir_map = python3 scripts/ir_map.py --voltage build/signoff/$(1)/ir/$(2).voltage.csv --net $(2) \
+         --limit $(IR_LIMIT_$(1)) --bin $(IR_BIN_$(1)) --png build/ir_maps/$(1)_$(2).png || status=1;
+
+ir-maps:
+	mkdir -p build/ir_maps
+	@status=0; $(foreach level,ilb_port_group ilb_cluster,$(foreach net,VDD VSS,$(call ir_map,$(level),$(net)))) \
+	    exit $$status
+
+# a limit of 0.01% must fail
+ir-maps-bad:
+	mkdir -p build/ir_maps
+	! python3 scripts/ir_map.py --voltage build/signoff/ilb_port_group/ir/VDD.voltage.csv --net VDD \
+	    --limit 0.01 --png build/ir_maps/bad.png
+	@echo "IR MAP BAD INPUT FAILED AS EXPECTED"
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
@@ -192,9 +250,45 @@ routed-checks: $(BUILD)/7_route.odb
 	signoff run signoff/$(LEVEL).toml --only $(ROUTED_CHECKS) -D layout=7_route -j 4 \
 	    --out build/signoff/$(LEVEL).route
 
-# the level rebuilt to GDS, its equivalence check, then the whole sign-off
-signoff: final eqcheck
+# one level rebuilt to GDS, its equivalence check, then its whole sign-off
+signoff-level: final eqcheck
 	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL)
+
+# Every level from the sources to GDS and its whole sign-off, the partition
+# first, then the project's own checks of what sign-off does not measure.
+# Each step runs even if an earlier one failed; the target fails if any did.
+SIGNOFF_STEPS := partition top ir-maps scan-partition scan-cluster reset flat floorplans slvt power
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== signoff step $$step"; \
+	    $(MAKE) --no-print-directory signoff-step-$$step || failed="$$failed $$step"; \
+	done; \
+	echo "signoff: failed steps:$${failed:- none}"; test -z "$$failed"
+
+.PHONY: signoff signoff-level $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+signoff-step-partition:
+	$(MAKE) --no-print-directory LEVEL=ilb_port_group signoff-level
+signoff-step-top:
+	$(MAKE) --no-print-directory top-signoff
+signoff-step-scan-partition:
+	$(MAKE) --no-print-directory LEVEL=ilb_port_group scan-shift scan-shift-bad
+signoff-step-scan-cluster:
+	$(MAKE) --no-print-directory LEVEL=ilb_cluster scan-shift scan-shift-bad
+signoff-step-reset:
+	$(MAKE) --no-print-directory reset-x reset-x-bad
+signoff-step-flat:
+	$(MAKE) --no-print-directory flat-timing flat-timing-bad
+signoff-step-floorplans:
+	$(MAKE) --no-print-directory LEVEL=ilb_port_group check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory check-top-floorplan check-top-floorplan-bad
+signoff-step-slvt:
+	$(MAKE) --no-print-directory slvt-share
+signoff-step-power:
+	$(MAKE) --no-print-directory power power-bad power-enables
+signoff-step-ir-maps:
+	$(MAKE) --no-print-directory ir-maps ir-maps-bad
 
 # ---------------------------------------------------------------------------
 # Checks of the sources

@@ -42,19 +42,23 @@ step unit-benches     unit_benches
 step model            python3 -m pytest -q model
 
 # testbench, mutants and the configuration against the locked limits
-step bench-cluster    signoff run signoff/ilb_cluster.toml --only lock,design,bench,mutants
-step bench-partition  signoff run signoff/ilb_port_group.toml --only lock,design,bench,mutants
+step bench-cluster    signoff run signoff/ilb_cluster.toml --only lock,design,bench,coverage,mutants
+step bench-partition  signoff run signoff/ilb_port_group.toml --only lock,design,bench,coverage,mutants
 
-# partition at full size through detailed routing
-step partition-route  make LEVEL=ilb_port_group route
+# partition at full size to GDS
+step partition-final  make LEVEL=ilb_port_group final
 step partition-plan   make LEVEL=ilb_port_group check-floorplan check-floorplan-bad
 step partition-early  make LEVEL=ilb_port_group early
 step partition-routed make LEVEL=ilb_port_group routed-checks
 step partition-equiv  make LEVEL=ilb_port_group eqcheck
 
-# top at full size, as far as its flow goes
+# top at full size through detailed routing, the partition's views inside
 step cluster-place    make top-place
 step cluster-early    make top-early
+step cluster-route    make top-route
+step cluster-routed   make top-routed-checks
+step cluster-plan     make check-top-floorplan check-top-floorplan-bad TOP_CHECK_STAGE=7_route
+step cluster-slvt     make slvt-share TOP_CHECK_STAGE=7_route
 
 echo
 echo "ci: failed steps:${failures:- none}"
