@@ -31,6 +31,7 @@ include tools/eqcheck.mk
 ifneq ($(wildcard tools/ilb_cluster.mk),)
 include tools/ilb_cluster.mk
 endif
+include tools/eqcheck_top.mk
 
 FLOW_COMMON  := flow/kit.tcl flow/load.tcl flow/reports.tcl $(CONFIG) $(FUNC_SDC)
 

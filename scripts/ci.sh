@@ -57,8 +57,10 @@ step cluster-place    make top-place
 step cluster-early    make top-early
 step cluster-route    make top-route
 step cluster-routed   make top-routed-checks
-step cluster-plan     make check-top-floorplan check-top-floorplan-bad TOP_CHECK_STAGE=7_route
-step cluster-slvt     make slvt-share TOP_CHECK_STAGE=7_route
+step cluster-final    make top-final
+step cluster-plan     make check-top-floorplan check-top-floorplan-bad
+step cluster-slvt     make slvt-share
+step cluster-equiv    make top-eqcheck
 
 echo
 echo "ci: failed steps:${failures:- none}"
