@@ -163,6 +163,9 @@ set clock_wire_layer    M5
 # router keeps 15% of each layer's tracks in reserve.
 set route_adjustment    0.15
 
+# detailed routing calls at most, each going on from the last one's wires
+set route_calls         3
+
 # ---------------------------------------------------------------------------
 # Repair on the routed top
 # ---------------------------------------------------------------------------

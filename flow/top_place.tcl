@@ -160,7 +160,9 @@ foreach entry $pin_registers {
 # routing overflowed there (runs top-02 and top-04). The middle register in
 # each pipe's quarter in place of the middle (run top-03) cut the wires
 # across the middle but missed setup by 114 ps at placement, since every
-# lane's take signal then fans out along the whole band.
+# lane's take signal then fans out along the whole band. At 60 x 50 um and
+# 80 x 28 um, the two fences' edges held most of the 227 violations that
+# detailed routing left (run top-06); they are now 90 x 80 um and 120 x 40 um.
 
 set band_bottom [expr {[lindex [lindex [lsort -integer -index 0 \
     [lmap row [$block getRows] { list [[$row getBBox] yMin] }]] 0] 0] / double($dbu)}]
@@ -196,9 +198,9 @@ proc fence {name box patterns} {
 }
 
 set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-fence gather_middle [list [expr {$middle - 30}] [expr {$band_bottom + 40}] [expr {$middle + 30}] [expr {$band_bottom + 90}]] \
+fence gather_middle [list [expr {$middle - 45}] [expr {$band_bottom + 56}] [expr {$middle + 45}] [expr {$band_bottom + 136}]] \
     {^u_gather\.middle_}
-fence arbiters [list [expr {$middle - 40}] [expr {$band_bottom + 8}] [expr {$middle + 40}] [expr {$band_bottom + 36}]] \
+fence arbiters [list [expr {$middle - 60}] [expr {$band_bottom + 8}] [expr {$middle + 60}] [expr {$band_bottom + 48}]] \
     {^u_selector\. ^u_scheduler\.}
 fence register_block [list $core_west $band_bottom 70 [expr {$band_bottom + 100}]] \
     {^u_regs\. ^u_cfg_port\. ^u_reset\.}

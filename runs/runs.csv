@@ -24,3 +24,7 @@ top-01r,draft of 09:33,placement,+22.1,0,,,,,,,ilb_cluster; the same placement w
 15,RTL of 09:33,final,+2.7,0,+10.1,0,0,,,21249,M5 straps 2.16 um; flow slack; whole sign-off stopped on a bench that does not build
 16,RTL of 09:33,final,+14.8,0,+7.5,0,0,,,21249,sign-off of run 15's layout (M5 straps 2.16 um): IR met; failed only on the two pending IR rows that no longer failed
 17,RTL of 09:33,final,+14.8,0,+7.5,0,0,,,21249,sign-off of run 15's layout with the IR rows removed: SIGNOFF PASS ilb_port_group (27 passed)
+top-02,RTL of 09:33,global route,+1.0,0,-25.4,9930,,,,,ilb_cluster band 110 um; placed +22.9 ps after the new setup repair; global routing overflowed: 5378 nets cross one line of the band
+top-03,RTL of 09:33,global route,-142.3,-108904,-28.9,292,,,,,ilb_cluster middle register fenced in each pipe's quarter: placed -113.7 ps (every lane's take signal spans the band) and still overflowed; not kept
+top-04,RTL of 09:33,global route,-18.6,,+8.7,0,,,,,ilb_cluster band 151.2 um, 15% track reserve, selector and scheduler 8 um off the partitions: no overflow; slew repair after setup repair lost 420 ps (trial); detailed route stopped
+top-05,RTL of 09:33,detailed route,-73.8,,+5.1,0,1400,,,,ilb_cluster repair order slew-setup-hold with a second global route; router stalled near 1400 violations on M3 and M4 under the partitions; stopped
