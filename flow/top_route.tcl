@@ -30,20 +30,11 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
-# The repairs change some 10,000 cells: the nets are routed anew, and a
-# second, smaller repair follows on those routes. Rerouting only the touched
-# nets left 177 ps of detours on that trial, a new route 132 ps, which the
-# second repair took to 25 ps.
+# The repairs change some 10,000 cells, so the nets are routed anew for the
+# detailed router's guides. Rerouting only the touched nets, and a second
+# repair on the new routes, left 177 ps (trial on run top-04) and 392 ps (run
+# top-07) of detours; the repair on extracted parasitics follows instead.
 global_route -congestion_report_file $build_dir/reports/7_route_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/7_route_congestion_final.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
