@@ -34,7 +34,9 @@ write_def $build_dir/7_route.def
 # Extracted timing
 # ---------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rcx_rules
+# Shorts and opens that routing left are kept in the extraction, so that the
+# reports come out; the router's report and sign-off count them.
+extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
 write_spef $build_dir/7_route.spef
 foreach corner $timing_corners {
     read_spef -corner $corner $build_dir/7_route.spef
