@@ -50,7 +50,7 @@ top_inputs_place     = $(TOP_BUILD)/4_scan.odb flow/top_place.tcl flow/top_stitc
 top_inputs_cts       = $(TOP_BUILD)/5_place.odb flow/cts.tcl flow/reports.tcl tools/tools.mk $(TOP_COMMON)
 top_inputs_route     = $(TOP_BUILD)/6_cts.odb flow/top_route.tcl $(TOP_COMMON)
 top_inputs_eco       = $(TOP_BUILD)/7_1_routed.odb flow/top_eco.tcl flow/reports.tcl $(TOP_COMMON)
-top_inputs_final     = $(TOP_BUILD)/7_route.odb flow/final.tcl flow/reports.tcl $(TOP_COMMON)
+top_inputs_final     = $(TOP_BUILD)/7_route.odb flow/top_final.tcl flow/reports.tcl $(TOP_COMMON)
 top_inputs_gds       = $(TOP_BUILD)/8_final.def build/ilb_port_group/8_final.gds scripts/gds_merge.py
 top_inputs_ir        = $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/bumps/VDD.vsrc flow/top_ir.tcl $(TOP_COMMON)
 top_inputs_views     = $(PARTITION_DB) flow/abstract.tcl constraints/ilb_port_group.func.sdc
@@ -132,7 +132,7 @@ $(TOP_BUILD)/7_route.odb: $(TOP_STAMPS)/eco.sha256
 	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_eco.log
 
 $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def &: $(TOP_STAMPS)/final.sha256
-	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/8_final.log
+	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_final.tcl 2>&1 | tee $(TOP_BUILD)/logs/8_final.log
 
 # the partitions' own GDS joins the kit's cells; their register files stay empty
 $(TOP_BUILD)/8_final.gds: $(TOP_STAMPS)/gds.sha256
