@@ -11,4 +11,10 @@ foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+
+# cells and signal wires; the supply mesh above them would hide both
+set options {}
+foreach control {Nets/Power Nets/Ground} {
+    lappend options -display_option [list $control false]
+}
+save_image {*}$options -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
