@@ -155,10 +155,10 @@ $(TOP_BUILD)/reports/ir_VDD.txt: $(TOP_STAMPS)/ir.sha256
 # Picture and early sign-off
 # ---------------------------------------------------------------------------
 
-top-picture: $(TOP_BUILD)/5_place.png
+top-picture: $(TOP_BUILD)/8_final.png
 
-$(TOP_BUILD)/5_place.png: $(TOP_BUILD)/5_place.odb flow/top_picture.tcl
-	$(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/5_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
+$(TOP_BUILD)/8_final.png: $(TOP_BUILD)/8_final.odb flow/top_picture.tcl
+	$(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/8_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
 	    $(PICTURE_RUN) flow/top_picture.tcl
 
 top-early: $(TOP_BUILD)/5_place.odb
