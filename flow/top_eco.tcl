@@ -27,6 +27,9 @@ repair_routed_timing -rounds $eco_rounds -setup_margin $setup_margin -hold_margi
     -extract_args [list -ext_model_file $rcx_rules] \
     -route_args [list -output_drc $build_dir/reports/7_eco_drc.rpt]
 
+# cells that the repair put in or changed join the supply nets
+global_connect
+
 write_db  $build_dir/7_route.odb
 write_def $build_dir/7_route.def
 
