@@ -162,666 +162,779 @@ reason = "command and read data are held while the synchronized request or ackno
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 15.296, 23.710],
-    ["M9", 15.296, 27.710],
-    ["M9", 15.296, 31.710],
-    ["M9", 15.296, 35.710],
-    ["M9", 10.096, 23.710],
-    ["M9", 10.096, 27.710],
-    ["M9", 10.096, 31.710],
-    ["M9", 10.096, 35.710],
-    ["M9", 4.896, 23.710],
-    ["M9", 4.896, 27.710],
-    ["M9", 4.896, 31.710],
-    ["M9", 4.896, 35.710],
-    ["M9", 114.096, 23.710],
-    ["M9", 114.096, 27.710],
-    ["M9", 114.096, 31.710],
-    ["M9", 114.096, 35.710],
-    ["M9", 108.896, 23.710],
-    ["M9", 108.896, 27.710],
-    ["M9", 108.896, 31.710],
-    ["M9", 108.896, 35.710],
-    ["M9", 103.696, 23.710],
-    ["M9", 103.696, 27.710],
-    ["M9", 103.696, 31.710],
-    ["M9", 103.696, 35.710],
-    ["M9", 212.896, 23.710],
-    ["M9", 212.896, 27.710],
-    ["M9", 212.896, 31.710],
-    ["M9", 212.896, 35.710],
-    ["M9", 207.696, 23.710],
-    ["M9", 207.696, 27.710],
-    ["M9", 207.696, 31.710],
-    ["M9", 207.696, 35.710],
-    ["M9", 202.496, 23.710],
-    ["M9", 202.496, 27.710],
-    ["M9", 202.496, 31.710],
-    ["M9", 202.496, 35.710],
-    ["M9", 316.896, 23.710],
-    ["M9", 316.896, 27.710],
-    ["M9", 316.896, 31.710],
-    ["M9", 316.896, 35.710],
-    ["M9", 311.696, 23.710],
-    ["M9", 311.696, 27.710],
-    ["M9", 311.696, 31.710],
-    ["M9", 311.696, 35.710],
-    ["M9", 306.496, 23.710],
-    ["M9", 306.496, 27.710],
-    ["M9", 306.496, 31.710],
-    ["M9", 306.496, 35.710],
-    ["M9", 415.696, 23.710],
-    ["M9", 415.696, 27.710],
-    ["M9", 415.696, 31.710],
-    ["M9", 415.696, 35.710],
-    ["M9", 410.496, 23.710],
-    ["M9", 410.496, 27.710],
-    ["M9", 410.496, 31.710],
-    ["M9", 410.496, 35.710],
-    ["M9", 405.296, 23.710],
-    ["M9", 405.296, 27.710],
-    ["M9", 405.296, 31.710],
-    ["M9", 405.296, 35.710],
-    ["M9", 67.296, 73.710],
-    ["M9", 67.296, 77.710],
-    ["M9", 67.296, 81.710],
-    ["M9", 67.296, 85.710],
-    ["M9", 62.096, 73.710],
-    ["M9", 62.096, 77.710],
-    ["M9", 62.096, 81.710],
-    ["M9", 62.096, 85.710],
-    ["M9", 56.896, 73.710],
-    ["M9", 56.896, 77.710],
-    ["M9", 56.896, 81.710],
-    ["M9", 56.896, 85.710],
-    ["M9", 51.696, 73.710],
-    ["M9", 51.696, 77.710],
-    ["M9", 51.696, 81.710],
-    ["M9", 51.696, 85.710],
-    ["M9", 166.096, 73.710],
-    ["M9", 166.096, 77.710],
-    ["M9", 166.096, 81.710],
-    ["M9", 166.096, 85.710],
-    ["M9", 160.896, 73.710],
-    ["M9", 160.896, 77.710],
-    ["M9", 160.896, 81.710],
-    ["M9", 160.896, 85.710],
-    ["M9", 155.696, 73.710],
-    ["M9", 155.696, 77.710],
-    ["M9", 155.696, 81.710],
-    ["M9", 155.696, 85.710],
-    ["M9", 264.896, 73.710],
-    ["M9", 264.896, 77.710],
-    ["M9", 264.896, 81.710],
-    ["M9", 264.896, 85.710],
-    ["M9", 259.696, 73.710],
-    ["M9", 259.696, 77.710],
-    ["M9", 259.696, 81.710],
-    ["M9", 259.696, 85.710],
-    ["M9", 254.496, 73.710],
-    ["M9", 254.496, 77.710],
-    ["M9", 254.496, 81.710],
-    ["M9", 254.496, 85.710],
-    ["M9", 363.696, 73.710],
-    ["M9", 363.696, 77.710],
-    ["M9", 363.696, 81.710],
-    ["M9", 363.696, 85.710],
-    ["M9", 358.496, 73.710],
-    ["M9", 358.496, 77.710],
-    ["M9", 358.496, 81.710],
-    ["M9", 358.496, 85.710],
-    ["M9", 353.296, 73.710],
-    ["M9", 353.296, 77.710],
-    ["M9", 353.296, 81.710],
-    ["M9", 353.296, 85.710],
-    ["M9", 15.296, 123.710],
-    ["M9", 15.296, 127.710],
-    ["M9", 15.296, 131.710],
-    ["M9", 15.296, 135.710],
-    ["M9", 10.096, 123.710],
-    ["M9", 10.096, 127.710],
-    ["M9", 10.096, 131.710],
-    ["M9", 10.096, 135.710],
-    ["M9", 4.896, 123.710],
-    ["M9", 4.896, 127.710],
-    ["M9", 4.896, 131.710],
-    ["M9", 4.896, 135.710],
-    ["M9", 114.096, 123.710],
-    ["M9", 114.096, 127.710],
-    ["M9", 114.096, 131.710],
-    ["M9", 114.096, 135.710],
-    ["M9", 108.896, 123.710],
-    ["M9", 108.896, 127.710],
-    ["M9", 108.896, 131.710],
-    ["M9", 108.896, 135.710],
-    ["M9", 103.696, 123.710],
-    ["M9", 103.696, 127.710],
-    ["M9", 103.696, 131.710],
-    ["M9", 103.696, 135.710],
-    ["M9", 212.896, 123.710],
-    ["M9", 212.896, 127.710],
-    ["M9", 212.896, 131.710],
-    ["M9", 212.896, 135.710],
-    ["M9", 207.696, 123.710],
-    ["M9", 207.696, 127.710],
-    ["M9", 207.696, 131.710],
-    ["M9", 207.696, 135.710],
-    ["M9", 202.496, 123.710],
-    ["M9", 202.496, 127.710],
-    ["M9", 202.496, 131.710],
-    ["M9", 202.496, 135.710],
-    ["M9", 316.896, 123.710],
-    ["M9", 316.896, 127.710],
-    ["M9", 316.896, 131.710],
-    ["M9", 316.896, 135.710],
-    ["M9", 311.696, 123.710],
-    ["M9", 311.696, 127.710],
-    ["M9", 311.696, 131.710],
-    ["M9", 311.696, 135.710],
-    ["M9", 306.496, 123.710],
-    ["M9", 306.496, 127.710],
-    ["M9", 306.496, 131.710],
-    ["M9", 306.496, 135.710],
-    ["M9", 415.696, 123.710],
-    ["M9", 415.696, 127.710],
-    ["M9", 415.696, 131.710],
-    ["M9", 415.696, 135.710],
-    ["M9", 410.496, 123.710],
-    ["M9", 410.496, 127.710],
-    ["M9", 410.496, 131.710],
-    ["M9", 410.496, 135.710],
-    ["M9", 405.296, 123.710],
-    ["M9", 405.296, 127.710],
-    ["M9", 405.296, 131.710],
-    ["M9", 405.296, 135.710],
-    ["M9", 67.296, 173.710],
-    ["M9", 67.296, 177.710],
-    ["M9", 67.296, 181.710],
-    ["M9", 67.296, 185.710],
-    ["M9", 62.096, 173.710],
-    ["M9", 62.096, 177.710],
-    ["M9", 62.096, 181.710],
-    ["M9", 62.096, 185.710],
-    ["M9", 56.896, 173.710],
-    ["M9", 56.896, 177.710],
-    ["M9", 56.896, 181.710],
-    ["M9", 56.896, 185.710],
-    ["M9", 51.696, 173.710],
-    ["M9", 51.696, 177.710],
-    ["M9", 51.696, 181.710],
-    ["M9", 51.696, 185.710],
-    ["M9", 166.096, 173.710],
-    ["M9", 166.096, 177.710],
-    ["M9", 166.096, 181.710],
-    ["M9", 166.096, 185.710],
-    ["M9", 160.896, 173.710],
-    ["M9", 160.896, 177.710],
-    ["M9", 160.896, 181.710],
-    ["M9", 160.896, 185.710],
-    ["M9", 155.696, 173.710],
-    ["M9", 155.696, 177.710],
-    ["M9", 155.696, 181.710],
-    ["M9", 155.696, 185.710],
-    ["M9", 264.896, 173.710],
-    ["M9", 264.896, 177.710],
-    ["M9", 264.896, 181.710],
-    ["M9", 264.896, 185.710],
-    ["M9", 259.696, 173.710],
-    ["M9", 259.696, 177.710],
-    ["M9", 259.696, 181.710],
-    ["M9", 259.696, 185.710],
-    ["M9", 254.496, 173.710],
-    ["M9", 254.496, 177.710],
-    ["M9", 254.496, 181.710],
-    ["M9", 254.496, 185.710],
-    ["M9", 363.696, 173.710],
-    ["M9", 363.696, 177.710],
-    ["M9", 363.696, 181.710],
-    ["M9", 363.696, 185.710],
-    ["M9", 358.496, 173.710],
-    ["M9", 358.496, 177.710],
-    ["M9", 358.496, 181.710],
-    ["M9", 358.496, 185.710],
-    ["M9", 353.296, 173.710],
-    ["M9", 353.296, 177.710],
-    ["M9", 353.296, 181.710],
-    ["M9", 353.296, 185.710],
-    ["M9", 15.296, 223.710],
-    ["M9", 15.296, 227.710],
-    ["M9", 15.296, 231.710],
-    ["M9", 15.296, 235.710],
-    ["M9", 10.096, 223.710],
-    ["M9", 10.096, 227.710],
-    ["M9", 10.096, 231.710],
-    ["M9", 10.096, 235.710],
-    ["M9", 4.896, 223.710],
-    ["M9", 4.896, 227.710],
-    ["M9", 4.896, 231.710],
-    ["M9", 4.896, 235.710],
-    ["M9", 114.096, 223.710],
-    ["M9", 114.096, 227.710],
-    ["M9", 114.096, 231.710],
-    ["M9", 114.096, 235.710],
-    ["M9", 108.896, 223.710],
-    ["M9", 108.896, 227.710],
-    ["M9", 108.896, 231.710],
-    ["M9", 108.896, 235.710],
-    ["M9", 103.696, 223.710],
-    ["M9", 103.696, 227.710],
-    ["M9", 103.696, 231.710],
-    ["M9", 103.696, 235.710],
-    ["M9", 212.896, 223.710],
-    ["M9", 212.896, 227.710],
-    ["M9", 212.896, 231.710],
-    ["M9", 212.896, 235.710],
-    ["M9", 207.696, 223.710],
-    ["M9", 207.696, 227.710],
-    ["M9", 207.696, 231.710],
-    ["M9", 207.696, 235.710],
-    ["M9", 202.496, 223.710],
-    ["M9", 202.496, 227.710],
-    ["M9", 202.496, 231.710],
-    ["M9", 202.496, 235.710],
-    ["M9", 316.896, 223.710],
-    ["M9", 316.896, 227.710],
-    ["M9", 316.896, 231.710],
-    ["M9", 316.896, 235.710],
-    ["M9", 311.696, 223.710],
-    ["M9", 311.696, 227.710],
-    ["M9", 311.696, 231.710],
-    ["M9", 311.696, 235.710],
-    ["M9", 306.496, 223.710],
-    ["M9", 306.496, 227.710],
-    ["M9", 306.496, 231.710],
-    ["M9", 306.496, 235.710],
-    ["M9", 415.696, 223.710],
-    ["M9", 415.696, 227.710],
-    ["M9", 415.696, 231.710],
-    ["M9", 415.696, 235.710],
-    ["M9", 410.496, 223.710],
-    ["M9", 410.496, 227.710],
-    ["M9", 410.496, 231.710],
-    ["M9", 410.496, 235.710],
-    ["M9", 405.296, 223.710],
-    ["M9", 405.296, 227.710],
-    ["M9", 405.296, 231.710],
-    ["M9", 405.296, 235.710],
-    ["M9", 67.296, 273.710],
-    ["M9", 67.296, 277.710],
-    ["M9", 67.296, 281.710],
-    ["M9", 67.296, 285.710],
-    ["M9", 62.096, 273.710],
-    ["M9", 62.096, 277.710],
-    ["M9", 62.096, 281.710],
-    ["M9", 62.096, 285.710],
-    ["M9", 56.896, 273.710],
-    ["M9", 56.896, 277.710],
-    ["M9", 56.896, 281.710],
-    ["M9", 56.896, 285.710],
-    ["M9", 51.696, 273.710],
-    ["M9", 51.696, 277.710],
-    ["M9", 51.696, 281.710],
-    ["M9", 51.696, 285.710],
-    ["M9", 166.096, 273.710],
-    ["M9", 166.096, 277.710],
-    ["M9", 166.096, 281.710],
-    ["M9", 166.096, 285.710],
-    ["M9", 160.896, 273.710],
-    ["M9", 160.896, 277.710],
-    ["M9", 160.896, 281.710],
-    ["M9", 160.896, 285.710],
-    ["M9", 155.696, 273.710],
-    ["M9", 155.696, 277.710],
-    ["M9", 155.696, 281.710],
-    ["M9", 155.696, 285.710],
-    ["M9", 264.896, 273.710],
-    ["M9", 264.896, 277.710],
-    ["M9", 264.896, 281.710],
-    ["M9", 264.896, 285.710],
-    ["M9", 259.696, 273.710],
-    ["M9", 259.696, 277.710],
-    ["M9", 259.696, 281.710],
-    ["M9", 259.696, 285.710],
-    ["M9", 254.496, 273.710],
-    ["M9", 254.496, 277.710],
-    ["M9", 254.496, 281.710],
-    ["M9", 254.496, 285.710],
-    ["M9", 363.696, 273.710],
-    ["M9", 363.696, 277.710],
-    ["M9", 363.696, 281.710],
-    ["M9", 363.696, 285.710],
-    ["M9", 358.496, 273.710],
-    ["M9", 358.496, 277.710],
-    ["M9", 358.496, 281.710],
-    ["M9", 358.496, 285.710],
-    ["M9", 353.296, 273.710],
-    ["M9", 353.296, 277.710],
-    ["M9", 353.296, 281.710],
-    ["M9", 353.296, 285.710],
+    ["M9", 15.296, 19.230],
+    ["M9", 15.296, 23.230],
+    ["M9", 15.296, 27.230],
+    ["M9", 15.296, 31.230],
+    ["M9", 10.096, 19.230],
+    ["M9", 10.096, 23.230],
+    ["M9", 10.096, 27.230],
+    ["M9", 10.096, 31.230],
+    ["M9", 4.896, 19.230],
+    ["M9", 4.896, 23.230],
+    ["M9", 4.896, 27.230],
+    ["M9", 4.896, 31.230],
+    ["M9", 114.096, 19.230],
+    ["M9", 114.096, 23.230],
+    ["M9", 114.096, 27.230],
+    ["M9", 114.096, 31.230],
+    ["M9", 108.896, 19.230],
+    ["M9", 108.896, 23.230],
+    ["M9", 108.896, 27.230],
+    ["M9", 108.896, 31.230],
+    ["M9", 103.696, 19.230],
+    ["M9", 103.696, 23.230],
+    ["M9", 103.696, 27.230],
+    ["M9", 103.696, 31.230],
+    ["M9", 212.896, 19.230],
+    ["M9", 212.896, 23.230],
+    ["M9", 212.896, 27.230],
+    ["M9", 212.896, 31.230],
+    ["M9", 207.696, 19.230],
+    ["M9", 207.696, 23.230],
+    ["M9", 207.696, 27.230],
+    ["M9", 207.696, 31.230],
+    ["M9", 202.496, 19.230],
+    ["M9", 202.496, 23.230],
+    ["M9", 202.496, 27.230],
+    ["M9", 202.496, 31.230],
+    ["M9", 316.896, 19.230],
+    ["M9", 316.896, 23.230],
+    ["M9", 316.896, 27.230],
+    ["M9", 316.896, 31.230],
+    ["M9", 311.696, 19.230],
+    ["M9", 311.696, 23.230],
+    ["M9", 311.696, 27.230],
+    ["M9", 311.696, 31.230],
+    ["M9", 306.496, 19.230],
+    ["M9", 306.496, 23.230],
+    ["M9", 306.496, 27.230],
+    ["M9", 306.496, 31.230],
+    ["M9", 301.296, 19.230],
+    ["M9", 301.296, 23.230],
+    ["M9", 301.296, 27.230],
+    ["M9", 301.296, 31.230],
+    ["M9", 415.696, 19.230],
+    ["M9", 415.696, 23.230],
+    ["M9", 415.696, 27.230],
+    ["M9", 415.696, 31.230],
+    ["M9", 410.496, 19.230],
+    ["M9", 410.496, 23.230],
+    ["M9", 410.496, 27.230],
+    ["M9", 410.496, 31.230],
+    ["M9", 405.296, 19.230],
+    ["M9", 405.296, 23.230],
+    ["M9", 405.296, 27.230],
+    ["M9", 405.296, 31.230],
+    ["M9", 62.096, 69.230],
+    ["M9", 62.096, 73.230],
+    ["M9", 62.096, 77.230],
+    ["M9", 62.096, 81.230],
+    ["M9", 56.896, 69.230],
+    ["M9", 56.896, 73.230],
+    ["M9", 56.896, 77.230],
+    ["M9", 56.896, 81.230],
+    ["M9", 51.696, 69.230],
+    ["M9", 51.696, 73.230],
+    ["M9", 51.696, 77.230],
+    ["M9", 51.696, 81.230],
+    ["M9", 166.096, 69.230],
+    ["M9", 166.096, 73.230],
+    ["M9", 166.096, 77.230],
+    ["M9", 166.096, 81.230],
+    ["M9", 160.896, 69.230],
+    ["M9", 160.896, 73.230],
+    ["M9", 160.896, 77.230],
+    ["M9", 160.896, 81.230],
+    ["M9", 155.696, 69.230],
+    ["M9", 155.696, 73.230],
+    ["M9", 155.696, 77.230],
+    ["M9", 155.696, 81.230],
+    ["M9", 264.896, 69.230],
+    ["M9", 264.896, 73.230],
+    ["M9", 264.896, 77.230],
+    ["M9", 264.896, 81.230],
+    ["M9", 259.696, 69.230],
+    ["M9", 259.696, 73.230],
+    ["M9", 259.696, 77.230],
+    ["M9", 259.696, 81.230],
+    ["M9", 254.496, 69.230],
+    ["M9", 254.496, 73.230],
+    ["M9", 254.496, 77.230],
+    ["M9", 254.496, 81.230],
+    ["M9", 363.696, 69.230],
+    ["M9", 363.696, 73.230],
+    ["M9", 363.696, 77.230],
+    ["M9", 363.696, 81.230],
+    ["M9", 358.496, 69.230],
+    ["M9", 358.496, 73.230],
+    ["M9", 358.496, 77.230],
+    ["M9", 358.496, 81.230],
+    ["M9", 353.296, 69.230],
+    ["M9", 353.296, 73.230],
+    ["M9", 353.296, 77.230],
+    ["M9", 353.296, 81.230],
+    ["M9", 15.296, 119.230],
+    ["M9", 15.296, 123.230],
+    ["M9", 15.296, 127.230],
+    ["M9", 15.296, 131.230],
+    ["M9", 10.096, 119.230],
+    ["M9", 10.096, 123.230],
+    ["M9", 10.096, 127.230],
+    ["M9", 10.096, 131.230],
+    ["M9", 4.896, 119.230],
+    ["M9", 4.896, 123.230],
+    ["M9", 4.896, 127.230],
+    ["M9", 4.896, 131.230],
+    ["M9", 114.096, 119.230],
+    ["M9", 114.096, 123.230],
+    ["M9", 114.096, 127.230],
+    ["M9", 114.096, 131.230],
+    ["M9", 108.896, 119.230],
+    ["M9", 108.896, 123.230],
+    ["M9", 108.896, 127.230],
+    ["M9", 108.896, 131.230],
+    ["M9", 103.696, 119.230],
+    ["M9", 103.696, 123.230],
+    ["M9", 103.696, 127.230],
+    ["M9", 103.696, 131.230],
+    ["M9", 212.896, 119.230],
+    ["M9", 212.896, 123.230],
+    ["M9", 212.896, 127.230],
+    ["M9", 212.896, 131.230],
+    ["M9", 207.696, 119.230],
+    ["M9", 207.696, 123.230],
+    ["M9", 207.696, 127.230],
+    ["M9", 207.696, 131.230],
+    ["M9", 202.496, 119.230],
+    ["M9", 202.496, 123.230],
+    ["M9", 202.496, 127.230],
+    ["M9", 202.496, 131.230],
+    ["M9", 316.896, 119.230],
+    ["M9", 316.896, 123.230],
+    ["M9", 316.896, 127.230],
+    ["M9", 316.896, 131.230],
+    ["M9", 311.696, 119.230],
+    ["M9", 311.696, 123.230],
+    ["M9", 311.696, 127.230],
+    ["M9", 311.696, 131.230],
+    ["M9", 306.496, 119.230],
+    ["M9", 306.496, 123.230],
+    ["M9", 306.496, 127.230],
+    ["M9", 306.496, 131.230],
+    ["M9", 301.296, 119.230],
+    ["M9", 301.296, 123.230],
+    ["M9", 301.296, 127.230],
+    ["M9", 301.296, 131.230],
+    ["M9", 415.696, 119.230],
+    ["M9", 415.696, 123.230],
+    ["M9", 415.696, 127.230],
+    ["M9", 415.696, 131.230],
+    ["M9", 410.496, 119.230],
+    ["M9", 410.496, 123.230],
+    ["M9", 410.496, 127.230],
+    ["M9", 410.496, 131.230],
+    ["M9", 405.296, 119.230],
+    ["M9", 405.296, 123.230],
+    ["M9", 405.296, 127.230],
+    ["M9", 405.296, 131.230],
+    ["M9", 62.096, 169.230],
+    ["M9", 62.096, 173.230],
+    ["M9", 62.096, 177.230],
+    ["M9", 62.096, 181.230],
+    ["M9", 56.896, 169.230],
+    ["M9", 56.896, 173.230],
+    ["M9", 56.896, 177.230],
+    ["M9", 56.896, 181.230],
+    ["M9", 51.696, 169.230],
+    ["M9", 51.696, 173.230],
+    ["M9", 51.696, 177.230],
+    ["M9", 51.696, 181.230],
+    ["M9", 166.096, 169.230],
+    ["M9", 166.096, 173.230],
+    ["M9", 166.096, 177.230],
+    ["M9", 166.096, 181.230],
+    ["M9", 160.896, 169.230],
+    ["M9", 160.896, 173.230],
+    ["M9", 160.896, 177.230],
+    ["M9", 160.896, 181.230],
+    ["M9", 155.696, 169.230],
+    ["M9", 155.696, 173.230],
+    ["M9", 155.696, 177.230],
+    ["M9", 155.696, 181.230],
+    ["M9", 264.896, 169.230],
+    ["M9", 264.896, 173.230],
+    ["M9", 264.896, 177.230],
+    ["M9", 264.896, 181.230],
+    ["M9", 259.696, 169.230],
+    ["M9", 259.696, 173.230],
+    ["M9", 259.696, 177.230],
+    ["M9", 259.696, 181.230],
+    ["M9", 254.496, 169.230],
+    ["M9", 254.496, 173.230],
+    ["M9", 254.496, 177.230],
+    ["M9", 254.496, 181.230],
+    ["M9", 363.696, 169.230],
+    ["M9", 363.696, 173.230],
+    ["M9", 363.696, 177.230],
+    ["M9", 363.696, 181.230],
+    ["M9", 358.496, 169.230],
+    ["M9", 358.496, 173.230],
+    ["M9", 358.496, 177.230],
+    ["M9", 358.496, 181.230],
+    ["M9", 353.296, 169.230],
+    ["M9", 353.296, 173.230],
+    ["M9", 353.296, 177.230],
+    ["M9", 353.296, 181.230],
+    ["M9", 15.296, 219.230],
+    ["M9", 15.296, 223.230],
+    ["M9", 15.296, 227.230],
+    ["M9", 15.296, 231.230],
+    ["M9", 10.096, 219.230],
+    ["M9", 10.096, 223.230],
+    ["M9", 10.096, 227.230],
+    ["M9", 10.096, 231.230],
+    ["M9", 4.896, 219.230],
+    ["M9", 4.896, 223.230],
+    ["M9", 4.896, 227.230],
+    ["M9", 4.896, 231.230],
+    ["M9", 114.096, 219.230],
+    ["M9", 114.096, 223.230],
+    ["M9", 114.096, 227.230],
+    ["M9", 114.096, 231.230],
+    ["M9", 108.896, 219.230],
+    ["M9", 108.896, 223.230],
+    ["M9", 108.896, 227.230],
+    ["M9", 108.896, 231.230],
+    ["M9", 103.696, 219.230],
+    ["M9", 103.696, 223.230],
+    ["M9", 103.696, 227.230],
+    ["M9", 103.696, 231.230],
+    ["M9", 212.896, 219.230],
+    ["M9", 212.896, 223.230],
+    ["M9", 212.896, 227.230],
+    ["M9", 212.896, 231.230],
+    ["M9", 207.696, 219.230],
+    ["M9", 207.696, 223.230],
+    ["M9", 207.696, 227.230],
+    ["M9", 207.696, 231.230],
+    ["M9", 202.496, 219.230],
+    ["M9", 202.496, 223.230],
+    ["M9", 202.496, 227.230],
+    ["M9", 202.496, 231.230],
+    ["M9", 316.896, 219.230],
+    ["M9", 316.896, 223.230],
+    ["M9", 316.896, 227.230],
+    ["M9", 316.896, 231.230],
+    ["M9", 311.696, 219.230],
+    ["M9", 311.696, 223.230],
+    ["M9", 311.696, 227.230],
+    ["M9", 311.696, 231.230],
+    ["M9", 306.496, 219.230],
+    ["M9", 306.496, 223.230],
+    ["M9", 306.496, 227.230],
+    ["M9", 306.496, 231.230],
+    ["M9", 301.296, 219.230],
+    ["M9", 301.296, 223.230],
+    ["M9", 301.296, 227.230],
+    ["M9", 301.296, 231.230],
+    ["M9", 415.696, 219.230],
+    ["M9", 415.696, 223.230],
+    ["M9", 415.696, 227.230],
+    ["M9", 415.696, 231.230],
+    ["M9", 410.496, 219.230],
+    ["M9", 410.496, 223.230],
+    ["M9", 410.496, 227.230],
+    ["M9", 410.496, 231.230],
+    ["M9", 405.296, 219.230],
+    ["M9", 405.296, 223.230],
+    ["M9", 405.296, 227.230],
+    ["M9", 405.296, 231.230],
+    ["M9", 62.096, 269.230],
+    ["M9", 62.096, 273.230],
+    ["M9", 62.096, 277.230],
+    ["M9", 62.096, 281.230],
+    ["M9", 56.896, 269.230],
+    ["M9", 56.896, 273.230],
+    ["M9", 56.896, 277.230],
+    ["M9", 56.896, 281.230],
+    ["M9", 51.696, 269.230],
+    ["M9", 51.696, 273.230],
+    ["M9", 51.696, 277.230],
+    ["M9", 51.696, 281.230],
+    ["M9", 166.096, 269.230],
+    ["M9", 166.096, 273.230],
+    ["M9", 166.096, 277.230],
+    ["M9", 166.096, 281.230],
+    ["M9", 160.896, 269.230],
+    ["M9", 160.896, 273.230],
+    ["M9", 160.896, 277.230],
+    ["M9", 160.896, 281.230],
+    ["M9", 155.696, 269.230],
+    ["M9", 155.696, 273.230],
+    ["M9", 155.696, 277.230],
+    ["M9", 155.696, 281.230],
+    ["M9", 264.896, 269.230],
+    ["M9", 264.896, 273.230],
+    ["M9", 264.896, 277.230],
+    ["M9", 264.896, 281.230],
+    ["M9", 259.696, 269.230],
+    ["M9", 259.696, 273.230],
+    ["M9", 259.696, 277.230],
+    ["M9", 259.696, 281.230],
+    ["M9", 254.496, 269.230],
+    ["M9", 254.496, 273.230],
+    ["M9", 254.496, 277.230],
+    ["M9", 254.496, 281.230],
+    ["M9", 363.696, 269.230],
+    ["M9", 363.696, 273.230],
+    ["M9", 363.696, 277.230],
+    ["M9", 363.696, 281.230],
+    ["M9", 358.496, 269.230],
+    ["M9", 358.496, 273.230],
+    ["M9", 358.496, 277.230],
+    ["M9", 358.496, 281.230],
+    ["M9", 353.296, 269.230],
+    ["M9", 353.296, 273.230],
+    ["M9", 353.296, 277.230],
+    ["M9", 353.296, 281.230],
+    ["M9", 15.296, 319.230],
+    ["M9", 15.296, 323.230],
+    ["M9", 15.296, 327.230],
+    ["M9", 15.296, 331.230],
+    ["M9", 10.096, 319.230],
+    ["M9", 10.096, 323.230],
+    ["M9", 10.096, 327.230],
+    ["M9", 10.096, 331.230],
+    ["M9", 4.896, 319.230],
+    ["M9", 4.896, 323.230],
+    ["M9", 4.896, 327.230],
+    ["M9", 4.896, 331.230],
+    ["M9", 114.096, 319.230],
+    ["M9", 114.096, 323.230],
+    ["M9", 114.096, 327.230],
+    ["M9", 114.096, 331.230],
+    ["M9", 108.896, 319.230],
+    ["M9", 108.896, 323.230],
+    ["M9", 108.896, 327.230],
+    ["M9", 108.896, 331.230],
+    ["M9", 103.696, 319.230],
+    ["M9", 103.696, 323.230],
+    ["M9", 103.696, 327.230],
+    ["M9", 103.696, 331.230],
+    ["M9", 212.896, 319.230],
+    ["M9", 212.896, 323.230],
+    ["M9", 212.896, 327.230],
+    ["M9", 212.896, 331.230],
+    ["M9", 207.696, 319.230],
+    ["M9", 207.696, 323.230],
+    ["M9", 207.696, 327.230],
+    ["M9", 207.696, 331.230],
+    ["M9", 202.496, 319.230],
+    ["M9", 202.496, 323.230],
+    ["M9", 202.496, 327.230],
+    ["M9", 202.496, 331.230],
+    ["M9", 316.896, 319.230],
+    ["M9", 316.896, 323.230],
+    ["M9", 316.896, 327.230],
+    ["M9", 316.896, 331.230],
+    ["M9", 311.696, 319.230],
+    ["M9", 311.696, 323.230],
+    ["M9", 311.696, 327.230],
+    ["M9", 311.696, 331.230],
+    ["M9", 306.496, 319.230],
+    ["M9", 306.496, 323.230],
+    ["M9", 306.496, 327.230],
+    ["M9", 306.496, 331.230],
+    ["M9", 301.296, 319.230],
+    ["M9", 301.296, 323.230],
+    ["M9", 301.296, 327.230],
+    ["M9", 301.296, 331.230],
+    ["M9", 415.696, 319.230],
+    ["M9", 415.696, 323.230],
+    ["M9", 415.696, 327.230],
+    ["M9", 415.696, 331.230],
+    ["M9", 410.496, 319.230],
+    ["M9", 410.496, 323.230],
+    ["M9", 410.496, 327.230],
+    ["M9", 410.496, 331.230],
+    ["M9", 405.296, 319.230],
+    ["M9", 405.296, 323.230],
+    ["M9", 405.296, 327.230],
+    ["M9", 405.296, 331.230],
 ]
 sources.VSS = [
-    ["M9", 64.696, 23.710],
-    ["M9", 64.696, 27.710],
-    ["M9", 64.696, 31.710],
-    ["M9", 64.696, 35.710],
-    ["M9", 59.496, 23.710],
-    ["M9", 59.496, 27.710],
-    ["M9", 59.496, 31.710],
-    ["M9", 59.496, 35.710],
-    ["M9", 54.296, 23.710],
-    ["M9", 54.296, 27.710],
-    ["M9", 54.296, 31.710],
-    ["M9", 54.296, 35.710],
-    ["M9", 163.496, 23.710],
-    ["M9", 163.496, 27.710],
-    ["M9", 163.496, 31.710],
-    ["M9", 163.496, 35.710],
-    ["M9", 158.296, 23.710],
-    ["M9", 158.296, 27.710],
-    ["M9", 158.296, 31.710],
-    ["M9", 158.296, 35.710],
-    ["M9", 153.096, 23.710],
-    ["M9", 153.096, 27.710],
-    ["M9", 153.096, 31.710],
-    ["M9", 153.096, 35.710],
-    ["M9", 262.296, 23.710],
-    ["M9", 262.296, 27.710],
-    ["M9", 262.296, 31.710],
-    ["M9", 262.296, 35.710],
-    ["M9", 257.096, 23.710],
-    ["M9", 257.096, 27.710],
-    ["M9", 257.096, 31.710],
-    ["M9", 257.096, 35.710],
-    ["M9", 251.896, 23.710],
-    ["M9", 251.896, 27.710],
-    ["M9", 251.896, 31.710],
-    ["M9", 251.896, 35.710],
-    ["M9", 366.296, 23.710],
-    ["M9", 366.296, 27.710],
-    ["M9", 366.296, 31.710],
-    ["M9", 366.296, 35.710],
-    ["M9", 361.096, 23.710],
-    ["M9", 361.096, 27.710],
-    ["M9", 361.096, 31.710],
-    ["M9", 361.096, 35.710],
-    ["M9", 355.896, 23.710],
-    ["M9", 355.896, 27.710],
-    ["M9", 355.896, 31.710],
-    ["M9", 355.896, 35.710],
-    ["M9", 12.696, 73.710],
-    ["M9", 12.696, 77.710],
-    ["M9", 12.696, 81.710],
-    ["M9", 12.696, 85.710],
-    ["M9", 7.496, 73.710],
-    ["M9", 7.496, 77.710],
-    ["M9", 7.496, 81.710],
-    ["M9", 7.496, 85.710],
-    ["M9", 2.296, 73.710],
-    ["M9", 2.296, 77.710],
-    ["M9", 2.296, 81.710],
-    ["M9", 2.296, 85.710],
-    ["M9", 116.696, 73.710],
-    ["M9", 116.696, 77.710],
-    ["M9", 116.696, 81.710],
-    ["M9", 116.696, 85.710],
-    ["M9", 111.496, 73.710],
-    ["M9", 111.496, 77.710],
-    ["M9", 111.496, 81.710],
-    ["M9", 111.496, 85.710],
-    ["M9", 106.296, 73.710],
-    ["M9", 106.296, 77.710],
-    ["M9", 106.296, 81.710],
-    ["M9", 106.296, 85.710],
-    ["M9", 215.496, 73.710],
-    ["M9", 215.496, 77.710],
-    ["M9", 215.496, 81.710],
-    ["M9", 215.496, 85.710],
-    ["M9", 210.296, 73.710],
-    ["M9", 210.296, 77.710],
-    ["M9", 210.296, 81.710],
-    ["M9", 210.296, 85.710],
-    ["M9", 205.096, 73.710],
-    ["M9", 205.096, 77.710],
-    ["M9", 205.096, 81.710],
-    ["M9", 205.096, 85.710],
-    ["M9", 314.296, 73.710],
-    ["M9", 314.296, 77.710],
-    ["M9", 314.296, 81.710],
-    ["M9", 314.296, 85.710],
-    ["M9", 309.096, 73.710],
-    ["M9", 309.096, 77.710],
-    ["M9", 309.096, 81.710],
-    ["M9", 309.096, 85.710],
-    ["M9", 303.896, 73.710],
-    ["M9", 303.896, 77.710],
-    ["M9", 303.896, 81.710],
-    ["M9", 303.896, 85.710],
-    ["M9", 413.096, 73.710],
-    ["M9", 413.096, 77.710],
-    ["M9", 413.096, 81.710],
-    ["M9", 413.096, 85.710],
-    ["M9", 407.896, 73.710],
-    ["M9", 407.896, 77.710],
-    ["M9", 407.896, 81.710],
-    ["M9", 407.896, 85.710],
-    ["M9", 402.696, 73.710],
-    ["M9", 402.696, 77.710],
-    ["M9", 402.696, 81.710],
-    ["M9", 402.696, 85.710],
-    ["M9", 64.696, 123.710],
-    ["M9", 64.696, 127.710],
-    ["M9", 64.696, 131.710],
-    ["M9", 64.696, 135.710],
-    ["M9", 59.496, 123.710],
-    ["M9", 59.496, 127.710],
-    ["M9", 59.496, 131.710],
-    ["M9", 59.496, 135.710],
-    ["M9", 54.296, 123.710],
-    ["M9", 54.296, 127.710],
-    ["M9", 54.296, 131.710],
-    ["M9", 54.296, 135.710],
-    ["M9", 163.496, 123.710],
-    ["M9", 163.496, 127.710],
-    ["M9", 163.496, 131.710],
-    ["M9", 163.496, 135.710],
-    ["M9", 158.296, 123.710],
-    ["M9", 158.296, 127.710],
-    ["M9", 158.296, 131.710],
-    ["M9", 158.296, 135.710],
-    ["M9", 153.096, 123.710],
-    ["M9", 153.096, 127.710],
-    ["M9", 153.096, 131.710],
-    ["M9", 153.096, 135.710],
-    ["M9", 262.296, 123.710],
-    ["M9", 262.296, 127.710],
-    ["M9", 262.296, 131.710],
-    ["M9", 262.296, 135.710],
-    ["M9", 257.096, 123.710],
-    ["M9", 257.096, 127.710],
-    ["M9", 257.096, 131.710],
-    ["M9", 257.096, 135.710],
-    ["M9", 251.896, 123.710],
-    ["M9", 251.896, 127.710],
-    ["M9", 251.896, 131.710],
-    ["M9", 251.896, 135.710],
-    ["M9", 366.296, 123.710],
-    ["M9", 366.296, 127.710],
-    ["M9", 366.296, 131.710],
-    ["M9", 366.296, 135.710],
-    ["M9", 361.096, 123.710],
-    ["M9", 361.096, 127.710],
-    ["M9", 361.096, 131.710],
-    ["M9", 361.096, 135.710],
-    ["M9", 355.896, 123.710],
-    ["M9", 355.896, 127.710],
-    ["M9", 355.896, 131.710],
-    ["M9", 355.896, 135.710],
-    ["M9", 12.696, 173.710],
-    ["M9", 12.696, 177.710],
-    ["M9", 12.696, 181.710],
-    ["M9", 12.696, 185.710],
-    ["M9", 7.496, 173.710],
-    ["M9", 7.496, 177.710],
-    ["M9", 7.496, 181.710],
-    ["M9", 7.496, 185.710],
-    ["M9", 2.296, 173.710],
-    ["M9", 2.296, 177.710],
-    ["M9", 2.296, 181.710],
-    ["M9", 2.296, 185.710],
-    ["M9", 116.696, 173.710],
-    ["M9", 116.696, 177.710],
-    ["M9", 116.696, 181.710],
-    ["M9", 116.696, 185.710],
-    ["M9", 111.496, 173.710],
-    ["M9", 111.496, 177.710],
-    ["M9", 111.496, 181.710],
-    ["M9", 111.496, 185.710],
-    ["M9", 106.296, 173.710],
-    ["M9", 106.296, 177.710],
-    ["M9", 106.296, 181.710],
-    ["M9", 106.296, 185.710],
-    ["M9", 215.496, 173.710],
-    ["M9", 215.496, 177.710],
-    ["M9", 215.496, 181.710],
-    ["M9", 215.496, 185.710],
-    ["M9", 210.296, 173.710],
-    ["M9", 210.296, 177.710],
-    ["M9", 210.296, 181.710],
-    ["M9", 210.296, 185.710],
-    ["M9", 205.096, 173.710],
-    ["M9", 205.096, 177.710],
-    ["M9", 205.096, 181.710],
-    ["M9", 205.096, 185.710],
-    ["M9", 314.296, 173.710],
-    ["M9", 314.296, 177.710],
-    ["M9", 314.296, 181.710],
-    ["M9", 314.296, 185.710],
-    ["M9", 309.096, 173.710],
-    ["M9", 309.096, 177.710],
-    ["M9", 309.096, 181.710],
-    ["M9", 309.096, 185.710],
-    ["M9", 303.896, 173.710],
-    ["M9", 303.896, 177.710],
-    ["M9", 303.896, 181.710],
-    ["M9", 303.896, 185.710],
-    ["M9", 413.096, 173.710],
-    ["M9", 413.096, 177.710],
-    ["M9", 413.096, 181.710],
-    ["M9", 413.096, 185.710],
-    ["M9", 407.896, 173.710],
-    ["M9", 407.896, 177.710],
-    ["M9", 407.896, 181.710],
-    ["M9", 407.896, 185.710],
-    ["M9", 402.696, 173.710],
-    ["M9", 402.696, 177.710],
-    ["M9", 402.696, 181.710],
-    ["M9", 402.696, 185.710],
-    ["M9", 64.696, 223.710],
-    ["M9", 64.696, 227.710],
-    ["M9", 64.696, 231.710],
-    ["M9", 64.696, 235.710],
-    ["M9", 59.496, 223.710],
-    ["M9", 59.496, 227.710],
-    ["M9", 59.496, 231.710],
-    ["M9", 59.496, 235.710],
-    ["M9", 54.296, 223.710],
-    ["M9", 54.296, 227.710],
-    ["M9", 54.296, 231.710],
-    ["M9", 54.296, 235.710],
-    ["M9", 163.496, 223.710],
-    ["M9", 163.496, 227.710],
-    ["M9", 163.496, 231.710],
-    ["M9", 163.496, 235.710],
-    ["M9", 158.296, 223.710],
-    ["M9", 158.296, 227.710],
-    ["M9", 158.296, 231.710],
-    ["M9", 158.296, 235.710],
-    ["M9", 153.096, 223.710],
-    ["M9", 153.096, 227.710],
-    ["M9", 153.096, 231.710],
-    ["M9", 153.096, 235.710],
-    ["M9", 262.296, 223.710],
-    ["M9", 262.296, 227.710],
-    ["M9", 262.296, 231.710],
-    ["M9", 262.296, 235.710],
-    ["M9", 257.096, 223.710],
-    ["M9", 257.096, 227.710],
-    ["M9", 257.096, 231.710],
-    ["M9", 257.096, 235.710],
-    ["M9", 251.896, 223.710],
-    ["M9", 251.896, 227.710],
-    ["M9", 251.896, 231.710],
-    ["M9", 251.896, 235.710],
-    ["M9", 366.296, 223.710],
-    ["M9", 366.296, 227.710],
-    ["M9", 366.296, 231.710],
-    ["M9", 366.296, 235.710],
-    ["M9", 361.096, 223.710],
-    ["M9", 361.096, 227.710],
-    ["M9", 361.096, 231.710],
-    ["M9", 361.096, 235.710],
-    ["M9", 355.896, 223.710],
-    ["M9", 355.896, 227.710],
-    ["M9", 355.896, 231.710],
-    ["M9", 355.896, 235.710],
-    ["M9", 12.696, 273.710],
-    ["M9", 12.696, 277.710],
-    ["M9", 12.696, 281.710],
-    ["M9", 12.696, 285.710],
-    ["M9", 7.496, 273.710],
-    ["M9", 7.496, 277.710],
-    ["M9", 7.496, 281.710],
-    ["M9", 7.496, 285.710],
-    ["M9", 2.296, 273.710],
-    ["M9", 2.296, 277.710],
-    ["M9", 2.296, 281.710],
-    ["M9", 2.296, 285.710],
-    ["M9", 116.696, 273.710],
-    ["M9", 116.696, 277.710],
-    ["M9", 116.696, 281.710],
-    ["M9", 116.696, 285.710],
-    ["M9", 111.496, 273.710],
-    ["M9", 111.496, 277.710],
-    ["M9", 111.496, 281.710],
-    ["M9", 111.496, 285.710],
-    ["M9", 106.296, 273.710],
-    ["M9", 106.296, 277.710],
-    ["M9", 106.296, 281.710],
-    ["M9", 106.296, 285.710],
-    ["M9", 215.496, 273.710],
-    ["M9", 215.496, 277.710],
-    ["M9", 215.496, 281.710],
-    ["M9", 215.496, 285.710],
-    ["M9", 210.296, 273.710],
-    ["M9", 210.296, 277.710],
-    ["M9", 210.296, 281.710],
-    ["M9", 210.296, 285.710],
-    ["M9", 205.096, 273.710],
-    ["M9", 205.096, 277.710],
-    ["M9", 205.096, 281.710],
-    ["M9", 205.096, 285.710],
-    ["M9", 314.296, 273.710],
-    ["M9", 314.296, 277.710],
-    ["M9", 314.296, 281.710],
-    ["M9", 314.296, 285.710],
-    ["M9", 309.096, 273.710],
-    ["M9", 309.096, 277.710],
-    ["M9", 309.096, 281.710],
-    ["M9", 309.096, 285.710],
-    ["M9", 303.896, 273.710],
-    ["M9", 303.896, 277.710],
-    ["M9", 303.896, 281.710],
-    ["M9", 303.896, 285.710],
-    ["M9", 413.096, 273.710],
-    ["M9", 413.096, 277.710],
-    ["M9", 413.096, 281.710],
-    ["M9", 413.096, 285.710],
-    ["M9", 407.896, 273.710],
-    ["M9", 407.896, 277.710],
-    ["M9", 407.896, 281.710],
-    ["M9", 407.896, 285.710],
-    ["M9", 402.696, 273.710],
-    ["M9", 402.696, 277.710],
-    ["M9", 402.696, 281.710],
-    ["M9", 402.696, 285.710],
+    ["M9", 64.696, 19.230],
+    ["M9", 64.696, 23.230],
+    ["M9", 64.696, 27.230],
+    ["M9", 64.696, 31.230],
+    ["M9", 59.496, 19.230],
+    ["M9", 59.496, 23.230],
+    ["M9", 59.496, 27.230],
+    ["M9", 59.496, 31.230],
+    ["M9", 54.296, 19.230],
+    ["M9", 54.296, 23.230],
+    ["M9", 54.296, 27.230],
+    ["M9", 54.296, 31.230],
+    ["M9", 163.496, 19.230],
+    ["M9", 163.496, 23.230],
+    ["M9", 163.496, 27.230],
+    ["M9", 163.496, 31.230],
+    ["M9", 158.296, 19.230],
+    ["M9", 158.296, 23.230],
+    ["M9", 158.296, 27.230],
+    ["M9", 158.296, 31.230],
+    ["M9", 153.096, 19.230],
+    ["M9", 153.096, 23.230],
+    ["M9", 153.096, 27.230],
+    ["M9", 153.096, 31.230],
+    ["M9", 262.296, 19.230],
+    ["M9", 262.296, 23.230],
+    ["M9", 262.296, 27.230],
+    ["M9", 262.296, 31.230],
+    ["M9", 257.096, 19.230],
+    ["M9", 257.096, 23.230],
+    ["M9", 257.096, 27.230],
+    ["M9", 257.096, 31.230],
+    ["M9", 251.896, 19.230],
+    ["M9", 251.896, 23.230],
+    ["M9", 251.896, 27.230],
+    ["M9", 251.896, 31.230],
+    ["M9", 366.296, 19.230],
+    ["M9", 366.296, 23.230],
+    ["M9", 366.296, 27.230],
+    ["M9", 366.296, 31.230],
+    ["M9", 361.096, 19.230],
+    ["M9", 361.096, 23.230],
+    ["M9", 361.096, 27.230],
+    ["M9", 361.096, 31.230],
+    ["M9", 355.896, 19.230],
+    ["M9", 355.896, 23.230],
+    ["M9", 355.896, 27.230],
+    ["M9", 355.896, 31.230],
+    ["M9", 12.696, 69.230],
+    ["M9", 12.696, 73.230],
+    ["M9", 12.696, 77.230],
+    ["M9", 12.696, 81.230],
+    ["M9", 7.496, 69.230],
+    ["M9", 7.496, 73.230],
+    ["M9", 7.496, 77.230],
+    ["M9", 7.496, 81.230],
+    ["M9", 2.296, 69.230],
+    ["M9", 2.296, 73.230],
+    ["M9", 2.296, 77.230],
+    ["M9", 2.296, 81.230],
+    ["M9", 116.696, 69.230],
+    ["M9", 116.696, 73.230],
+    ["M9", 116.696, 77.230],
+    ["M9", 116.696, 81.230],
+    ["M9", 111.496, 69.230],
+    ["M9", 111.496, 73.230],
+    ["M9", 111.496, 77.230],
+    ["M9", 111.496, 81.230],
+    ["M9", 106.296, 69.230],
+    ["M9", 106.296, 73.230],
+    ["M9", 106.296, 77.230],
+    ["M9", 106.296, 81.230],
+    ["M9", 215.496, 69.230],
+    ["M9", 215.496, 73.230],
+    ["M9", 215.496, 77.230],
+    ["M9", 215.496, 81.230],
+    ["M9", 210.296, 69.230],
+    ["M9", 210.296, 73.230],
+    ["M9", 210.296, 77.230],
+    ["M9", 210.296, 81.230],
+    ["M9", 205.096, 69.230],
+    ["M9", 205.096, 73.230],
+    ["M9", 205.096, 77.230],
+    ["M9", 205.096, 81.230],
+    ["M9", 314.296, 69.230],
+    ["M9", 314.296, 73.230],
+    ["M9", 314.296, 77.230],
+    ["M9", 314.296, 81.230],
+    ["M9", 309.096, 69.230],
+    ["M9", 309.096, 73.230],
+    ["M9", 309.096, 77.230],
+    ["M9", 309.096, 81.230],
+    ["M9", 303.896, 69.230],
+    ["M9", 303.896, 73.230],
+    ["M9", 303.896, 77.230],
+    ["M9", 303.896, 81.230],
+    ["M9", 413.096, 69.230],
+    ["M9", 413.096, 73.230],
+    ["M9", 413.096, 77.230],
+    ["M9", 413.096, 81.230],
+    ["M9", 407.896, 69.230],
+    ["M9", 407.896, 73.230],
+    ["M9", 407.896, 77.230],
+    ["M9", 407.896, 81.230],
+    ["M9", 402.696, 69.230],
+    ["M9", 402.696, 73.230],
+    ["M9", 402.696, 77.230],
+    ["M9", 402.696, 81.230],
+    ["M9", 64.696, 119.230],
+    ["M9", 64.696, 123.230],
+    ["M9", 64.696, 127.230],
+    ["M9", 64.696, 131.230],
+    ["M9", 59.496, 119.230],
+    ["M9", 59.496, 123.230],
+    ["M9", 59.496, 127.230],
+    ["M9", 59.496, 131.230],
+    ["M9", 54.296, 119.230],
+    ["M9", 54.296, 123.230],
+    ["M9", 54.296, 127.230],
+    ["M9", 54.296, 131.230],
+    ["M9", 163.496, 119.230],
+    ["M9", 163.496, 123.230],
+    ["M9", 163.496, 127.230],
+    ["M9", 163.496, 131.230],
+    ["M9", 158.296, 119.230],
+    ["M9", 158.296, 123.230],
+    ["M9", 158.296, 127.230],
+    ["M9", 158.296, 131.230],
+    ["M9", 153.096, 119.230],
+    ["M9", 153.096, 123.230],
+    ["M9", 153.096, 127.230],
+    ["M9", 153.096, 131.230],
+    ["M9", 262.296, 119.230],
+    ["M9", 262.296, 123.230],
+    ["M9", 262.296, 127.230],
+    ["M9", 262.296, 131.230],
+    ["M9", 257.096, 119.230],
+    ["M9", 257.096, 123.230],
+    ["M9", 257.096, 127.230],
+    ["M9", 257.096, 131.230],
+    ["M9", 251.896, 119.230],
+    ["M9", 251.896, 123.230],
+    ["M9", 251.896, 127.230],
+    ["M9", 251.896, 131.230],
+    ["M9", 366.296, 119.230],
+    ["M9", 366.296, 123.230],
+    ["M9", 366.296, 127.230],
+    ["M9", 366.296, 131.230],
+    ["M9", 361.096, 119.230],
+    ["M9", 361.096, 123.230],
+    ["M9", 361.096, 127.230],
+    ["M9", 361.096, 131.230],
+    ["M9", 355.896, 119.230],
+    ["M9", 355.896, 123.230],
+    ["M9", 355.896, 127.230],
+    ["M9", 355.896, 131.230],
+    ["M9", 12.696, 169.230],
+    ["M9", 12.696, 173.230],
+    ["M9", 12.696, 177.230],
+    ["M9", 12.696, 181.230],
+    ["M9", 7.496, 169.230],
+    ["M9", 7.496, 173.230],
+    ["M9", 7.496, 177.230],
+    ["M9", 7.496, 181.230],
+    ["M9", 2.296, 169.230],
+    ["M9", 2.296, 173.230],
+    ["M9", 2.296, 177.230],
+    ["M9", 2.296, 181.230],
+    ["M9", 116.696, 169.230],
+    ["M9", 116.696, 173.230],
+    ["M9", 116.696, 177.230],
+    ["M9", 116.696, 181.230],
+    ["M9", 111.496, 169.230],
+    ["M9", 111.496, 173.230],
+    ["M9", 111.496, 177.230],
+    ["M9", 111.496, 181.230],
+    ["M9", 106.296, 169.230],
+    ["M9", 106.296, 173.230],
+    ["M9", 106.296, 177.230],
+    ["M9", 106.296, 181.230],
+    ["M9", 215.496, 169.230],
+    ["M9", 215.496, 173.230],
+    ["M9", 215.496, 177.230],
+    ["M9", 215.496, 181.230],
+    ["M9", 210.296, 169.230],
+    ["M9", 210.296, 173.230],
+    ["M9", 210.296, 177.230],
+    ["M9", 210.296, 181.230],
+    ["M9", 205.096, 169.230],
+    ["M9", 205.096, 173.230],
+    ["M9", 205.096, 177.230],
+    ["M9", 205.096, 181.230],
+    ["M9", 314.296, 169.230],
+    ["M9", 314.296, 173.230],
+    ["M9", 314.296, 177.230],
+    ["M9", 314.296, 181.230],
+    ["M9", 309.096, 169.230],
+    ["M9", 309.096, 173.230],
+    ["M9", 309.096, 177.230],
+    ["M9", 309.096, 181.230],
+    ["M9", 303.896, 169.230],
+    ["M9", 303.896, 173.230],
+    ["M9", 303.896, 177.230],
+    ["M9", 303.896, 181.230],
+    ["M9", 413.096, 169.230],
+    ["M9", 413.096, 173.230],
+    ["M9", 413.096, 177.230],
+    ["M9", 413.096, 181.230],
+    ["M9", 407.896, 169.230],
+    ["M9", 407.896, 173.230],
+    ["M9", 407.896, 177.230],
+    ["M9", 407.896, 181.230],
+    ["M9", 402.696, 169.230],
+    ["M9", 402.696, 173.230],
+    ["M9", 402.696, 177.230],
+    ["M9", 402.696, 181.230],
+    ["M9", 64.696, 219.230],
+    ["M9", 64.696, 223.230],
+    ["M9", 64.696, 227.230],
+    ["M9", 64.696, 231.230],
+    ["M9", 59.496, 219.230],
+    ["M9", 59.496, 223.230],
+    ["M9", 59.496, 227.230],
+    ["M9", 59.496, 231.230],
+    ["M9", 54.296, 219.230],
+    ["M9", 54.296, 223.230],
+    ["M9", 54.296, 227.230],
+    ["M9", 54.296, 231.230],
+    ["M9", 163.496, 219.230],
+    ["M9", 163.496, 223.230],
+    ["M9", 163.496, 227.230],
+    ["M9", 163.496, 231.230],
+    ["M9", 158.296, 219.230],
+    ["M9", 158.296, 223.230],
+    ["M9", 158.296, 227.230],
+    ["M9", 158.296, 231.230],
+    ["M9", 153.096, 219.230],
+    ["M9", 153.096, 223.230],
+    ["M9", 153.096, 227.230],
+    ["M9", 153.096, 231.230],
+    ["M9", 262.296, 219.230],
+    ["M9", 262.296, 223.230],
+    ["M9", 262.296, 227.230],
+    ["M9", 262.296, 231.230],
+    ["M9", 257.096, 219.230],
+    ["M9", 257.096, 223.230],
+    ["M9", 257.096, 227.230],
+    ["M9", 257.096, 231.230],
+    ["M9", 251.896, 219.230],
+    ["M9", 251.896, 223.230],
+    ["M9", 251.896, 227.230],
+    ["M9", 251.896, 231.230],
+    ["M9", 366.296, 219.230],
+    ["M9", 366.296, 223.230],
+    ["M9", 366.296, 227.230],
+    ["M9", 366.296, 231.230],
+    ["M9", 361.096, 219.230],
+    ["M9", 361.096, 223.230],
+    ["M9", 361.096, 227.230],
+    ["M9", 361.096, 231.230],
+    ["M9", 355.896, 219.230],
+    ["M9", 355.896, 223.230],
+    ["M9", 355.896, 227.230],
+    ["M9", 355.896, 231.230],
+    ["M9", 12.696, 269.230],
+    ["M9", 12.696, 273.230],
+    ["M9", 12.696, 277.230],
+    ["M9", 12.696, 281.230],
+    ["M9", 7.496, 269.230],
+    ["M9", 7.496, 273.230],
+    ["M9", 7.496, 277.230],
+    ["M9", 7.496, 281.230],
+    ["M9", 2.296, 269.230],
+    ["M9", 2.296, 273.230],
+    ["M9", 2.296, 277.230],
+    ["M9", 2.296, 281.230],
+    ["M9", 116.696, 269.230],
+    ["M9", 116.696, 273.230],
+    ["M9", 116.696, 277.230],
+    ["M9", 116.696, 281.230],
+    ["M9", 111.496, 269.230],
+    ["M9", 111.496, 273.230],
+    ["M9", 111.496, 277.230],
+    ["M9", 111.496, 281.230],
+    ["M9", 106.296, 269.230],
+    ["M9", 106.296, 273.230],
+    ["M9", 106.296, 277.230],
+    ["M9", 106.296, 281.230],
+    ["M9", 215.496, 269.230],
+    ["M9", 215.496, 273.230],
+    ["M9", 215.496, 277.230],
+    ["M9", 215.496, 281.230],
+    ["M9", 210.296, 269.230],
+    ["M9", 210.296, 273.230],
+    ["M9", 210.296, 277.230],
+    ["M9", 210.296, 281.230],
+    ["M9", 205.096, 269.230],
+    ["M9", 205.096, 273.230],
+    ["M9", 205.096, 277.230],
+    ["M9", 205.096, 281.230],
+    ["M9", 314.296, 269.230],
+    ["M9", 314.296, 273.230],
+    ["M9", 314.296, 277.230],
+    ["M9", 314.296, 281.230],
+    ["M9", 309.096, 269.230],
+    ["M9", 309.096, 273.230],
+    ["M9", 309.096, 277.230],
+    ["M9", 309.096, 281.230],
+    ["M9", 303.896, 269.230],
+    ["M9", 303.896, 273.230],
+    ["M9", 303.896, 277.230],
+    ["M9", 303.896, 281.230],
+    ["M9", 413.096, 269.230],
+    ["M9", 413.096, 273.230],
+    ["M9", 413.096, 277.230],
+    ["M9", 413.096, 281.230],
+    ["M9", 407.896, 269.230],
+    ["M9", 407.896, 273.230],
+    ["M9", 407.896, 277.230],
+    ["M9", 407.896, 281.230],
+    ["M9", 402.696, 269.230],
+    ["M9", 402.696, 273.230],
+    ["M9", 402.696, 277.230],
+    ["M9", 402.696, 281.230],
+    ["M9", 64.696, 319.230],
+    ["M9", 64.696, 323.230],
+    ["M9", 64.696, 327.230],
+    ["M9", 64.696, 331.230],
+    ["M9", 59.496, 319.230],
+    ["M9", 59.496, 323.230],
+    ["M9", 59.496, 327.230],
+    ["M9", 59.496, 331.230],
+    ["M9", 54.296, 319.230],
+    ["M9", 54.296, 323.230],
+    ["M9", 54.296, 327.230],
+    ["M9", 54.296, 331.230],
+    ["M9", 163.496, 319.230],
+    ["M9", 163.496, 323.230],
+    ["M9", 163.496, 327.230],
+    ["M9", 163.496, 331.230],
+    ["M9", 158.296, 319.230],
+    ["M9", 158.296, 323.230],
+    ["M9", 158.296, 327.230],
+    ["M9", 158.296, 331.230],
+    ["M9", 153.096, 319.230],
+    ["M9", 153.096, 323.230],
+    ["M9", 153.096, 327.230],
+    ["M9", 153.096, 331.230],
+    ["M9", 262.296, 319.230],
+    ["M9", 262.296, 323.230],
+    ["M9", 262.296, 327.230],
+    ["M9", 262.296, 331.230],
+    ["M9", 257.096, 319.230],
+    ["M9", 257.096, 323.230],
+    ["M9", 257.096, 327.230],
+    ["M9", 257.096, 331.230],
+    ["M9", 251.896, 319.230],
+    ["M9", 251.896, 323.230],
+    ["M9", 251.896, 327.230],
+    ["M9", 251.896, 331.230],
+    ["M9", 366.296, 319.230],
+    ["M9", 366.296, 323.230],
+    ["M9", 366.296, 327.230],
+    ["M9", 366.296, 331.230],
+    ["M9", 361.096, 319.230],
+    ["M9", 361.096, 323.230],
+    ["M9", 361.096, 327.230],
+    ["M9", 361.096, 331.230],
+    ["M9", 355.896, 319.230],
+    ["M9", 355.896, 323.230],
+    ["M9", 355.896, 327.230],
+    ["M9", 355.896, 331.230],
 ]
+
