@@ -276,7 +276,7 @@ signoff-step-top:
 signoff-step-scan-partition:
 	$(MAKE) --no-print-directory LEVEL=ilb_port_group scan-shift scan-shift-bad
 signoff-step-scan-cluster:
-	$(MAKE) --no-print-directory LEVEL=ilb_cluster scan-shift scan-shift-bad
+	$(MAKE) --no-print-directory LEVEL=ilb_cluster -o $(TOP_BUILD)/8_final.v -o $(TOP_BUILD)/8_final.odb scan-shift scan-shift-bad
 signoff-step-reset:
 	$(MAKE) --no-print-directory reset-x reset-x-bad
 signoff-step-flat:

@@ -407,6 +407,17 @@ orientation.
 Partitions route signals up to M6 and the top up to M7. M8 and M9 carry power
 only.
 
+The RTL is frozen. The outlines that 63% placed utilization of the partition
+and this floorplan give are listed below; from here on an RTL change needs a
+reason from a report, a review finding or a failing test.
+
+===========  ======================  ============  ==============================
+level        width x height          area          run
+===========  ======================  ============  ==============================
+partition    50.058 x 197.100 um     9,866 um2     17 (61.6% placed, 62.9% routed)
+top (die)    418.554 x 350.460 um    146,687 um2   top-08 (band 151.2 um)
+===========  ======================  ============  ==============================
+
 10. Power grid and IR drop
 ==========================
 

@@ -28,3 +28,6 @@ top-02,RTL of 09:33,global route,+1.0,0,-25.4,9930,,,,,ilb_cluster band 110 um; 
 top-03,RTL of 09:33,global route,-142.3,-108904,-28.9,292,,,,,ilb_cluster middle register fenced in each pipe's quarter: placed -113.7 ps (every lane's take signal spans the band) and still overflowed; not kept
 top-04,RTL of 09:33,global route,-18.6,,+8.7,0,,,,,ilb_cluster band 151.2 um, 15% track reserve, selector and scheduler 8 um off the partitions: no overflow; slew repair after setup repair lost 420 ps (trial); detailed route stopped
 top-05,RTL of 09:33,detailed route,-73.8,,+5.1,0,1400,,,,ilb_cluster repair order slew-setup-hold with a second global route; router stalled near 1400 violations on M3 and M4 under the partitions; stopped
+top-06,RTL of 09:33,detailed route,-113.1,,-29.2,0,227,,,,ilb_cluster lane pins on their partition pin's layer: the violations under the partitions went; the router stopped at 227 at the fence edges; extraction refused the shorts
+top-07,RTL of 09:33,global route,-392.3,,+1.2,0,,,,,ilb_cluster wider fences; the second repair and its rerouting of touched nets left 392 ps of detours; stopped before detailed routing
+top-08,RTL of 09:33,final,-48.4,-253,-13.5,0,72,,,76510,ilb_cluster one repair at global route then a new route; three routing calls left 72 violations; the repair on extracted parasitics kept one of three rounds; flow slack with the shorts extracted
