@@ -41,6 +41,7 @@
       "rtl/ilb_reset.v",
       "rtl/ilb_cfg_port.v",
       "rtl/ilb_regs.v",
+      "rtl/ilb_lockup.v",
       "rtl/ilb_cluster.v",
       "tb/ilb_tb.sv"
     ],

@@ -1,5 +1,5 @@
 # ============================================================================
-# top_stitch.tcl: lockup latches and the top's own scan chains
+# top_stitch.tcl: lockup latch places and the top's own chains
 # ============================================================================
 
 # Sourced by top_place.tcl on the globally placed design.
@@ -26,26 +26,19 @@ proc centre {inst} {
 # Lockup latches between partitions, chains 0 to 3
 # ---------------------------------------------------------------------------
 
-# Each partition's tree has its own insertion delay, so a chain that leaves
-# one partition for the next passes a latch that is open while clk_core is
-# low: the next partition captures half a cycle later.
-set clock_net [[$block findBTerm clk_core] getNet]
-set latch_master [[ord::get_db] findMaster $lockup_cell]
+# The RTL puts a latch on each hop of chains 0 to 3 from one partition to the
+# next; each stands between the two partitions' scan pins, just above the row.
 set latches 0
 for {set chain 0} {$chain < $partition_chains} {incr chain} {
     for {set index 1} {$index < $partition_count} {incr index} {
         set sink [[$block findInst $partition_prefix$index] findITerm "scan_in\[$chain\]"]
-        set net  [$sink getNet]
-        $sink disconnect
-
-        set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_$index]
-        [$latch findITerm D] connect $net
-        [$latch findITerm CLK] connect $clock_net
-        set output [odb::dbNet_create $block scan_lockup_${chain}_${index}_q]
-        [$latch findITerm Q] connect $output
-        $sink connect $output
-
-        # between the two partitions' scan pins, just above the row
+        set latch {}
+        foreach iterm [[$sink getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set latch [$iterm getInst] }
+        }
+        if {$latch eq "" || ![string match DLL* [[$latch getMaster] getName]]} {
+            error "stitch: no lockup latch drives $partition_prefix$index/scan_in\[$chain\]"
+        }
         set source [[$block findInst $partition_prefix[expr {$index - 1}]] findITerm "scan_out\[$chain\]"]
         set x [expr {([[$source getBBox] xMin] + [[$sink getBBox] xMin]) / 2}]
         set y [expr {[[$sink getBBox] yMax] + round(2 * $partition_halo * $dbu)}]
@@ -54,7 +47,7 @@ for {set chain 0} {$chain < $partition_chains} {incr chain} {
         incr latches
     }
 }
-puts "stitch: $latches lockup latches"
+puts "stitch: $latches lockup latches placed"
 
 # ---------------------------------------------------------------------------
 # The top's flip-flops by clock

@@ -30,6 +30,7 @@ rtl/ilb_gather.v
 rtl/ilb_reset.v
 rtl/ilb_cfg_port.v
 rtl/ilb_regs.v
+rtl/ilb_lockup.v
 rtl/ilb_cluster.v
 
 // Behavioural models of the register file macros, for simulation and lint

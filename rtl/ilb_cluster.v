@@ -80,10 +80,11 @@ module ilb_cluster (
   wire [255:0]  cfgbus_write_data;
   wire [7:0]    cfgbus_read_valid;
   wire [255:0]  cfgbus_read_data;
-  wire [35:0]   scan_link;
+  wire [31:0]   group_scan_in;
+  wire [31:0]   group_scan_out;
 
   // Chains 0 to 3 pass through the partitions from west to east
-  assign scan_link[3:0] = scan_in[3:0];
+  assign group_scan_in[3:0] = scan_in[3:0];
 
   ilb_port_group u_group0 (
     .clk_core           (clk_core),
@@ -109,8 +110,8 @@ module ilb_cluster (
     .cfgbus_read_valid  (cfgbus_read_valid[0]),
     .cfgbus_read_data   (cfgbus_read_data[31:0]),
     .scan_en            (scan_en),
-    .scan_in            (scan_link[3:0]),
-    .scan_out           (scan_link[7:4])
+    .scan_in            (group_scan_in[3:0]),
+    .scan_out           (group_scan_out[3:0])
   );
 
   ilb_port_group u_group1 (
@@ -137,8 +138,8 @@ module ilb_cluster (
     .cfgbus_read_valid  (cfgbus_read_valid[1]),
     .cfgbus_read_data   (cfgbus_read_data[63:32]),
     .scan_en            (scan_en),
-    .scan_in            (scan_link[7:4]),
-    .scan_out           (scan_link[11:8])
+    .scan_in            (group_scan_in[7:4]),
+    .scan_out           (group_scan_out[7:4])
   );
 
   ilb_port_group u_group2 (
@@ -165,8 +166,8 @@ module ilb_cluster (
     .cfgbus_read_valid  (cfgbus_read_valid[2]),
     .cfgbus_read_data   (cfgbus_read_data[95:64]),
     .scan_en            (scan_en),
-    .scan_in            (scan_link[11:8]),
-    .scan_out           (scan_link[15:12])
+    .scan_in            (group_scan_in[11:8]),
+    .scan_out           (group_scan_out[11:8])
   );
 
   ilb_port_group u_group3 (
@@ -193,8 +194,8 @@ module ilb_cluster (
     .cfgbus_read_valid  (cfgbus_read_valid[3]),
     .cfgbus_read_data   (cfgbus_read_data[127:96]),
     .scan_en            (scan_en),
-    .scan_in            (scan_link[15:12]),
-    .scan_out           (scan_link[19:16])
+    .scan_in            (group_scan_in[15:12]),
+    .scan_out           (group_scan_out[15:12])
   );
 
   ilb_port_group u_group4 (
@@ -221,8 +222,8 @@ module ilb_cluster (
     .cfgbus_read_valid  (cfgbus_read_valid[4]),
     .cfgbus_read_data   (cfgbus_read_data[159:128]),
     .scan_en            (scan_en),
-    .scan_in            (scan_link[19:16]),
-    .scan_out           (scan_link[23:20])
+    .scan_in            (group_scan_in[19:16]),
+    .scan_out           (group_scan_out[19:16])
   );
 
   ilb_port_group u_group5 (
@@ -249,8 +250,8 @@ module ilb_cluster (
     .cfgbus_read_valid  (cfgbus_read_valid[5]),
     .cfgbus_read_data   (cfgbus_read_data[191:160]),
     .scan_en            (scan_en),
-    .scan_in            (scan_link[23:20]),
-    .scan_out           (scan_link[27:24])
+    .scan_in            (group_scan_in[23:20]),
+    .scan_out           (group_scan_out[23:20])
   );
 
   ilb_port_group u_group6 (
@@ -277,8 +278,8 @@ module ilb_cluster (
     .cfgbus_read_valid  (cfgbus_read_valid[6]),
     .cfgbus_read_data   (cfgbus_read_data[223:192]),
     .scan_en            (scan_en),
-    .scan_in            (scan_link[27:24]),
-    .scan_out           (scan_link[31:28])
+    .scan_in            (group_scan_in[27:24]),
+    .scan_out           (group_scan_out[27:24])
   );
 
   ilb_port_group u_group7 (
@@ -305,12 +306,30 @@ module ilb_cluster (
     .cfgbus_read_valid  (cfgbus_read_valid[7]),
     .cfgbus_read_data   (cfgbus_read_data[255:224]),
     .scan_en            (scan_en),
-    .scan_in            (scan_link[31:28]),
-    .scan_out           (scan_link[35:32])
+    .scan_in            (group_scan_in[31:28]),
+    .scan_out           (group_scan_out[31:28])
   );
 
+  // Lockup latches between partitions
+  // The partitions' clock trees differ in insertion delay. A latch that is
+  // open while clk_core is low at each hop makes the next partition capture
+  // half a cycle later, which covers that skew.
+  genvar chain;
+  genvar hop;
+  generate
+    for (chain = 0; chain < 4; chain = chain + 1) begin : gen_lockup_chain
+      for (hop = 1; hop < 8; hop = hop + 1) begin : gen_lockup_hop
+        ilb_lockup u_lockup (
+          .clk (clk_core),
+          .d   (group_scan_out[4 * (hop - 1) + chain]),
+          .q   (group_scan_in[4 * hop + chain])
+        );
+      end
+    end
+  endgenerate
+
   // The flow stitches the top's own chains 4 to 7
-  assign scan_out[3:0] = scan_link[35:32];
+  assign scan_out[3:0] = group_scan_out[31:28];
   assign scan_out[7:4] = 4'd0;
 
   // ==========================================================================

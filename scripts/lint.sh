@@ -38,11 +38,12 @@ if [ "$missing" -ne 0 ]; then
   exit 1
 fi
 
-# Warnings are fatal. The clock gate cell model stands in for the kit cell.
+# Warnings are fatal. The cell models stand in for the kit cells.
 verilator --lint-only -Wall \
   --top-module ilb_cluster \
   "$work/waivers.vlt" \
   -f rtl/files.f \
-  tb/cells/ICGx1_ASAP7_75t_R.v
+  tb/cells/ICGx1_ASAP7_75t_R.v \
+  tb/cells/DLLx1_ASAP7_75t_R.v
 
 echo "lint: clean"

@@ -41,6 +41,7 @@ elif [ "$mode" != good ]; then
 fi
 
 echo "$root/tb/cells/ICGx1_ASAP7_75t_R.v" >> "$list"
+echo "$root/tb/cells/DLLx1_ASAP7_75t_R.v" >> "$list"
 echo "$root/tests/reset/reset_x_tb.sv" >> "$list"
 
 # ---------------------------------------------------------------------------

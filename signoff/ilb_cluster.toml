@@ -5,6 +5,10 @@
 include = "signoff/ilb_cluster.limits.toml"
 design = "design.json"
 
+# The timing audit walks each of the top's 6,341 ports twice, one at a time,
+# which took over an hour at the slow corner in run top-08.
+patience = 6
+
 # -D layout=7_route judges an earlier stage of the flow
 [vars]
 layout = "8_final"
@@ -116,11 +120,11 @@ model = ["macros/fakeregfile_64x64.v"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flip-flops are swapped for scan twins after the floorplan; the top's chains 4 to 7 are stitched and lockup latches put between partitions after global placement"
+reason = "flip-flops are swapped for scan twins after the floorplan, and the top's chains 4 to 7 are stitched after global placement"
 
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_*"]
+names  = ["gen_lockup_chain*.u_lockup.u_cell"]
 reason = "lockup latches where chains 0 to 3 pass from one partition to the next"
 
 # ---------------------------------------------------------------------------

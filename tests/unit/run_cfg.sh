@@ -21,7 +21,7 @@ work=build/unit_cfg/$mode
 mkdir -p "$work"
 
 if [ "$mode" = cluster ]; then
-  sources="+define+CLUSTER -f rtl/files.f tb/cells/ICGx1_ASAP7_75t_R.v"
+  sources="+define+CLUSTER -f rtl/files.f tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v"
 else
   sources="rtl/ilb_sync.v rtl/ilb_reset.v rtl/ilb_cfg_port.v rtl/ilb_regs.v"
 fi
