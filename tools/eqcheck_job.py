@@ -6,7 +6,6 @@
 import argparse
 import os
 import re
-import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
@@ -18,8 +17,6 @@ parser.add_argument("--constants", action="append", default=[])
 parser.add_argument("--lib", action="append", default=[])
 parser.add_argument("--wall", type=int, required=True)
 parser.add_argument("--threads", type=int, default=4)
-parser.add_argument("--bypass-latch", metavar="REGEX",
-                    help="instances of lockup latches that become wires in the copy")
 parser.add_argument("--control-rule", choices=["on", "off"])
 args = parser.parse_args()
 
@@ -47,26 +44,6 @@ for port in args.remove_port:
         raise SystemExit(f"eqcheck_job: no output declaration of {port}")
 text = (text[:header.start()] + f"module {args.top} (" + ", ".join(kept) + ");"
         + body)
-
-# ---------------------------------------------------------------------------
-# Lockup latches as wires
-# ---------------------------------------------------------------------------
-
-# A lockup latch between two hardened blocks' scan pins is open while the
-# clock is low, so the next block's edge sees its D. The check has no
-# partner for the latch state and fails at the block pin, so Q is joined to D.
-def bypass(match):
-    pins = dict(re.findall(r"\.(\w+)\(\s*(.*?)\s*\)\s*(?:,|$)", match.group(3), re.S))
-    if set(pins) != {"CLK", "D", "Q"}:
-        raise SystemExit(f"eqcheck_job: {match.group(2)} is no latch (pins {sorted(pins)})")
-    return f" assign {pins['Q']} = {pins['D']};"
-
-if args.bypass_latch:
-    instance = r"^[ \t]*(\w+)[ \t]+(" + args.bypass_latch + r")[ \t]*\((.*?)\);"
-    text, latches = re.subn(instance, bypass, text, flags=re.M | re.S)
-    if latches == 0:
-        raise SystemExit(f"eqcheck_job: no instance matches {args.bypass_latch}")
-    print(f"eqcheck_job: {latches} latches joined through", file=sys.stderr)
 
 netlist_copy = os.path.join(args.inputs, "netlist.v")
 with open(netlist_copy, "w") as handle:

@@ -10,7 +10,6 @@ TOP_EQ_NETLIST  ?= $(TOP_BUILD)/8_final.v
 TOP_EQ_STAGES   ?= $(TOP_BUILD)/synth_stages
 TOP_EQ_BOXES    ?= ilb_port_group
 TOP_EQ_CLOCKS   ?= clk_core clk_cfg
-TOP_EQ_LOCKUPS  ?= scan_lockup_[0-9_]+
 TOP_EQ_WALL_S   ?= 1800
 TOP_EQ_THREADS  ?= $(THREADS)
 
@@ -36,7 +35,7 @@ top-eqcheck: $(TOP_EQ_NETLIST)
 	    2>&1 | tee $(TOP_EQ_DIR)/reference.log
 	cp -r $(TOP_EQ_STAGES) $(TOP_EQ_INPUTS)/stages
 	python3 tools/eqcheck_job.py --netlist $(TOP_EQ_NETLIST) --top $(TOP_LEVEL) --remove-port scan_out \
-	    --bypass-latch '$(TOP_EQ_LOCKUPS)' --inputs $(TOP_EQ_INPUTS) --clocks '$(TOP_EQ_CLOCKS)' \
+	    --inputs $(TOP_EQ_INPUTS) --clocks '$(TOP_EQ_CLOCKS)' \
 	    --constants scan_en=0 --control-rule off --wall $(TOP_EQ_WALL_S) --threads $(TOP_EQ_THREADS) \
 	    $(foreach lib,$(TOP_EQ_LIBS),--lib $(lib)) > $(TOP_EQ_DIR)/job.yaml
 	cd $$(realpath $(TOP_EQ_DIR)) && $(TOP_PIN) eqcheck --config job.yaml 2>&1 | tee eqcheck.log; \
