@@ -238,6 +238,38 @@ ir-maps-bad:
 	@echo "IR MAP BAD INPUT FAILED AS EXPECTED"
 
 # ---------------------------------------------------------------------------
+# Port buffers of the lane ports, inside the partitions
+# ---------------------------------------------------------------------------
+
+# The lane ports land on partition pins one micron inside the die, with no
+# rows between, and sign-off counts them as unbuffered. This check stands in:
+# each such port reaches one partition pin alone, and inside the partition
+# that pin meets exactly one buffer.
+PORT_BUFFERS          := build/port_buffers
+PORT_BUFFERS_BAD_PORT := lane_key[0]
+
+.PHONY: port-buffers port-buffers-bad
+
+port-buffers:
+	mkdir -p $(PORT_BUFFERS)
+	python3 scripts/check_port_buffers.py --top build/ilb_cluster/8_final.v \
+	    --partition build/ilb_port_group/8_final.v | tee $(PORT_BUFFERS)/port_buffers.txt
+
+# a partition whose $(PORT_BUFFERS_BAD_PORT) buffer is bypassed must fail in
+# all eight instances, and nothing else may
+port-buffers-bad:
+	mkdir -p $(PORT_BUFFERS)
+	python3 tests/cases/make_unbuffered_partition.py --netlist build/ilb_port_group/8_final.v \
+	    --port '$(PORT_BUFFERS_BAD_PORT)' --out $(PORT_BUFFERS)/unbuffered_partition.v
+	! python3 scripts/check_port_buffers.py --top build/ilb_cluster/8_final.v \
+	    --partition $(PORT_BUFFERS)/unbuffered_partition.v > $(PORT_BUFFERS)/bad.txt
+	cat $(PORT_BUFFERS)/bad.txt
+	grep -q '^PORT BUFFERS FAIL: 8 top port bits reach a partition input without its own buffer$$' $(PORT_BUFFERS)/bad.txt
+	grep -qF -- '/$(PORT_BUFFERS_BAD_PORT): ' $(PORT_BUFFERS)/bad.txt
+	test $$(grep -c '^PORT BUFFERS FAIL:' $(PORT_BUFFERS)/bad.txt) = 1
+	@echo "PORT BUFFERS BAD INPUT FAILED AS EXPECTED"
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
@@ -258,7 +290,7 @@ signoff-level: final eqcheck
 # Every level from the sources to GDS and its whole sign-off, the partition
 # first, then the project's own checks of what sign-off does not measure.
 # Each step runs even if an earlier one failed; the target fails if any did.
-SIGNOFF_STEPS := partition top ir-maps scan-partition scan-cluster reset flat floorplans slvt power
+SIGNOFF_STEPS := partition top ir-maps port-buffers scan-partition scan-cluster reset flat floorplans slvt power
 
 signoff:
 	@failed=""; \
@@ -290,6 +322,8 @@ signoff-step-power:
 	$(MAKE) --no-print-directory power power-bad power-enables
 signoff-step-ir-maps:
 	$(MAKE) --no-print-directory ir-maps ir-maps-bad
+signoff-step-port-buffers:
+	$(MAKE) --no-print-directory port-buffers port-buffers-bad
 
 # ---------------------------------------------------------------------------
 # Checks of the sources
