@@ -305,9 +305,13 @@ No memory is enabled in a cycle in which it neither reads nor writes. At most
 
 Every flip-flop is on a scan chain except the first stage of each synchronizer.
 Each partition has four chains on ``clk_core``. At the top, chains 0 to 3 pass
-through the eight partitions in turn, with a lockup latch where a chain leaves
-one partition for the next. The top's own ``clk_core`` flip-flops form chains
-4 to 6 and its ``clk_cfg`` flip-flops chain 7. No chain crosses clocks.
+through the eight partitions in turn. Where a chain leaves one partition for
+the next it passes a lockup latch (``DLLx1_ASAP7_75t_R`` behind the wrapper
+``ilb_lockup``, open while ``clk_core`` is low), 28 in all, so the next
+partition captures half a cycle later whatever the two partitions' insertion
+delays. The latches stand in the RTL (``gen_lockup_chain[c].gen_lockup_hop[h]``)
+and the layout only places them. The top's own ``clk_core`` flip-flops form
+chains 4 to 6 and its ``clk_cfg`` flip-flops chain 7. No chain crosses clocks.
 
 7. Memories
 ===========
@@ -390,8 +394,11 @@ placed top of run top-02), not the 2,100 that a gather with one bus would
 need. At 110 um the band overflowed in global routing (run top-02); the band
 is 151.2 um tall (run top-04 routes globally without overflow). The selector
 and scheduler stand 8 um clear of the partitions' north edge, where the
-partitions' pins enter the band. The register block, the synchronizers, and
-the clock and test pins are at the west end of the band.
+partitions' pins enter the band. The clock, reset, register port and test
+pins are at the west end of the band. The register block is not held there:
+its stages to and from each partition lie along the band by their partition
+(run top-09), since fenced at the west end they drove 300 um of wire each and
+crowded the fence's edge (run top-08).
 
 The partition is taller than wide. Its outline is sized from its expected
 placed area, 1.4 times the synthesized cell area plus the macros, so that the
@@ -409,7 +416,16 @@ only.
 
 The RTL is frozen. The outlines that 63% placed utilization of the partition
 and this floorplan give are listed below; from here on an RTL change needs a
-reason from a report, a review finding or a failing test.
+reason from a report, a review finding or a failing test. The changes since
+the freeze are listed below with their reasons.
+
+=====================  ==========================================================
+change                 reason
+=====================  ==========================================================
+lockup latches in the  sign-off of run top-08 found 28 partition scan inputs
+top RTL (section 6)    that differed from the RTL and from the synthesized
+                       netlist, because layout added the latches
+=====================  ==========================================================
 
 ===========  ======================  ============  ==============================
 level        width x height          area          run

@@ -117,7 +117,6 @@ set clock_layers        M4-M7
 set partition_chains    4
 set core_chains         {4 5 6}
 set cfg_chain           7
-set lockup_cell         DLLx1_ASAP7_75t_R
 set scan_chains         8
 
 # first stages of synchronizers, never on a chain
@@ -128,6 +127,16 @@ set scan_exclude        {*sync_stage1*}
 # ---------------------------------------------------------------------------
 
 set place_density       0.50
+
+# The kit's delay cells serve hold repair alone. As repeaters they drove long
+# nets at 340 ps slew and cost 250 ps on the partitions' egress paths (trial
+# for run top-09).
+set delay_cells         {HB*xp67_ASAP7_75t_*}
+
+# fences of the gather's middle register and of the selector and scheduler:
+# half width about the middle, south and north edges above the band's floor
+set gather_fence        {45 56 136}
+set arbiter_fence       {60 8 48}
 
 # pin flip-flops of the gather, selector and scheduler, by their port
 set pin_register_rows   16
@@ -162,6 +171,9 @@ set clock_wire_layer    M5
 # Over the partitions only M7 is free; the band's logic uses M2 to M7. The
 # router keeps 15% of each layer's tracks in reserve.
 set route_adjustment    0.15
+
+# hold slack that the pipe inputs' delay cells keep when made faster
+set pipe_hold_floor     3
 
 # detailed routing calls at most, each going on from the last one's wires
 set route_calls         3

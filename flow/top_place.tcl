@@ -9,6 +9,7 @@ read_sdc $sdc_file
 source $rc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+set_dont_use $delay_cells
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -151,8 +152,7 @@ foreach entry $pin_registers {
 }
 
 # ---------------------------------------------------------------------------
-# Fences: gather middle register, selector and scheduler at the middle,
-# register block and synchronizers at the west end
+# Fences: gather middle register, selector and scheduler at the middle
 # ---------------------------------------------------------------------------
 
 # The selector and scheduler stand 8 um clear of the partitions' north edge,
@@ -197,13 +197,20 @@ proc fence {name box patterns} {
     puts "place: fence $name holds $members registers"
 }
 
-set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-fence gather_middle [list [expr {$middle - 45}] [expr {$band_bottom + 56}] [expr {$middle + 45}] [expr {$band_bottom + 136}]] \
-    {^u_gather\.middle_}
-fence arbiters [list [expr {$middle - 60}] [expr {$band_bottom + 8}] [expr {$middle + 60}] [expr {$band_bottom + 48}]] \
-    {^u_selector\. ^u_scheduler\.}
-fence register_block [list $core_west $band_bottom 70 [expr {$band_bottom + 100}]] \
-    {^u_regs\. ^u_cfg_port\. ^u_reset\.}
+# Each fence's box: half width about the middle, then its south and north
+# edges above the band's floor, in um (flow/ilb_cluster.cfg.tcl).
+proc fence_box {half south north} {
+    global band_bottom middle
+    list [expr {$middle - $half}] [expr {$band_bottom + $south}] [expr {$middle + $half}] [expr {$band_bottom + $north}]
+}
+fence gather_middle [fence_box {*}$gather_fence] {^u_gather\.middle_}
+fence arbiters [fence_box {*}$arbiter_fence] {^u_selector\. ^u_scheduler\.}
+
+# The register block, its port and the reset synchronizers are not fenced.
+# At the west end, the stages to and from each partition drove 300 um of
+# wire from the fence's edge, which held most of the routing violations and
+# the 84 slew misses of run top-08; with only the per-partition stages let
+# out, the stages left inside missed setup by 235 ps (trial for run top-09).
 
 # ---------------------------------------------------------------------------
 # Global placement
@@ -217,6 +224,69 @@ write_db $build_dir/5_1_global.odb
 # ---------------------------------------------------------------------------
 
 source $flow_dir/top_stitch.tcl
+
+# ---------------------------------------------------------------------------
+# Port buffers outside the lanes
+# ---------------------------------------------------------------------------
+
+# The lane ports meet their partition's own port buffers one micron inside
+# the die, where the top has no rows. Every other port gets a buffer or an
+# inverter of its own: synthesis left the pipe inputs on the reset gates of
+# their pin registers, and the resets on their synchronizers' first stages
+# (run top-08). The buffers are added after timing-driven global placement,
+# which takes buffers out, and only those added are kept from the repairs:
+# marking the pipe outputs' own inverters as well cost 170 ps, since they then
+# kept their smallest size (trial for run top-09).
+proc port_cell {net} {
+    set loads {}
+    foreach iterm [$net getITerms] { lappend loads $iterm }
+    if {[llength $loads] != 1} { return {} }
+    set inst [[lindex $loads 0] getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return $inst }
+    return {}
+}
+
+# just inside the core from the pin, for legalization to take up
+set core_box [$block getCoreArea]
+proc port_spot {bterm} {
+    global core_box dbu
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inset [expr {round(2 * $dbu)}]
+    set x [expr {min(max($x, [$core_box xMin] + $inset), [$core_box xMax] - $inset)}]
+    set y [expr {min(max($y, [$core_box yMin] + $inset), [$core_box yMax] - $inset)}]
+    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+set added_names {}
+set port_kept 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(lane_|clk_)} $name]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+    set inst [port_cell $net]
+    if {$inst eq ""} {
+        set cell [expr {[$bterm getIoType] eq "OUTPUT" ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+        # an output's buffer drives the port alone, not the net's other loads
+        set port [get_ports [string map {[ \\[ ] \\]} $name]]
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            set where [list -load_pins $port]
+        } else {
+            set where [list -net [get_nets -of_objects $port]]
+        }
+        set added [insert_buffer -buffer_cell $cell {*}$where -buffer_name port_buffer \
+            -location [port_spot $bterm]]
+        set_dont_touch $added
+        lappend added_names $name
+    } else {
+        incr port_kept
+    }
+}
+set port_buffers [llength $added_names]
+puts "place: $port_buffers port buffers added, $port_kept ports kept on their own buffer or inverter"
+puts "place: port buffers on [lsort -dictionary $added_names]"
 
 estimate_parasitics -placement
 repair_design
