@@ -29,7 +29,7 @@ TOP_ENV = LEVEL=$(TOP_LEVEL) BUILD_DIR=$(TOP_BUILD) FLOW_DIR=flow SDC=$(TOP_FUNC
 TOP_COMMON := flow/kit.tcl flow/load.tcl $(TOP_CONFIG) $(TOP_FUNC_SDC) $(PARTITION_LIBS)
 
 .PHONY: top-views top-synth top-floorplan top-pdn top-bumps top-scan top-place top-cts \
-        top-route top-final top-gds top-ir top-picture top-early top-routed-checks top-all
+        top-groute top-route top-final top-gds top-ir top-picture top-early top-routed-checks top-all
 
 top-all: top-gds top-ir top-picture
 
@@ -48,14 +48,15 @@ top_inputs_bumps     = $(TOP_BUILD)/3_pdn.odb scripts/ir_bumps.tcl $(TOP_CONFIG)
 top_inputs_scan      = $(TOP_BUILD)/3_pdn.odb flow/scan.tcl $(TOP_COMMON)
 top_inputs_place     = $(TOP_BUILD)/4_scan.odb flow/top_place.tcl flow/top_stitch.tcl flow/reports.tcl $(TOP_COMMON) $(TOP_SHIFT_SDC)
 top_inputs_cts       = $(TOP_BUILD)/5_place.odb flow/cts.tcl flow/reports.tcl tools/tools.mk $(TOP_COMMON)
-top_inputs_route     = $(TOP_BUILD)/6_cts.odb flow/top_route.tcl $(TOP_COMMON)
+top_inputs_groute    = $(TOP_BUILD)/6_cts.odb flow/top_global_route.tcl $(TOP_COMMON)
+top_inputs_route     = $(TOP_BUILD)/7_1_global.odb flow/top_route.tcl $(TOP_COMMON)
 top_inputs_eco       = $(TOP_BUILD)/7_1_routed.odb flow/top_eco.tcl flow/reports.tcl $(TOP_COMMON)
 top_inputs_final     = $(TOP_BUILD)/7_route.odb flow/top_final.tcl flow/reports.tcl $(TOP_COMMON)
 top_inputs_gds       = $(TOP_BUILD)/8_final.def build/ilb_port_group/8_final.gds scripts/gds_merge.py
 top_inputs_ir        = $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/bumps/VDD.vsrc flow/top_ir.tcl $(TOP_COMMON)
 top_inputs_views     = $(PARTITION_DB) flow/abstract.tcl constraints/ilb_port_group.func.sdc
 
-TOP_STAGES := synth floorplan pdn bumps scan place cts route eco final gds ir views
+TOP_STAGES := synth floorplan pdn bumps scan place cts groute route eco final gds ir views
 $(foreach stage,$(TOP_STAGES),$(eval $(TOP_STAMPS)/$(stage).sha256: $$(top_inputs_$(stage))))
 
 $(TOP_STAMPS)/%.sha256: FORCE
@@ -117,12 +118,16 @@ $(TOP_BUILD)/5_place.odb: $(TOP_STAMPS)/place.sha256
 
 # The partition's stages serve the top from here on, with the top's settings.
 top-cts:   $(TOP_BUILD)/6_cts.odb
+top-groute: $(TOP_BUILD)/7_1_global.odb
 top-route: $(TOP_BUILD)/7_route.odb
 top-final: $(TOP_BUILD)/8_final.odb
 top-gds:   $(TOP_BUILD)/8_final.gds
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_STAMPS)/cts.sha256
 	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/cts.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_cts.log
+
+$(TOP_BUILD)/7_1_global.odb: $(TOP_STAMPS)/groute.sha256
+	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_global_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_global.log
 
 $(TOP_BUILD)/7_1_routed.odb: $(TOP_STAMPS)/route.sha256
 	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_route.log
