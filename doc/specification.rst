@@ -352,6 +352,12 @@ and its flip-flop. A first split of 650 and 158 ps left the partition's input
 registers no window between setup and hold once the clock tree's variation was
 counted (runs/02_port_register_hold.rst).
 
+The lane ports reach the partitions' pins with no cell between, so their hold
+at a partition rests on when its clock pin sees the edge, not on delay cells.
+The routed top's ECO gives the buffer that drives a partition's clock pin alone
+a faster threshold voltage, where that partition's inputs keep under 10 ps of
+hold slack and their setup keeps 5 ps (run top-09: four of the eight).
+
 Three one-cycle loops set the clock: the lane's decision and forwarding loop,
 the selector's count and charge, and the scheduler's counts and pops. Each is
 kept local, with its inputs registered beside it.

@@ -184,3 +184,9 @@ set route_calls         3
 
 set eco_rounds          3
 set eco_hold_margin     5
+
+# hold slack that each partition's inputs are brought to by its clock pin's
+# buffer, and the setup slack that they keep meanwhile: the extraction here
+# read hold at the lane pins 4.7 ps better than sign-off's (run top-09)
+set partition_hold_target 10
+set partition_setup_floor 5
