@@ -56,8 +56,26 @@ if {![regexp -line {^\s*set\s+partition_count\s+(\d+)} $config_text -> partition
 # Libraries, netlists and parasitics
 # ---------------------------------------------------------------------------
 
+# The kit's clock gates time CLK to GCLK only "when (ENA) + (!ENA * SE)", and
+# the timer drops that arc once scan_en is held at 1: in the shift mode the
+# gated flip-flops lost their clock (3,263 of 3,937 in each partition, run
+# top-09). The sequential libraries are read from copies without the
+# condition, so the arc is timed whenever the gate passes the clock.
 source [file dirname [info script]]/../flow/kit.tcl
 foreach lib [concat [kit_cell_libs $corner] $macro_libs] {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+        set handle [open $lib]
+        set text [read $handle]
+        close $handle
+        set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+        if {!$count} {
+            fail "no clock gate condition in $lib"
+        }
+        set lib $reports/[file tail $lib]
+        set handle [open $lib w]
+        puts -nonewline $handle $text
+        close $handle
+    }
     read_liberty $lib
 }
 
