@@ -9,26 +9,33 @@ Power: full, partial and idle load
 1. Method
 =========
 
-The cluster testbench runs in the four-state event simulator with every
-partition instance replaced by the partition's final netlist
-(``build/ilb_port_group/8_final.v``) and the top in RTL. The simulator keeps
-every net of the netlist, so each cell pin of the dump carries its own
-activity. ``tests/power/cell_models.py`` writes the cell models from the kit's
-RVT Verilog, renamed for the L and SL cells. The flip-flops keep the kit's
-tables without their timing section, and every clock gate size uses the
-project's gate model ``tb/cells/ICGx1_ASAP7_75t_R.v``.
+The cluster testbench runs in the four-state event simulator on the final
+netlists of both levels: the top (``build/ilb_cluster/8_final.v``, run top-09)
+and the partition (``build/ilb_port_group/8_final.v``, run 15) for every
+``u_groupN``. The simulator keeps every net of the netlists, so each cell pin
+of the dump carries its own activity. ``tests/power/cell_models.py`` writes the
+models of every kit cell that either netlist uses from the kit's RVT Verilog,
+renamed for the L and SL cells, the scan flip-flops and lockup latches
+included. The flip-flops keep the kit's tables without their timing section,
+and every clock gate size uses the project's gate model
+``tb/cells/ICGx1_ASAP7_75t_R.v``. The testbench holds ``scan_en`` and
+``scan_in`` low, and the wrapper stops the run if ``scan_en`` is ever high at a
+core clock edge.
 
 ``scripts/power_ratios.py`` first runs ``full_load`` and ``partial_idle`` to
 the end at gate level. Each run must print ``BENCH PASS`` and gives its window
 figures. It then runs each window again, and the wrapper
-``tests/power/ilb_power_top.sv`` dumps the eight partitions from the window's
-start and ends the run at its end. ``scripts/power.tcl`` reads the final DEF
-and SPEF with the typical libraries and the functional SDC (1.2 GHz), reads
-the window's VCD scoped at one partition instance and reports power. The
-script sums the standard-cell power (total less the macro group) of the eight
-instances and compares the ratios with the limits. It fails when a run does
-not pass, a window figure, dump or report is missing, fewer than 95% of the
-pins of any instance are annotated, or a ratio is over its limit.
+``tests/power/ilb_power_top.sv`` dumps the top and the partitions from the
+window's start and ends the run at its end. ``scripts/power.tcl`` reads each
+partition's final DEF and SPEF, and the top's with the partition's typical
+timing view and abstract so that the partitions are blocks there, with the
+typical libraries and the functional SDC (1.2 GHz). It reads the window's VCD
+scoped at the instance and reports power. The top's standard-cell power is its
+total less the block group, and a partition's its total less the register
+files. The script sums the eight partitions and the top and compares the
+ratios with the limits. It fails when a run does not pass, a window figure,
+dump or report is missing, fewer than 95% of the cell pins of any session are
+annotated, or a ratio is over its limit.
 
 The limits are at most 15% of full-load standard-cell power when idle and at
 most 40% at partial load, where partial load is one busy lane in each of four
@@ -48,15 +55,31 @@ The figures below come from this command, which took 9 minutes:
 
 .. code-block:: text
 
-   taskset -c 12-14 make power
+   taskset -c 12-14 make power POWER_BUILD=build/pw_top
 
 2. Results
 ==========
 
-Every pin of every instance was annotated in every window (83,602 pins of
-83,602). Both gate-level runs passed and printed the same figures and run
-summaries as the RTL in the same simulator (``descriptors_per_cycle``
-15.9617). The standard-cell power of the eight partitions is given below.
+Both gate-level runs passed and printed the same figures and run summaries as
+the RTL in the same simulator (``descriptors_per_cycle`` 15.9617). Every cell
+pin of every session was annotated from the dump (266,113 of the top and
+80,209 of each partition). The standard-cell power of both levels is given
+below.
+
+=========  ==============  ============  ===========  =======
+window     8 partitions    top           both         ratio
+=========  ==============  ============  ===========  =======
+full       117.52 mW       44.04 mW      161.56 mW    100%
+partial    40.99 mW        15.53 mW      56.52 mW     34.98%
+idle       15.25 mW        8.81 mW       24.07 mW     14.90%
+=========  ==============  ============  ===========  =======
+
+Both ratios are under their limits, the idle one by 0.1% of full load. The top
+alone draws 20.01% of its full-load power when idle: 3,295 of its flip-flops
+are on the ungated core clock (``u_scheduler`` 1,200, ``u_regs`` 1,179,
+``u_selector`` 682, ``u_cfg_port`` 222), and on the layout of run top-08 they
+drew 5.28 mW idle, while the 4,096 gated flip-flops of ``u_gather`` drew almost
+nothing. The partitions' own figures follow.
 
 =========  =================  ===============  ===========  =======
 window     cells, busy        cells, other     cells, all   ratio
@@ -67,16 +90,14 @@ partial    8.46 to 8.48 mW    1.77 to 1.78 mW  40.99 mW     34.87%
 idle       (none busy)        1.87 to 1.94 mW  15.25 mW     12.98%
 =========  =================  ===============  ===========  =======
 
-Both ratios are under their limits, for the partitions only. The lines of the
-summary that decide the result are:
+The lines of the summary that decide the result are:
 
 .. code-block:: text
 
-   full     partitions  cells  117.524 mW  macros  633.142 mW  measured 559.8 to 1412.8 ns of 559.8 to 3971.7 ns  unknown at start 0.77%
-   partial  partitions  cells   40.986 mW  macros  167.566 mW  measured 1632.3 to 2485.3 ns of 1632.3 to 2485.3 ns  unknown at start 32.13%
-   idle     partitions  cells   15.253 mW  macros   16.613 mW  measured 2585.2 to 3438.2 ns of 2585.2 to 3834.7 ns  unknown at start 32.13%
-   ratio idle/full      12.98%  limit 15%
-   ratio partial/full   34.87%  limit 40%
+   full     both        cells  161.562 mW  measured 559.8 to 1412.8 ns of 559.8 to 3971.7 ns
+   partial  both        cells   56.518 mW  measured 1632.3 to 2485.3 ns of 1632.3 to 2485.3 ns
+   idle     both        cells   24.066 mW  measured 2585.2 to 3438.2 ns of 2585.2 to 3834.7 ns
+   ratio both        idle/full  14.90%  partial/full  34.98%
    POWER PASS
 
 The split of one partition (``u_group0``) by group is given below, in mW.
@@ -123,7 +144,8 @@ figures for IR and is kept out of the ratios.
 3. Whole windows
 ================
 
-``make power POWER_CYCLES=4096 POWER_BUILD=build/pw/whole`` measures the whole
+Before the top's cells joined the measurement, ``make power POWER_CYCLES=4096
+POWER_BUILD=build/pw/whole`` measured the partitions over the whole
 windows (4,096 cycles at full load, 1,500 idle) in about 10 minutes, with a
 2.8 GB dump at full load. Its figures agree with the 1,024-cycle run to within
 0.7%, as given below. Every pin was again annotated, and the run passed.
@@ -200,8 +222,8 @@ specification uses for IR.
 With the specification's macro figures, a partition at full load counts
 14.7 mW of standard cells and 11.2 mW of macros (four table banks at 0.6 mW
 and two buffer halves at 1.6 mW for each lane), 25.9 mW in all. The eight
-partitions count 117.5 mW and 89.6 mW, 207.1 mW in all. The top's own
-full-load power is not measured.
+partitions count 117.5 mW and 89.6 mW, 207.1 mW in all, and the top's cells
+44.0 mW more.
 
 6. Before and after
 ===================
@@ -249,8 +271,17 @@ prints no idle figures. The script must fail, and it did:
 8. Not measured
 ===============
 
-* The top's standard cells, because the top has no final netlist yet. The
-  ratios hold for the partitions alone.
+* Part of the top's switching. The timer gives activity 0 to some 54,400 of
+  the top's pins that the dump shows toggling (found on the layout of run
+  top-08, about 500 times in the full window each), 27,087 of 27,371 such cells
+  lying behind the partitions' outputs on the gather path, and about 3,200
+  pins of each partition likewise. ``set_power_activity`` on those pins
+  changed nothing, and the cause is not found. The missing switching power is
+  estimated from their wire loads at about 15 mW at full load and near 0 when
+  idle, so the full-load figure is low and the idle ratio errs on the high
+  side.
+* The switching of the top's nets that the partitions' outputs drive, which
+  the partition's timing view does not model.
 * Glitch power. The simulation has zero delay, so every net changes at most
   once a step. Glitches grow with activity, so the full-load figure is low and
   the ratios err on the high side.

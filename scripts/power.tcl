@@ -53,6 +53,18 @@ set_propagated_clock [all_clocks]
 read_vcd -scope $scope $activity
 
 file mkdir $report_dir
-report_activity_annotation > $report_dir/annotation.txt
+report_activity_annotation -report_unannotated > $report_dir/annotation.txt
 report_power -digits 5 > $report_dir/power.txt
-report_power -digits 5 -instances [get_cells -filter "is_macro"] > $report_dir/macros.txt
+
+# Blocks are every instance that is not a kit cell (register files, or the
+# partitions at the top). The annotation check counts the kit cells' pins.
+set kit_cells [get_cells -filter "ref_name =~ *_ASAP7_75t_*"]
+set blocks    [get_cells -filter "ref_name !~ *_ASAP7_75t_*"]
+report_power -digits 5 -instances $blocks > $report_dir/macros.txt
+
+set pin_file [open $report_dir/pins.txt w]
+puts $pin_file "cell_pins [llength [get_pins -of_objects $kit_cells]]"
+foreach block $blocks {
+    puts $pin_file "block [get_full_name $block]"
+}
+close $pin_file

@@ -22,7 +22,11 @@ ANNOTATION_MIN = 0.95
 MACRO_MODELS = ["macros/fakeregfile_128x64.v", "macros/fakeregfile_64x64.v"]
 CLOCK_GATE_MODEL = "tb/cells/ICGx1_ASAP7_75t_R.v"
 WRAPPER = "tests/power/ilb_power_top.sv"
-PARTITION_DEPTH = 4  # ilb_power_top, tb, dut, u_groupN
+DUT_SCOPE = ["ilb_power_top", "tb", "dut"]
+
+# The dump starts at the top, so the top's cells sit one level below it and
+# the partitions' cells two.
+DUMP_DEPTH = 3
 
 
 def fail(message):
@@ -35,14 +39,13 @@ def core_period_ns():
     return next(clock["period_ns"] for clock in clocks if clock["port"] == "clk_core")
 
 
-def write_file_list(netlist, bench, work):
-    """The cluster bench with every partition at gate level and the top in RTL."""
+def write_file_list(top_netlist, netlist, bench, work):
+    """The cluster bench on the top's and the partition's final netlists."""
     cells = os.path.join(work, "cells.v")
     kit = os.path.join(os.environ["PLATFORM_DIR"], "verilog", "stdcell")
-    subprocess.run([sys.executable, "tests/power/cell_models.py", "--netlist", netlist, "--kit", kit,
-                    "--out", cells], check=True)
-    files = [name for name in json.load(open("design.json"))["files"] if name != "rtl/ilb_port_group.v"]
-    files += [netlist, cells] + MACRO_MODELS + [CLOCK_GATE_MODEL, bench, WRAPPER]
+    subprocess.run([sys.executable, "tests/power/cell_models.py", "--netlist", top_netlist, "--netlist", netlist,
+                    "--kit", kit, "--out", cells], check=True)
+    files = [top_netlist, netlist, cells] + MACRO_MODELS + [CLOCK_GATE_MODEL, bench, WRAPPER]
     file_list = os.path.join(work, "files.f")
     with open(file_list, "w") as handle:
         handle.write("\n".join(files) + "\n")
@@ -67,63 +70,96 @@ def figure(text, name, log):
     return float(match.group(1))
 
 
-def unknown_share(vcd):
-    """Share of the partitions' net bits that are unknown at the window start."""
-    nets = set()
-    depth = 0
+def unknown_shares(vcd):
+    """Share of the net bits that are unknown at the window start, top and partitions apart."""
+    owners = {}
+    scope = []
     with open(vcd) as handle:
         for line in handle:
             fields = line.split()
             if fields[:2] == ["$scope", "module"]:
-                depth += 1
+                scope.append(fields[2])
             elif fields[:1] == ["$upscope"]:
-                depth -= 1
-            elif fields[:1] == ["$var"] and depth == PARTITION_DEPTH:
-                nets.add(fields[3])
+                scope.pop()
+            elif fields[:1] == ["$var"]:
+                if scope == DUT_SCOPE:
+                    owners[fields[3]] = "top"
+                elif len(scope) == 4 and scope[:3] == DUT_SCOPE and scope[3].startswith("u_group"):
+                    owners[fields[3]] = "partitions"
             elif fields[:1] == ["$dumpvars"]:
                 break
-        total = 0
-        unknown = 0
+        total = {"top": 0, "partitions": 0}
+        unknown = {"top": 0, "partitions": 0}
         for line in handle:
             if line.startswith("$end"):
                 break
             value, code = (line[1:].split() if line[0] in "bB" else (line[0], line[1:].strip()))
-            if code in nets:
-                total += len(value)
-                unknown += sum(1 for bit in value if bit in "xXzZ")
-    return unknown / total if total else 1.0
+            if code in owners:
+                total[owners[code]] += len(value)
+                unknown[owners[code]] += sum(1 for bit in value if bit in "xXzZ")
+    return {part: unknown[part] / total[part] if total[part] else 1.0 for part in total}
 
 
 def power_of(report_dir):
-    power = os.path.join(report_dir, "power.txt")
-    annotation = os.path.join(report_dir, "annotation.txt")
-    if not os.path.exists(power) or not os.path.exists(annotation):
-        fail(f"no power report in {report_dir}")
+    """Group totals, and the annotated share of all pins and of the kit cells' pins."""
+    paths = {name: os.path.join(report_dir, f"{name}.txt") for name in ("power", "annotation", "pins")}
+    for path in paths.values():
+        if not os.path.exists(path):
+            fail(f"no report {path}")
     groups = {}
-    for line in open(power):
+    for line in open(paths["power"]):
         fields = line.split()
         if len(fields) >= 5 and fields[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
             groups[fields[0]] = float(fields[4])
     if "Total" not in groups or "Macro" not in groups:
-        fail(f"unreadable power report {power}")
+        fail(f"unreadable power report {paths['power']}")
+
     counts = {}
-    for line in open(annotation):
+    unannotated_pins = []
+    for line in open(paths["annotation"]):
         fields = line.split()
         if len(fields) == 2 and fields[1].isdigit():
             counts[fields[0]] = int(fields[1])
+        elif len(fields) == 1 and fields[0] != "Unannotated":
+            unannotated_pins.append(fields[0])
+    unannotated = counts.get("unannotated", 0)
     annotated = sum(value for key, value in counts.items() if key != "unannotated")
-    total = annotated + counts.get("unannotated", 0)
-    coverage = annotated / total if total else 0.0
-    return groups, coverage
+    if len(unannotated_pins) != unannotated:
+        fail(f"{paths['annotation']} lists {len(unannotated_pins)} unannotated pins of {unannotated}")
+
+    cell_pins = 0
+    blocks = set()
+    for line in open(paths["pins"]):
+        fields = line.split()
+        if fields[:1] == ["cell_pins"]:
+            cell_pins = int(fields[1])
+        elif fields[:1] == ["block"]:
+            blocks.add(fields[1])
+    cell_unannotated = sum(1 for pin in unannotated_pins if "/" in pin and pin.rsplit("/", 1)[0] not in blocks)
+    return {
+        "groups": groups,
+        "cells": groups["Total"] - groups["Macro"],
+        "all_pins": (annotated, annotated + unannotated),
+        "cell_pins": (cell_pins - cell_unannotated, cell_pins),
+    }
+
+
+def share(pair):
+    return pair[0] / pair[1] if pair[1] else 0.0
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--simulator", required=True, help="command that compiles and runs the bench")
     parser.add_argument("--netlist", default="build/ilb_port_group/8_final.v")
-    parser.add_argument("--bench", default="tb/ilb_tb.sv")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--spef", required=True)
+    parser.add_argument("--top-netlist", default="build/ilb_cluster/8_final.v")
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--top-spef", required=True)
+    parser.add_argument("--top-lib", required=True, help="the partition's typical timing view for the top")
+    parser.add_argument("--top-lef", required=True, help="the partition's abstract for the top")
+    parser.add_argument("--bench", default="tb/ilb_tb.sv")
     parser.add_argument("--work", required=True)
     parser.add_argument("--window-cycles", type=int, default=1024, help="cycles measured from each window's start")
     parser.add_argument("--run", action="append", default=[], metavar="WINDOW=PLUSARGS",
@@ -136,12 +172,18 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
+    inputs = [args.netlist, args.layout, args.spef, args.top_netlist, args.top_def, args.top_spef,
+              args.top_lib, args.top_lef, args.bench]
+    missing = [path for path in inputs if not os.path.exists(path)]
+    if missing:
+        fail(f"missing input {' '.join(missing)}")
+
     windows = dict(WINDOWS)
     for setting in args.run:
         window, plusargs = setting.split("=", 1)
         windows[window] = (plusargs,) + windows[window][1:]
 
-    file_list = write_file_list(args.netlist, args.bench, args.work)
+    file_list = write_file_list(args.top_netlist, args.netlist, args.bench, args.work)
     period = core_period_ns()
     pool = concurrent.futures.ThreadPoolExecutor(args.jobs)
 
@@ -161,67 +203,88 @@ def main():
             fail(f"the {window} window is empty ({start} to {end} ns)")
         limits[window] = (start, min(end, start + args.window_cycles * period), end)
 
-    # activity dump of each window, the eight partitions only
+    # activity dump of each window, the top and the eight partitions
     def dump(window):
         start, stop, _ = limits[window]
         vcd = os.path.join(args.work, f"{window}.vcd")
         if os.path.exists(vcd):
             os.remove(vcd)
         run_bench(args.simulator, file_list, windows[window][0], os.path.join(args.work, f"{window}.dump.log"),
-                  ["+dump_groups", "+dump_depth=2", f"+dump_file={vcd}",
+                  [f"+dump_depth={DUMP_DEPTH}", f"+dump_file={vcd}",
                    f"+dump_from_ns={start:.1f}", f"+dump_to_ns={stop:.1f}"])
         if not os.path.exists(vcd) or os.path.getsize(vcd) == 0:
             fail(f"no activity dump for the {window} window")
-        return window, unknown_share(vcd)
+        return window, unknown_shares(vcd)
 
     unknown = dict(pool.map(dump, windows))
 
-    # power of every partition instance in every window
+    # power of the top and of every partition instance in every window
+    top_views = {"POWER_LEVEL": "ilb_cluster", "POWER_DEF": args.top_def, "POWER_SPEF": args.top_spef,
+                 "POWER_EXTRA_LIBS": args.top_lib, "POWER_EXTRA_LEFS": args.top_lef,
+                 "POWER_SCOPE": "/".join(DUT_SCOPE)}
+    partition_views = {"POWER_LEVEL": "ilb_port_group", "POWER_DEF": args.layout, "POWER_SPEF": args.spef}
+
     def analyse(job):
-        window, group = job
-        report_dir = os.path.join(args.work, f"{window}_group{group}")
-        environment = dict(os.environ,
-                           POWER_LEVEL="ilb_port_group", POWER_DEF=args.layout, POWER_SPEF=args.spef,
-                           POWER_VCD=os.path.join(args.work, f"{window}.vcd"),
-                           POWER_SCOPE=f"ilb_power_top/tb/dut/u_group{group}",
+        window, part = job
+        report_dir = os.path.join(args.work, f"{window}_{part}")
+        if part == "top":
+            views = top_views
+        else:
+            views = dict(partition_views, POWER_SCOPE="/".join(DUT_SCOPE + [f"u_{part}"]))
+        environment = dict(os.environ, **views, POWER_VCD=os.path.join(args.work, f"{window}.vcd"),
                            POWER_REPORT_DIR=report_dir)
         with open(report_dir + ".log", "w") as handle:
             subprocess.run(["openroad", "-exit", "-threads", "1", "scripts/power.tcl"],
                            env=environment, stdout=handle, stderr=subprocess.STDOUT)
         return job, power_of(report_dir)
 
-    jobs = [(window, group) for window in windows for group in range(GROUPS)]
+    # the top's sessions take longest, so they start first
+    parts = ["top"] + [f"group{group}" for group in range(GROUPS)]
+    jobs = [(window, part) for part in parts for window in windows]
     results = dict(pool.map(analyse, jobs))
     if not args.keep_dumps:
         for window in windows:
             os.remove(os.path.join(args.work, f"{window}.vcd"))
 
-    # totals and ratios
+    # totals
     lines = []
-    cell_power = {}
     low = []
+    totals = {}
     for window in windows:
-        cells = 0.0
-        macros = 0.0
         start, stop, end = limits[window]
-        for group in range(GROUPS):
-            groups, coverage = results[(window, group)]
-            if coverage < args.annotation_min:
-                low.append(f"{window} window, u_group{group}: {100 * coverage:.1f}% of pins annotated")
-            cell = groups["Total"] - groups["Macro"]
-            cells += cell
-            macros += groups["Macro"]
-            lines.append(f"{window:8s} u_group{group}    cells {1e3 * cell:8.3f} mW  macros {1e3 * groups['Macro']:8.3f} mW"
-                         f"  annotated {100 * coverage:5.1f}%")
-        cell_power[window] = cells
-        lines.append(f"{window:8s} partitions  cells {1e3 * cells:8.3f} mW  macros {1e3 * macros:8.3f} mW"
-                     f"  measured {start:.1f} to {stop:.1f} ns of {start:.1f} to {end:.1f} ns"
-                     f"  unknown at start {100 * unknown[window]:.2f}%")
+        partition_cells = 0.0
+        macros = 0.0
+        for part in parts:
+            result = results[(window, part)]
+            name = "top" if part == "top" else f"u_{part}"
+            for kind in ("all_pins", "cell_pins"):
+                if share(result[kind]) < args.annotation_min:
+                    low.append(f"{window} window, {name}: {100 * share(result[kind]):.1f}% of "
+                               f"{kind.replace('_', ' ')} annotated")
+            if part != "top":
+                partition_cells += result["cells"]
+                macros += result["groups"]["Macro"]
+            lines.append(f"{window:8s} {name:11s} cells {1e3 * result['cells']:8.3f} mW"
+                         f"  macros {1e3 * result['groups']['Macro']:8.3f} mW"
+                         f"  cell pins annotated {result['cell_pins'][0]} of {result['cell_pins'][1]}"
+                         f"  all pins {result['all_pins'][0]} of {result['all_pins'][1]}")
+        top_cells = results[(window, "top")]["cells"]
+        totals[window] = {"partitions": partition_cells, "top": top_cells, "both": partition_cells + top_cells}
+        lines.append(f"{window:8s} partitions  cells {1e3 * partition_cells:8.3f} mW"
+                     f"  macros {1e3 * macros:8.3f} mW  unknown at start {100 * unknown[window]['partitions']:.2f}%")
+        lines.append(f"{window:8s} top         cells {1e3 * top_cells:8.3f} mW"
+                     f"  unknown at start {100 * unknown[window]['top']:.2f}%")
+        lines.append(f"{window:8s} both        cells {1e3 * (partition_cells + top_cells):8.3f} mW"
+                     f"  measured {start:.1f} to {stop:.1f} ns of {start:.1f} to {end:.1f} ns")
 
-    idle_ratio = cell_power["idle"] / cell_power["full"]
-    partial_ratio = cell_power["partial"] / cell_power["full"]
-    lines.append(f"ratio idle/full     {100 * idle_ratio:6.2f}%  limit {100 * args.idle_limit:.0f}%")
-    lines.append(f"ratio partial/full  {100 * partial_ratio:6.2f}%  limit {100 * args.partial_limit:.0f}%")
+    # ratios, the limits on both parts together
+    ratios = {}
+    for part in ("partitions", "top", "both"):
+        ratios[part] = {window: totals[window][part] / totals["full"][part] for window in ("idle", "partial")}
+        lines.append(f"ratio {part:10s}  idle/full {100 * ratios[part]['idle']:6.2f}%"
+                     f"  partial/full {100 * ratios[part]['partial']:6.2f}%")
+    lines.append(f"limits            idle/full {100 * args.idle_limit:5.0f}%"
+                 f"   partial/full {100 * args.partial_limit:5.0f}%")
     summary = "\n".join(lines)
     print(summary)
     with open(os.path.join(args.work, "summary.txt"), "w") as handle:
@@ -229,10 +292,11 @@ def main():
 
     if low:
         fail("; ".join(low))
-    if idle_ratio > args.idle_limit:
-        fail(f"idle power is {100 * idle_ratio:.2f}% of full load")
-    if partial_ratio > args.partial_limit:
-        fail(f"partial-load power is {100 * partial_ratio:.2f}% of full load")
+    if ratios["both"]["idle"] > args.idle_limit:
+        fail(f"idle cell power of the top and partitions is {100 * ratios['both']['idle']:.2f}% of full load")
+    if ratios["both"]["partial"] > args.partial_limit:
+        fail(f"partial-load cell power of the top and partitions is {100 * ratios['both']['partial']:.2f}%"
+             " of full load")
     print("POWER PASS")
 
 

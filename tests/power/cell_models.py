@@ -15,19 +15,22 @@ COMBINATIONAL_FILES = (
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
 )
 SEQUENTIAL_FILE = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
-PRIMITIVES = ("altos_dff_err", "altos_dff")
+SEQUENTIAL_CELLS = r"SDFH\w+|DFFHQN\w+|DLL\w+"
+PRIMITIVES = ("altos_dff_err", "altos_dff", "altos_latch")
 CLOCK_GATE_FILE = "tb/cells/ICGx1_ASAP7_75t_R.v"
 CLOCK_GATE_CELL = "ICGx1_ASAP7_75t_R"
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--netlist", action="append", required=True, help="repeated for every netlist")
     parser.add_argument("--kit", required=True, help="the platform's verilog/stdcell folder")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    used = set(re.findall(r"^\s+(\w+_ASAP7_75t_(?:L|R|SL))\s", open(args.netlist).read(), re.M))
+    used = set()
+    for netlist in args.netlist:
+        used |= set(re.findall(r"^\s+(\w+_ASAP7_75t_(?:L|R|SL))\s", open(netlist).read(), re.M))
 
     # The kit ships RVT models only, and every flavour shares its function.
     bodies = {}
@@ -37,11 +40,12 @@ def main():
             bodies[match.group(1)] = re.sub(r"^\s*specify.*?endspecify\s*$", "", match.group(2),
                                             flags=re.M | re.S)
 
-    # Flip-flops lose their timing section. Its checks drive the delayed_*
-    # copies of the inputs, which would float, so the function reads the
-    # inputs directly.
+    # Flip-flops and latches lose their timing section. Its checks drive the
+    # delayed_* copies of the inputs, which would float, so the function reads
+    # the inputs directly.
     text = open(os.path.join(args.kit, SEQUENTIAL_FILE)).read()
-    for match in re.finditer(r"^module\s+(SDFH\w+)_ASAP7_75t_R\s*(\(.*?^endmodule)", text, re.M | re.S):
+    sequential = re.compile(rf"^module\s+({SEQUENTIAL_CELLS})_ASAP7_75t_R\s*(\(.*?^endmodule)", re.M | re.S)
+    for match in sequential.finditer(text):
         body = re.sub(r"^\s*// Timing.*?(?=^endmodule)", "", match.group(2), flags=re.M | re.S)
         body = re.sub(r"^\s*wire delayed_D, .*$", "", body, flags=re.M)
         bodies[match.group(1)] = re.sub(r"delayed_(D|SE|SI|CLK)\b", r"\1", body)

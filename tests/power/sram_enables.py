@@ -20,6 +20,7 @@ WINDOWS = {
 LANES = 16
 BUSY_PARTIAL = ("u_group0.lanes[0]", "u_group2.lanes[0]", "u_group4.lanes[0]", "u_group6.lanes[0]")
 FILES = ["macros/fakeregfile_128x64.v", "macros/fakeregfile_64x64.v", "tb/cells/ICGx1_ASAP7_75t_R.v",
+         "tb/cells/DLLx1_ASAP7_75t_R.v",
          "tests/power/ilb_power_monitor.sv", "tests/power/ilb_power_bind.sv", "tests/power/ilb_power_top.sv"]
 COUNTS = ("used", "forwarded", "unused", "unowned_reads", "unowned_writes", "idle_enables")
 
