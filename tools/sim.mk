@@ -79,7 +79,7 @@ reset-x-bad:
 	RESET_SIM="$(RESET_SIM)" BUILD_DIR=$(abspath $(SIM_BUILD)) bash scripts/reset_x.sh bad
 
 # ---------------------------------------------------------------------------
-# Power from gate-level activity: partitions at full, partial and idle load
+# Power from gate-level activity: top and partitions at full, partial and idle load
 # ---------------------------------------------------------------------------
 
 # One simulator thread a run, because the runs go side by side.
@@ -87,14 +87,21 @@ POWER_BUILD       ?= build/pw
 POWER_JOBS        ?= 3
 POWER_CYCLES      ?= 1024
 POWER_SIM          = $(SIM_TOOL) sim --threads 1 -nospecify --timescale 1ns/1ps
-POWER_PARTITION   := build/ilb_port_group
+POWER_PARTITION   ?= build/ilb_port_group
+POWER_TOP         ?= build/ilb_cluster
 POWER_RATIOS       = python3 scripts/power_ratios.py --simulator "$(POWER_SIM)" \
                      --netlist $(POWER_PARTITION)/8_final.v --def $(POWER_PARTITION)/8_final.def \
-                     --spef $(POWER_PARTITION)/8_final_slow.spef --jobs $(POWER_JOBS) \
-                     --window-cycles $(POWER_CYCLES)
+                     --spef $(POWER_PARTITION)/8_final_slow.spef \
+                     --top-netlist $(POWER_TOP)/8_final.v --top-def $(POWER_TOP)/8_final.def \
+                     --top-spef $(POWER_TOP)/8_final_slow.spef \
+                     --top-lib $(POWER_TOP)/partition/ilb_port_group_typical.lib \
+                     --top-lef $(POWER_TOP)/partition/ilb_port_group.lef \
+                     --jobs $(POWER_JOBS) --window-cycles $(POWER_CYCLES)
 
 .PHONY: power power-bad power-enables
 
+# The top's views are no prerequisites, so that a power run never starts
+# the top's layout. The script fails where one is missing.
 power: $(POWER_PARTITION)/8_final.v $(POWER_PARTITION)/8_final.def $(POWER_PARTITION)/8_final_slow.spef
 	mkdir -p $(POWER_BUILD)
 	$(POWER_RATIOS) --work $(POWER_BUILD)/ratios 2>&1 | tee $(POWER_BUILD)/power.log
