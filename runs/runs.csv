@@ -26,8 +26,14 @@ top-01r,draft of 09:33,placement,+22.1,0,,,,,,,ilb_cluster; the same placement w
 17,RTL of 09:33,final,+14.8,0,+7.5,0,0,,,21249,sign-off of run 15's layout with the IR rows removed: SIGNOFF PASS ilb_port_group (27 passed)
 top-02,RTL of 09:33,global route,+1.0,0,-25.4,9930,,,,,ilb_cluster band 110 um; placed +22.9 ps after the new setup repair; global routing overflowed: 5378 nets cross one line of the band
 top-03,RTL of 09:33,global route,-142.3,-108904,-28.9,292,,,,,ilb_cluster middle register fenced in each pipe's quarter: placed -113.7 ps (every lane's take signal spans the band) and still overflowed; not kept
-top-04,RTL of 09:33,global route,-18.6,,+8.7,0,,,,,ilb_cluster band 151.2 um, 15% track reserve, selector and scheduler 8 um off the partitions: no overflow; slew repair after setup repair lost 420 ps (trial); detailed route stopped
+top-04,RTL of 09:33,global route,-18.6,,+8.7,0,,,,,"ilb_cluster band 151.2 um, 15% track reserve, selector and scheduler 8 um off the partitions: no overflow; slew repair after setup repair lost 420 ps (trial); detailed route stopped"
 top-05,RTL of 09:33,detailed route,-73.8,,+5.1,0,1400,,,,ilb_cluster repair order slew-setup-hold with a second global route; router stalled near 1400 violations on M3 and M4 under the partitions; stopped
 top-06,RTL of 09:33,detailed route,-113.1,,-29.2,0,227,,,,ilb_cluster lane pins on their partition pin's layer: the violations under the partitions went; the router stopped at 227 at the fence edges; extraction refused the shorts
 top-07,RTL of 09:33,global route,-392.3,,+1.2,0,,,,,ilb_cluster wider fences; the second repair and its rerouting of touched nets left 392 ps of detours; stopped before detailed routing
 top-08,RTL of 09:33,final,-48.4,-253,-13.5,0,72,,,76510,ilb_cluster one repair at global route then a new route; three routing calls left 72 violations; the repair on extracted parasitics kept one of three rounds; flow slack with the shorts extracted
+18,RTL of a1eb5e9,final,+14.8,0,+7.5,0,0,,,21249,sign-off of run 15's layout again after the top's RTL gained the lockup wrapper that the partition's bench compiles: SIGNOFF PASS ilb_port_group (28 passed)
+top-09a,RTL of 09:33,global route,-234.8,,+3.5,0,,,,,ilb_cluster the register block's per-partition stages let out of its fence: the stages left inside lost 235 ps; not kept
+top-09b,RTL of 09:33,global route,-225.8,,-9.1,0,,,,,ilb_cluster as top-09a with placement density 0.35; not kept
+top-09c,RTL of 09:33,detailed route,-89.6,,+7.5,0,0,,,,ilb_cluster no register block fence: detailed routing clean in 58 s (global route -39.9 ps); slack extracted after routing; the repair on extracted parasitics lost both rounds on delay-cell repeaters
+top-09d,RTL of a1eb5e9,global route,-611.9,,-39.2,0,,,,,ilb_cluster top-09c with a buffer at each of 2472 partition outputs: 3339 congested gcell edges; not kept
+top-09,RTL of a1eb5e9,final,-0.3,0,+4.5,0,0,,,74512,ilb_cluster no register block fence; lockup latches in the RTL; port buffers; delay cells for hold only; partition clock-pin buffers to SLVT where hold is short; flow slack of the final stage
