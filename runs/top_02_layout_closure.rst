@@ -89,11 +89,19 @@ figure                          top-08               top-09
 router violations               72 after 3 calls     0 after 1 call
 detailed routing time           about 40 minutes     81 s (8 threads)
 flow setup / hold (final)       -48.4 / -13.5 ps     -0.3 / +4.5 ps
-sign-off setup / hold           -39.9 / -5.6 ps      see runs/ilb_cluster_signoff_02.txt
+sign-off setup / hold           -39.9 / -5.6 ps      +7.4 / +1.5 ps
 slew / capacitance misses       84 / 8 pins          0 / 0
 top standard cells              76,510               74,512
 SLVT share, top                 29.8%                17.5%
 ==============================  ===================  ===================
+
+The whole sign-off run of top-09 ends ``SIGNOFF OPEN`` with 28 checks passing
+(``runs/ilb_cluster_signoff_02.txt``); only ``electrical:port_buffers`` stays
+open, on its ``tool:`` row. IR drop with the final die's bump map is 1.11% on
+VDD and 1.22% on VSS. ``runs/ilb_cluster_ir_VDD.png`` and
+``runs/ilb_cluster_ir_VSS.png`` are drawn by ``make ir-maps``
+(``scripts/ir_map.py``) from that run's static analysis, and
+``runs/ilb_cluster_final.png`` by ``make top-picture``.
 
 Not kept from these trials: the flow's two-corner session reads port paths at
 each corner against one reference pin, which matched the sign-off's per-corner
