@@ -276,7 +276,8 @@ port                     dir  width   function
 The host raises ``cfg_req`` with ``cfg_write``, ``cfg_address`` and
 ``cfg_write_data`` stable, and holds all four until ``cfg_ack`` rises. The block
 performs the access and raises ``cfg_ack``, with ``cfg_read_data`` stable while
-it is high. The host then lowers ``cfg_req``, and the block lowers ``cfg_ack``.
+it is high. For a write, ``cfg_read_data`` is 0 while ``cfg_ack`` is high. The
+host then lowers ``cfg_req``, and the block lowers ``cfg_ack``.
 The host may start the next request once ``cfg_ack`` is low. In normal
 operation ``cfg_ack`` rises within 16 ``clk_cfg`` cycles of ``cfg_req``. A read
 of an unlisted address returns 0, and a write to it or to a read-only register

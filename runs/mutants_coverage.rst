@@ -97,12 +97,12 @@ The survivors below were still open after the tests were added.
   longer than that.
 * Partition 100 (first sweep set after reset). The datasheet does not say at
   which set the sweep starts.
-* Partition 106 (``read_access`` also on writes). It changes only the snapshot
-  and the read data of a write. The snapshot stays 0 while the high halves of
-  the counters are 0, and no short test can make a high half non-zero. The
-  write's read data reaches ``cfg_read_data`` during the acknowledge, but the
-  datasheet gives no value for ``cfg_read_data`` after a write, so it is not
-  tested; settling that value in the datasheet and checking it is open work.
+* Partition 106 (``read_access`` also on writes) is killed since the
+  datasheet gives ``cfg_read_data`` as 0 during the acknowledge of a write
+  and the testbench checks it on every write; the mutant's write to ``GAP``
+  returned 0x100. The partition's mutant run after that change (``signoff run
+  signoff/ilb_port_group.toml --only lock,design,bench,coverage,mutants``)
+  left survivors 1, 20 and 100 only.
 
 Coverage was not run again after these changes. The tests only add stimulus,
 but the figures after the change are not checked. The bench holds

@@ -70,6 +70,7 @@ module ilb_tb;
   localparam int OFFSET_NEW = 'h0A;
   localparam int OFFSET_EVICTIONS = 'h0C;
 
+  localparam logic [31:0] BIST_WAITING = 32'h1;
   localparam logic [31:0] BIST_DONE = 32'h4;
   localparam logic [31:0] BIST_FAIL = 32'h8;
 
@@ -1335,6 +1336,9 @@ module ilb_tb;
       if (cfg_ack && previous_ack && !cfg_write && cfg_read_data !== previous_read_data) begin
         fail($sformatf("cfg_read_data changed from %h to %h while cfg_ack was high", previous_read_data, cfg_read_data));
       end
+      if (cfg_ack && cfg_write && cfg_read_data !== '0) begin
+        fail($sformatf("cfg_read_data %h during the acknowledge of a write to %h", cfg_read_data, cfg_address));
+      end
     end
     previous_ack = cfg_ack;
     previous_read_data = cfg_read_data;
@@ -2572,6 +2576,97 @@ module ilb_tb;
     wait_lanes_ready(300);
   endtask
 
+  // One lane of every partition holds descriptors for a stopped pipe while
+  // the other lane stays empty, so WAITING has to cover each lane on its own.
+  task automatic bist_lone_lanes(input int side);
+    logic [31:0] status;
+    bit [15:0]   lanes;
+    int          held_pipe;
+    bit          held;
+    bit          left_waiting [GROUPS];
+    bit          finished [GROUPS];
+    int          left;
+    int          sweeps;
+
+    // new flowlets of the chosen lanes onto one pipe, then stop it
+    lanes = side ? 16'hAAAA : 16'h5555;
+    held_pipe = random_below(PIPES);
+    hold_occupancy(held_pipe, 0, 3000);
+    set_traffic(lanes, 100, 100, 0);
+    wait_cycles(40);
+    ready_low_mask[held_pipe] = 1;
+    wait_cycles(READY_LEAD + 40);
+    stop_traffic();
+    wait_cycles(DECISION_DELAY + 4);
+
+    for (int group = 0; group < group_total; group++) begin
+      held = 0;
+      for (int identity = 0; identity < descriptor_count; identity++) begin
+        if (record_lane[identity] == 2 * group + side && !record_lossable[identity] && !record_delivered[identity]) begin
+          held = 1;
+        end
+      end
+      if (!held) fail($sformatf("lane %0d holds no descriptor before its BIST", 2 * group + side));
+    end
+
+    // START everywhere
+    for (int group = 0; group < group_total; group++) begin
+      cfg_write_register(group_address(group, OFFSET_BIST_CONTROL), 32'h1);
+      wait_cycles(ENABLE_LIMIT + 1);
+      for (int lane = 2 * group; lane < 2 * group + 2; lane++) begin
+        if (lane_ready[lane] !== 1'b0) fail($sformatf("lane_ready[%0d] high %0d cycles after START", lane, ENABLE_LIMIT + 1));
+        bist_rise_at[lane] = -1;
+        lane_bist_hold[lane] = 1;
+      end
+    end
+
+    // waiting while the pipe is stopped
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      for (int group = 0; group < group_total; group++) begin
+        cfg_read(group_address(group, OFFSET_BIST_STATUS), status);
+        if (status !== BIST_WAITING) begin
+          fail($sformatf("group %0d BIST_STATUS %h while lane %0d holds descriptors for a stopped pipe", group, status,
+                         2 * group + side));
+        end
+      end
+    end
+
+    // restart the pipe and wait for DONE
+    ready_low_mask[held_pipe] = 0;
+    follow_occupancy();
+    for (int group = 0; group < group_total; group++) begin
+      left_waiting[group] = 0;
+      finished[group] = 0;
+    end
+    left = GROUPS;
+    sweeps = 0;
+    while (left > 0 && sweeps < 60) begin
+      for (int group = 0; group < group_total; group++) begin
+        if (!finished[group]) begin
+          cfg_read(group_address(group, OFFSET_BIST_STATUS), status);
+          if ((status[1] || status[2]) && !left_waiting[group]) begin
+            for (int identity = 0; identity < descriptor_count; identity++) begin
+              if (record_lane[identity] / 2 == group && !record_lossable[identity] &&
+                  (!record_delivered[identity] || record_delivery[identity] > access_ack_cycle)) begin
+                fail($sformatf("descriptor %0d of group %0d still held when BIST left WAITING", identity, group));
+                break;
+              end
+            end
+            left_waiting[group] = 1;
+          end
+          if (status[2]) begin
+            finished[group] = 1;
+            left--;
+            if (status !== BIST_DONE) fail($sformatf("group %0d BIST_STATUS %h after a clean test", group, status));
+          end
+        end
+      end
+      sweeps++;
+    end
+    if (left > 0) fail($sformatf("%0d partitions never reached BIST DONE", left));
+    wait_lanes_ready(300);
+  endtask
+
   task automatic test_bist();
     int group;
     int macro;
@@ -2645,6 +2740,9 @@ module ilb_tb;
     wait_cycles(100);
     for (int partition = 0; partition < GROUPS; partition++) inject[partition] = 8 + partition % 4;
     bist_round(inject, -1);
+    drain(3000);
+    bist_lone_lanes(0);
+    bist_lone_lanes(1);
     drain(3000);
     selector_probes();
     check_counters(16'hFFFF, 1);
