@@ -81,8 +81,12 @@ bench, all 12 runs                    9.7 s CPU       12.0 s CPU
 The survivors below were still open after the tests were added.
 
 * Cluster 5 (``ilb_lane.v:221``, ``buffer_empty`` stuck at 1 in group 7,
-  lane 1). It survived the BIST rounds. The cause was not analyzed, and the
-  mutant is open.
+  lane 1) is killed. The lane then reports idle with descriptors still
+  buffered, and BIST leaves WAITING when the partition's other lane is empty;
+  the ``bist`` run now holds one lane of every partition at a time on a
+  stopped pipe and reads WAITING. The cluster's mutant run after that change
+  (``signoff run signoff/ilb_cluster.toml --only
+  lock,design,bench,coverage,mutants``) left survivors 11 and 31 only.
 * Cluster 11 (``ilb_gather.v:153``, pin register enable without reset). It
   changes only ``pipe_bus`` while ``pipe_valid`` is low, and the datasheet
   gives no value for it there.
@@ -104,6 +108,6 @@ The survivors below were still open after the tests were added.
   signoff/ilb_port_group.toml --only lock,design,bench,coverage,mutants``)
   left survivors 1, 20 and 100 only.
 
-Coverage was not run again after these changes. The tests only add stimulus,
-but the figures after the change are not checked. The bench holds
+Coverage passed again at both levels in the mutant runs after the last
+change. The bench holds
 ``scan_en`` at 0.
