@@ -50,7 +50,7 @@ top_inputs_place     = $(TOP_BUILD)/4_scan.odb flow/top_place.tcl flow/top_stitc
 top_inputs_cts       = $(TOP_BUILD)/5_place.odb flow/cts.tcl flow/reports.tcl tools/tools.mk $(TOP_COMMON)
 top_inputs_groute    = $(TOP_BUILD)/6_cts.odb flow/top_global_route.tcl $(TOP_COMMON)
 top_inputs_route     = $(TOP_BUILD)/7_1_global.odb flow/top_route.tcl $(TOP_COMMON)
-top_inputs_eco       = $(TOP_BUILD)/7_1_routed.odb flow/top_eco.tcl flow/reports.tcl $(TOP_COMMON)
+top_inputs_eco       = $(TOP_BUILD)/7_1_routed.odb flow/top_eco.tcl flow/reports.tcl $(LAYOUT_ECO_HOOK) $(TOP_COMMON)
 top_inputs_final     = $(TOP_BUILD)/7_route.odb flow/top_final.tcl flow/reports.tcl $(TOP_COMMON)
 top_inputs_gds       = $(TOP_BUILD)/8_final.def build/ilb_port_group/8_final.gds scripts/gds_merge.py
 top_inputs_ir        = $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/bumps/VDD.vsrc flow/top_ir.tcl $(TOP_COMMON)
@@ -131,6 +131,10 @@ $(TOP_BUILD)/7_1_global.odb: $(TOP_STAMPS)/groute.sha256
 
 $(TOP_BUILD)/7_1_routed.odb: $(TOP_STAMPS)/route.sha256
 	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_route.log
+
+# repair on extracted parasitics, as an ECO on the routed database, with
+# laypnr's own repair command from a hook
+export LAYOUT_ECO_HOOK := tools/routed_repair.tcl
 
 # repair on extracted parasitics, as an ECO on the routed database
 $(TOP_BUILD)/7_route.odb: $(TOP_STAMPS)/eco.sha256
