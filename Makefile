@@ -25,13 +25,13 @@ export RTL_FILES := $(RTL_LIST)
 
 include tools/tools.mk
 -include tools/sim.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # the cluster top's targets
 ifneq ($(wildcard tools/ilb_cluster.mk),)
 include tools/ilb_cluster.mk
 endif
-include tools/eqcheck_top.mk
+include tools/equivalence_top.mk
 
 FLOW_COMMON  := flow/kit.tcl flow/load.tcl flow/reports.tcl $(CONFIG) $(FUNC_SDC)
 
@@ -284,7 +284,7 @@ routed-checks: $(BUILD)/7_route.odb
 	    --out build/signoff/$(LEVEL).route
 
 # one level rebuilt to GDS, its equivalence check, then its whole sign-off
-signoff-level: final eqcheck
+signoff-level: final equivalence
 	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL)
 
 # Every level from the sources to GDS and its whole sign-off, the partition

@@ -44,14 +44,17 @@ repair on extracted parasitics then lost both rounds, because the repeaters on
 the partitions' egress paths were the kit's delay cells (``HB1xp67``), at 340
 ps slew on 21 fF. In top-09 the delay cells are kept out of every repair but
 hold repair, and detailed routing again ended clean, in 81 s. The repair on
-extracted parasitics kept all three rounds:
+extracted parasitics kept all three rounds, as the table below gives in ps
+(the router's log lines are in ``tools/log_excerpts.rst``).
 
-.. code-block:: text
-
-   [INFO RCX-0910] Routed: setup slack -73.367, total -16481.130, hold slack 3.387, pins at or over limits 6.
-   [INFO RCX-0911] Round 1 kept: setup slack -7.369, total -414.048, hold slack 4.513, pins at or over limits 0.
-   [INFO RCX-0911] Round 2 kept: setup slack 0.144, total 0.000, hold slack 4.513, pins at or over limits 0.
-   [INFO RCX-0911] Round 3 kept: setup slack 0.262, total 0.000, hold slack 4.513, pins at or over limits 0.
+=========  =========  ==========  ======  =================
+point      setup      setup TNS   hold    pins over limits
+=========  =========  ==========  ======  =================
+routed     -73.4      -16,481     +3.4    6
+round 1    -7.4       -414        +4.5    0
+round 2    +0.1       0           +4.5    0
+round 3    +0.3       0           +4.5    0
+=========  =========  ==========  ======  =================
 
 A sign-off run of slack and electrical on that layout (before the clock pin
 step below) passed setup and every slew and capacitance limit, and missed hold

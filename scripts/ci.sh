@@ -50,7 +50,7 @@ step partition-final  make LEVEL=ilb_port_group final
 step partition-plan   make LEVEL=ilb_port_group check-floorplan check-floorplan-bad
 step partition-early  make LEVEL=ilb_port_group early
 step partition-routed make LEVEL=ilb_port_group routed-checks
-step partition-equiv  make LEVEL=ilb_port_group eqcheck
+step partition-equiv  make LEVEL=ilb_port_group equivalence
 
 # top at full size through detailed routing, the partition's views inside
 step cluster-place    make top-place
@@ -60,7 +60,7 @@ step cluster-routed   make top-routed-checks
 step cluster-final    make top-final
 step cluster-plan     make check-top-floorplan check-top-floorplan-bad
 step cluster-slvt     make slvt-share
-step cluster-equiv    make top-eqcheck
+step cluster-equiv    make top-equivalence
 
 echo
 echo "ci: failed steps:${failures:- none}"

@@ -1,5 +1,5 @@
 # ============================================================================
-# eqcheck.mk: routed netlist against the RTL
+# equivalence.mk: routed netlist against the RTL
 # ============================================================================
 
 # eqcheck refuses paths through a link and inputs in its own folder, so it
@@ -12,11 +12,11 @@ EQ_WALL_S  = 1800
 
 EQ_LIBS = $(shell LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) FLOW_DIR=flow tclsh tools/eqcheck_libs.tcl)
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # Scan is compared in the functional mode: scan_en is held at 0 and the scan
 # outputs, tied low in the RTL, are taken off both designs. Only exit 0 passes.
-eqcheck: $(BUILD)/8_final.odb
+equivalence: $(BUILD)/8_final.odb
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_INPUTS)
 	gatesyn ref --top $(LEVEL) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \

@@ -1,5 +1,5 @@
 # ============================================================================
-# eqcheck_top.mk: cluster top netlist against its RTL
+# equivalence_top.mk: cluster top netlist against its RTL
 # ============================================================================
 
 # Included by the Makefile after ilb_cluster.mk, whose names it takes. As at
@@ -16,7 +16,7 @@ TOP_EQ_THREADS  ?= $(THREADS)
 # kit cells, the partition's slow view and the register files
 TOP_EQ_LIBS = $(shell LEVEL=$(TOP_LEVEL) FLOW_DIR=flow PARTITION_VIEWS=$(PARTITION_VIEWS) tclsh tools/eqcheck_libs.tcl)
 
-.PHONY: top-eqcheck
+.PHONY: top-equivalence
 
 # the final stage writes the netlist beside its database
 $(TOP_BUILD)/8_final.v: $(TOP_BUILD)/8_final.odb ;
@@ -25,7 +25,7 @@ $(TOP_BUILD)/8_final.v: $(TOP_BUILD)/8_final.odb ;
 # read. Scan is compared in the functional mode, as at the partition. The top
 # has two clocks, so the control rule is off: glitches on clocks and clears,
 # and the crossings between clk_core and clk_cfg, go unchecked here.
-top-eqcheck: $(TOP_EQ_NETLIST)
+top-equivalence: $(TOP_EQ_NETLIST)
 	rm -rf $(TOP_EQ_DIR)
 	mkdir -p $(TOP_EQ_INPUTS)
 	$(TOP_PIN) gatesyn ref --top $(TOP_LEVEL) $(foreach lib,$(TOP_EQ_LIBS),--lib $(lib)) \
