@@ -101,7 +101,8 @@ def unknown_shares(vcd):
 
 
 def power_of(report_dir):
-    """Group totals, and the annotated share of all pins and of the kit cells' pins."""
+    """Group totals, the annotated share of all pins and of the kit cells' pins, and the
+    kit cells' pins that the timer left without activity."""
     paths = {name: os.path.join(report_dir, f"{name}.txt") for name in ("power", "annotation", "pins")}
     for path in paths.values():
         if not os.path.exists(path):
@@ -128,19 +129,25 @@ def power_of(report_dir):
         fail(f"{paths['annotation']} lists {len(unannotated_pins)} unannotated pins of {unannotated}")
 
     cell_pins = 0
+    unknown_activity = None
     blocks = set()
     for line in open(paths["pins"]):
         fields = line.split()
         if fields[:1] == ["cell_pins"]:
             cell_pins = int(fields[1])
+        elif fields[:1] == ["unknown_activity"]:
+            unknown_activity = int(fields[1])
         elif fields[:1] == ["block"]:
             blocks.add(fields[1])
+    if unknown_activity is None:
+        fail(f"{paths['pins']} gives no count of cell pins without activity")
     cell_unannotated = sum(1 for pin in unannotated_pins if "/" in pin and pin.rsplit("/", 1)[0] not in blocks)
     return {
         "groups": groups,
         "cells": groups["Total"] - groups["Macro"],
         "all_pins": (annotated, annotated + unannotated),
         "cell_pins": (cell_pins - cell_unannotated, cell_pins),
+        "unknown_activity": unknown_activity,
     }
 
 
@@ -261,13 +268,17 @@ def main():
                 if share(result[kind]) < args.annotation_min:
                     low.append(f"{window} window, {name}: {100 * share(result[kind]):.1f}% of "
                                f"{kind.replace('_', ' ')} annotated")
+            # An annotated pin can still be skipped by the timer, which then gives it activity 0.
+            if result["unknown_activity"]:
+                low.append(f"{window} window, {name}: {result['unknown_activity']} cell pins without activity")
             if part != "top":
                 partition_cells += result["cells"]
                 macros += result["groups"]["Macro"]
             lines.append(f"{window:8s} {name:11s} cells {1e3 * result['cells']:8.3f} mW"
                          f"  macros {1e3 * result['groups']['Macro']:8.3f} mW"
                          f"  cell pins annotated {result['cell_pins'][0]} of {result['cell_pins'][1]}"
-                         f"  all pins {result['all_pins'][0]} of {result['all_pins'][1]}")
+                         f"  all pins {result['all_pins'][0]} of {result['all_pins'][1]}"
+                         f"  without activity {result['unknown_activity']}")
         top_cells = results[(window, "top")]["cells"]
         totals[window] = {"partitions": partition_cells, "top": top_cells, "both": partition_cells + top_cells}
         lines.append(f"{window:8s} partitions  cells {1e3 * partition_cells:8.3f} mW"
