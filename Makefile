@@ -319,7 +319,7 @@ signoff-step-floorplans:
 signoff-step-slvt:
 	$(MAKE) --no-print-directory slvt-share
 signoff-step-power:
-	$(MAKE) --no-print-directory power power-bad power-enables
+	$(MAKE) --no-print-directory power power-bad power-bad-activity power-enables
 signoff-step-ir-maps:
 	$(MAKE) --no-print-directory ir-maps ir-maps-bad
 signoff-step-port-buffers:

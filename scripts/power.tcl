@@ -76,7 +76,11 @@ if {[info exists ::env(POWER_EXTRA_LIBS)]} {
     lappend block_libs {*}$::env(POWER_EXTRA_LIBS)
 }
 foreach lib $block_libs {
-    read_liberty [activity_view $lib $report_dir/views]
+    if {[info exists ::env(POWER_VIEWS_AS_GIVEN)]} {
+        read_liberty $lib
+    } else {
+        read_liberty [activity_view $lib $report_dir/views]
+    }
 }
 
 read_def $layout

@@ -98,7 +98,7 @@ POWER_RATIOS       = python3 scripts/power_ratios.py --simulator "$(POWER_SIM)" 
                      --top-lef $(POWER_TOP)/partition/ilb_port_group.lef \
                      --jobs $(POWER_JOBS) --window-cycles $(POWER_CYCLES)
 
-.PHONY: power power-bad power-enables
+.PHONY: power power-bad power-bad-activity power-enables
 
 # The top's views are no prerequisites, so that a power run never starts
 # the top's layout. The script fails where one is missing.
@@ -114,6 +114,16 @@ power-bad: $(POWER_PARTITION)/8_final.v
 	cat $(POWER_BUILD)/power_bad.log
 	grep -q "^POWER FAIL: the run prints no FIGURE idle_start_ns" $(POWER_BUILD)/power_bad.log
 	@echo "POWER BAD INPUT FAILED AS EXPECTED"
+
+# the block views read as given, so that the timer skips the pins behind
+# their outputs: the check must fail
+power-bad-activity: $(POWER_PARTITION)/8_final.v
+	mkdir -p $(POWER_BUILD)
+	! POWER_VIEWS_AS_GIVEN=1 $(POWER_RATIOS) --work $(POWER_BUILD)/ratios_bad_activity \
+	    > $(POWER_BUILD)/power_bad_activity.log 2>&1
+	grep "without activity" $(POWER_BUILD)/power_bad_activity.log | head -4
+	grep -q "^POWER FAIL: .* cell pins without activity" $(POWER_BUILD)/power_bad_activity.log
+	@echo "POWER BAD ACTIVITY FAILED AS EXPECTED"
 
 # register file enables against their accesses, cluster RTL
 power-enables:
