@@ -354,9 +354,20 @@ counted (runs/02_port_register_hold.rst).
 
 The lane ports reach the partitions' pins with no cell between, so their hold
 at a partition rests on when its clock pin sees the edge, not on delay cells.
-The routed top's ECO gives the buffer that drives a partition's clock pin alone
-a faster threshold voltage, where that partition's inputs keep under 10 ps of
-hold slack and their setup keeps 5 ps (run top-09: four of the eight).
+The routed top's ECO sets the threshold voltage of the buffers above the
+listed partitions' clock pins, cells of the same outline, before its repair
+rounds. ``u_group0``, ``u_group3``, ``u_group4`` and ``u_group7`` take SLVT
+buffers, and the buffer shared by ``u_group3`` and ``u_group4`` one level up
+as well, because their lane hold was shortest (3.4 ps at FF in run top-09).
+``u_group1`` takes an RVT buffer, because its flip-flops saw the clock 31.9 ps
+before the top's mean, against the 30 ps that the clock report allows.
+
+Port budgets count from the mean clock arrival of the registers that a timing
+run sees. By level these are the top's own flip-flops, while flat timing of
+the whole cluster also counts the partitions', whose mean lay 10 ps (FF) to
+21 ps (SS) earlier in run top-09. The ECO therefore repairs the pipe inputs'
+hold for a launch 18 ps earlier than the committed constraints give, and then
+repairs setup alone on the committed constraints.
 
 Three one-cycle loops set the clock: the lane's decision and forwarding loop,
 the selector's count and charge, and the scheduler's counts and pops. Each is

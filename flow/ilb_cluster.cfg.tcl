@@ -185,8 +185,26 @@ set route_calls         3
 set eco_rounds          3
 set eco_hold_margin     5
 
-# hold slack that each partition's inputs are brought to by its clock pin's
-# buffer, and the setup slack that they keep meanwhile: the extraction here
-# read hold at the lane pins 4.7 ps better than sign-off's (run top-09)
-set partition_hold_target 10
-set partition_setup_floor 5
+# flat timing read the top's own paths up to 0.2 ps below the flow's
+# extraction (runs top-10a and top-10b), so the repair keeps a few ps in hand
+set eco_setup_margin    3
+
+# Threshold voltage of the buffer at each partition's clock pin, then of the
+# one above it, where the tree's own choice is changed. Sign-off of run top-09
+# left hold at the lane pins of u_group3 and u_group4 at 3.4 ps (FF), and
+# flat timing 3.6 ps short, while u_group1 saw the clock 31.9 ps before the
+# top's mean (limit 30).
+set partition_clock_vt {
+    u_group0 {SL}
+    u_group1 {R}
+    u_group3 {SL SL}
+    u_group4 {SL SL}
+    u_group7 {SL}
+}
+
+# The flat cluster counts its port budgets from the mean clock arrival of all
+# its flip-flops, which lay 10 ps (FF) to 21 ps (SS) before the top's own in
+# run top-09, so the repair pads the pipe inputs for a launch this much earlier
+# (14 ps left 0.7 ps of flat hold missing at FF in run top-10c, where the
+# flow's two-corner session read those paths up to 15 ps better than sign-off).
+set flat_reference_lead 18

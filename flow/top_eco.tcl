@@ -20,24 +20,23 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # ---------------------------------------------------------------------------
-# Repair rounds
+# Extracted timing before repair
 # ---------------------------------------------------------------------------
 
-repair_routed_timing -rounds $eco_rounds -setup_margin $setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $rcx_rules] \
-    -route_args [list -output_drc $build_dir/reports/7_eco_drc.rpt]
-
-# ---------------------------------------------------------------------------
-# Extracted timing
-# ---------------------------------------------------------------------------
-
-# Shorts and opens that routing left are kept in the extraction, so that the
-# reports come out; the router's report and sign-off count them.
-extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
-write_spef $build_dir/7_route.spef
-foreach corner $timing_corners {
-    read_spef -corner $corner $build_dir/7_route.spef
+# The port budgets count from a register whose clock arrival is the mean, and
+# that register is chosen as the constraints are read, so they are read again
+# on the extracted wires.
+proc read_extracted {spef} {
+    extract_parasitics -ext_model_file $::rcx_rules -allow_connection_faults
+    write_spef $spef
+    foreach corner $::timing_corners {
+        read_spef -corner $corner $spef
+    }
 }
+
+read_extracted $build_dir/7_eco_start.spef
+read_constraints
+set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
 # Partition clock pins
@@ -45,11 +44,66 @@ foreach corner $timing_corners {
 
 # The lane ports reach the partitions' pins with no cell between, so hold
 # there rests on when each partition's clock pin sees the edge, and no repair
-# can pad it (sign-off of run top-09 before this step: -0.23 ps at
-# u_group4/lane_key[215]). Where a partition's inputs keep less hold slack
-# than the target, the buffer that drives its clock pin alone takes the next
-# faster threshold voltage, a cell of the same outline and pins, for as long
-# as setup into the partition and hold behind its outputs keep their floors.
+# can pad it. The buffers that drive the listed partitions' clock pins take
+# another threshold voltage, a cell of the same outline and pins, before the
+# repair, which then mends the paths that the moved edges touch.
+proc vt_variant {cell vt} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $cell -> base]} {
+        error "eco: $cell has no threshold voltage variants"
+    }
+    return $base$vt
+}
+
+proc clock_driver {pin} {
+    set net [get_nets -of_objects $pin]
+    get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]
+}
+
+foreach {name vts} $partition_clock_vt {
+    set buffer [clock_driver [get_pins $name/clk_core]]
+    foreach vt $vts {
+        set cell [get_property $buffer ref_name]
+        set next [vt_variant $cell $vt]
+        if {$next ne $cell} {
+            replace_cell $buffer $next
+        }
+        puts "eco: [get_full_name $buffer] above $name's clock pin $cell, now $next"
+        set buffer [clock_driver [get_pins [get_full_name $buffer]/A]]
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Repair rounds
+# ---------------------------------------------------------------------------
+
+# pipe inputs launched as the flat cluster's mean clock arrival sees them
+set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$flat_reference_lead}] \
+    [get_ports {pipe_ready* pipe_occupancy*}]
+
+if {![info exists ::env(LAYOUT_ECO_HOOK)] || $::env(LAYOUT_ECO_HOOK) eq ""} {
+    error "eco: the routed repair needs LAYOUT_ECO_HOOK"
+}
+source $::env(LAYOUT_ECO_HOOK)
+routed_repair $eco_rounds $eco_setup_margin $eco_hold_margin $rcx_rules $build_dir/reports/7_eco_drc.rpt
+
+# ---------------------------------------------------------------------------
+# Extracted timing
+# ---------------------------------------------------------------------------
+
+# The reference register of the port budgets moves as the repair loads the
+# tree, and the pipe inputs' padding can overshoot, so one more round repairs
+# setup alone on the committed constraints, chosen again on the new wires.
+read_extracted $build_dir/7_eco_start.spef
+read_constraints
+set_propagated_clock [all_clocks]
+routed_repair 1 $eco_setup_margin $eco_hold_margin $rcx_rules $build_dir/reports/7_eco_drc.rpt 1
+
+# Shorts and opens that routing left are kept in the extraction, so that the
+# reports come out; the router's report and sign-off count them.
+read_extracted $build_dir/7_route.spef
+read_constraints
+set_propagated_clock [all_clocks]
+
 proc worst_slack {pins kind} {
     set worst 1e6
     foreach pin $pins {
@@ -59,36 +113,11 @@ proc worst_slack {pins kind} {
     return $worst
 }
 
-proc faster_vt {cell} {
-    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $cell -> base vt]} { return {} }
-    return $base[dict get {R L L SL} $vt]
-}
-
 foreach inst [get_cells -filter "ref_name == $partition_module"] {
-    set name    [get_full_name $inst]
-    set inputs  [get_pins -of_objects $inst -filter "direction == input"]
-    set outputs [get_pins -of_objects $inst -filter "direction == output"]
-    set behind  [get_fanout -from $outputs -endpoints_only -flat]
-    set clock_net [get_nets -of_objects [get_pins $name/clk_core]]
-    set driver  [get_pins -of_objects $clock_net -filter "direction == output"]
-    set buffer  [get_cells -of_objects $driver]
-    if {[llength [get_pins -of_objects $clock_net -filter "direction == input"]] != 1} {
-        puts "eco: $name shares its clock buffer, left as it is"
-        continue
-    }
-    while {[worst_slack $inputs slack_min] < $partition_hold_target} {
-        set cell [get_property $buffer ref_name]
-        set next [faster_vt $cell]
-        if {$next eq ""} break
-        replace_cell $buffer $next
-        if {[worst_slack $inputs slack_max] < $partition_setup_floor
-            || [worst_slack $behind slack_min] < $eco_hold_margin} {
-            replace_cell $buffer $cell
-            break
-        }
-        puts "eco: [get_full_name $buffer] at $name's clock pin now $next"
-    }
-    puts [format "eco: %s inputs hold %.1f ps, setup %.1f ps" $name \
+    set name   [get_full_name $inst]
+    set inputs [get_pins -of_objects $inst -filter "direction == input"]
+    puts [format "eco: %s clock pin %.1f ps, inputs hold %.1f ps, setup %.1f ps" $name \
+        [get_property [get_pins $name/clk_core] arrival_max_rise] \
         [worst_slack $inputs slack_min] [worst_slack $inputs slack_max]]
 }
 
