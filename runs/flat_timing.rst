@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ============================================
-Flat timing and clock levels, final top-09
+Flat timing and clock levels, final top-10
 ============================================
 
 The top's final netlist was linked flat with every ``u_groupN`` resolved to
@@ -15,7 +15,7 @@ top's SDC of the mode, read on the flat netlist.
 =================  ====================================================
 input              file
 =================  ====================================================
-top netlist        ``build/ilb_cluster/8_final.v`` (run top-09)
+top netlist        ``build/ilb_cluster/8_final.v`` (run top-10)
 partition netlist  ``build/ilb_port_group/8_final.v`` (run 15)
 parasitics         ``8_final_slow.spef`` and ``8_final_fast.spef`` of each
 constraints        ``constraints/ilb_cluster.func.sdc`` and ``.shift.sdc``
@@ -29,26 +29,31 @@ included).
 ======  ======  ===============  ===============  ================  ============
 mode    corner  setup WNS        hold WNS         hold by group     verdict
 ======  ======  ===============  ===============  ================  ============
-func    SS      +0.6             -7.3             partition +27.3,  FAIL
-                                                  across +22.5,
-                                                  top -7.3
-func    FF      +145.3           -8.2             partition +10.1,  FAIL
-                                                  across -3.6,
-                                                  top -8.2
-shift   SS      +187.0           -7.3             as func           FAIL
-shift   FF      +468.9           -8.2             as func           FAIL
+func    SS      0.0              +5.4             partition +27.3,  PASS
+                                                  across +20.7,
+                                                  top +5.4
+func    FF      +134.6           -1.7             partition +10.1,  FAIL
+                                                  across -1.7,
+                                                  top +1.1
+shift   SS      +188.8           +5.4             as func           PASS
+shift   FF      +469.0           -1.7             as func           FAIL
 ======  ======  ===============  ===============  ================  ============
 
-Setup is met in every session. The hold misses are the top's input ports:
-``pipe_occupancy``, ``pipe_ready``, ``cfg_address``, ``cfg_write_data`` and
-``scan_in[7]`` into their first flip-flops, and at FF the lane ports into the
-partitions (-3.6 ps). Sign-off of the same layout, by level, meets hold on all
-of them (run top-09). The difference is the reference of the port budgets.
-``at_mean_arrival`` takes the mean clock arrival of the registers it sees. By
-level these are the top's own 7,391 flip-flops (mean 522.5 ps at SS), while the
-flat netlist adds the partitions' 31,496 (flat mean 504.9 ps). Every input is
-then launched about 18 ps earlier, which the hold of paths with no delay cell
-to spare does not absorb. No layout change was made for the flat reading.
+The setup figure of 0.0 ps at SS is the lockup latch
+``gen_lockup_chain[3].gen_lockup_hop[2]``, which borrows from its
+transparent phase. The hold misses at FF are 12 lane pins of ``u_group3``,
+``u_group4`` and ``u_group7`` (-1.7 ps worst, 12.4 ps in all), which sign-off
+by level meets by 2.3 ps. ``at_mean_arrival`` takes the mean clock arrival of
+the registers it sees. By level these are the top's own 7,391 flip-flops
+(mean 516.1 ps at SS), while the flat netlist adds the partitions' 31,496
+(flat mean 503.1 ps), so every input is launched earlier, and its reference
+register lies inside one partition's tree. The pipe inputs, which missed by
+8.2 ps in run top-09, are now padded for the flat reference by the ECO and
+meet hold (+1.1 ps at FF). The lane pins have no cell between the port and
+the partition, so only their partition's clock can move them, and at FF the
+three partitions see the clock latest of the eight (302.4 to 302.6 ps against
+a flat mean of 301.6 ps). Runs top-10a to top-10 and the reasons are in
+``runs/top_03_clock_pins_and_flat.rst``.
 
 The clock report of the same sessions gives the late arrival of ``clk_core``
 at the flip-flops of each level (func, SS, in ps).
@@ -56,14 +61,16 @@ at the flip-flops of each level (func, SS, in ps).
 ==============  =========  ========  ========  ========
 group           registers  mean      min       max
 ==============  =========  ========  ========  ========
-u_group1        3,937      490.6     478.5     504.3
-other groups    3,937      500.1 to  488.0 to  513.9 to
-                each       505.9     489.4     519.7
-top             7,391      522.5     502.8     593.0
+u_group3, 4     3,937      491.4,    479.3,    505.1,
+                each       491.7     479.6     505.4
+other groups    3,937      500.4 to  488.3 to  514.1 to
+                each       506.0     493.9     519.8
+top             7,391      516.1     495.2     583.0
 ==============  =========  ========  ========  ========
 
-The skew inside each partition is 25.9 ps. The check that each partition's mean
-lies within 30 ps of the top's fails for ``u_group1`` (-31.9 ps).
+The skew inside each partition is 25.9 ps. Each partition's mean lies 10.0 to
+24.7 ps before the top's, within the 30 ps that the check allows
+(``u_group1`` 31.9 ps before it in run top-09, 14.0 ps now).
 
 The script first read the kit's sequential libraries as they are. In the
 shift mode the timer then dropped the clock arcs of the clock gates, whose

@@ -115,11 +115,11 @@ appears to count the tap cells as well.
 The top's own share rose from 25.7% to 28.1% through the clock tree's repair,
 so routing and its repair may take it past 32%.
 
-5. Final top of run top-09
+5. Final top of run top-10
 ==========================
 
 ``make check-top-floorplan check-top-floorplan-bad slvt-share`` ran again on
-the final top of run top-09 (``build/ilb_cluster/8_final.def``), with the
+the final top of run top-10 (``build/ilb_cluster/8_final.def``), with the
 settings of the commit that built it. Every rule of the floorplan check
 passed, among them the die of 418.554 x 350.460 um, the eight partitions flush
 with the south core edge and 2.214 um channels, the 151.2 um band, and the
@@ -130,8 +130,9 @@ failed on every rule that it breaks. The SLVT shares are listed below.
 DEF                                         cells     LVT      RVT     SLVT    result
 ==========================================  ========  =======  ======  ======  =======
 partition, ``8_final.def``                  21,249    10.5%    85.0%   4.5%    pass
-top alone, ``8_final.def``                  74,512    26.4%    56.1%   17.5%   pass
-cluster, ``8_final.def`` and 8 partitions   244,504                    8.5%    pass
+top alone, ``8_final.def``                  74,540    26.8%    55.6%   17.6%   pass
+cluster, ``8_final.def`` and 8 partitions   244,532                    8.5%    pass
 ==========================================  ========  =======  ======  ======  =======
 
-The top's share fell from 29.8% (run top-08) to 17.5%.
+The top's share fell from 29.8% (run top-08) to 17.5% (run top-09), and the
+ECO of run top-10 took it to 17.6%.

@@ -10,7 +10,7 @@ Power: full, partial and idle load
 =========
 
 The cluster testbench runs in the four-state event simulator on the final
-netlists of both levels: the top (``build/ilb_cluster/8_final.v``, run top-09)
+netlists of both levels: the top (``build/ilb_cluster/8_final.v``, run top-10)
 and the partition (``build/ilb_port_group/8_final.v``, run 15) for every
 ``u_groupN``. The simulator keeps every net of the netlists, so each cell pin
 of the dump carries its own activity. ``tests/power/cell_models.py`` writes the
@@ -35,7 +35,17 @@ total less the block group, and a partition's its total less the register
 files. The script sums the eight partitions and the top and compares the
 ratios with the limits. It fails when a run does not pass, a window figure,
 dump or report is missing, fewer than 95% of the cell pins of any session are
-annotated, or a ratio is over its limit.
+annotated, any cell pin is left without activity, or a ratio is over its limit.
+
+The timer carries a dumped value to a pin only where its forward search
+reaches the pin, and it crosses a block only through a register of the
+block's Liberty. The partition's timing view and the register files' views
+have clock-to-output arcs and no register, so every pin fed from their
+outputs kept activity 0 whatever the dump said, although the annotation
+report counted it as annotated. ``scripts/power.tcl`` therefore reads each
+block view from a copy in which the outputs follow a dummy register clocked
+by the view's clock. The timing arcs, internal power and leakage of the view
+are unchanged.
 
 The limits are at most 15% of full-load standard-cell power when idle and at
 most 40% at partial load, where partial load is one busy lane in each of four
@@ -55,49 +65,48 @@ The figures below come from this command, which took 9 minutes:
 
 .. code-block:: text
 
-   taskset -c 12-14 make power POWER_BUILD=build/pw_top
+   taskset -c 12-14 make power POWER_BUILD=build/pw_top10
 
 2. Results
 ==========
 
 Both gate-level runs passed and printed the same figures and run summaries as
-the RTL in the same simulator (``descriptors_per_cycle`` 15.9617). Every cell
-pin of every session was annotated from the dump (266,113 of the top and
-80,209 of each partition). The standard-cell power of both levels is given
-below.
+the RTL in the same simulator. Every cell pin of every session was annotated
+from the dump and reached by the timer (266,169 of the top and 80,209 of each
+partition). The standard-cell power of both levels is given below.
 
 =========  ==============  ============  ===========  =======
 window     8 partitions    top           both         ratio
 =========  ==============  ============  ===========  =======
-full       117.52 mW       44.04 mW      161.56 mW    100%
-partial    40.99 mW        15.53 mW      56.52 mW     34.98%
-idle       15.25 mW        8.81 mW       24.07 mW     14.90%
+full       117.96 mW       60.27 mW      178.23 mW    100%
+partial    41.08 mW        19.24 mW      60.32 mW     33.85%
+idle       15.25 mW        8.82 mW       24.07 mW     13.51%
 =========  ==============  ============  ===========  =======
 
-Both ratios are under their limits, the idle one by 0.1% of full load. The top
-alone draws 20.01% of its full-load power when idle: 3,295 of its flip-flops
+Both ratios are under their limits, the idle one by 1.5% of full load. The top
+alone draws 14.63% of its full-load power when idle: 3,295 of its flip-flops
 are on the ungated core clock (``u_scheduler`` 1,200, ``u_regs`` 1,179,
-``u_selector`` 682, ``u_cfg_port`` 222), and on the layout of run top-08 they
-drew 5.28 mW idle, while the 4,096 gated flip-flops of ``u_gather`` drew almost
-nothing. The partitions' own figures follow.
+``u_selector`` 682, ``u_cfg_port`` 222), and its sequential and clock groups
+draw 8.14 of its 8.82 mW idle, while the 4,096 gated flip-flops of
+``u_gather`` draw almost nothing. The partitions' own figures follow.
 
 =========  =================  ===============  ===========  =======
 window     cells, busy        cells, other     cells, all   ratio
            partition          partition        partitions
 =========  =================  ===============  ===========  =======
-full       14.68 to 14.71 mW  (all busy)       117.52 mW    100%
-partial    8.46 to 8.48 mW    1.77 to 1.78 mW  40.99 mW     34.87%
-idle       (none busy)        1.87 to 1.94 mW  15.25 mW     12.98%
+full       14.74 to 14.77 mW  (all busy)       117.96 mW    100%
+partial    8.49 to 8.51 mW    1.77 to 1.78 mW  41.08 mW     34.83%
+idle       (none busy)        1.87 to 1.95 mW  15.25 mW     12.93%
 =========  =================  ===============  ===========  =======
 
 The lines of the summary that decide the result are:
 
 .. code-block:: text
 
-   full     both        cells  161.562 mW  measured 559.8 to 1412.8 ns of 559.8 to 3971.7 ns
-   partial  both        cells   56.518 mW  measured 1632.3 to 2485.3 ns of 1632.3 to 2485.3 ns
-   idle     both        cells   24.066 mW  measured 2585.2 to 3438.2 ns of 2585.2 to 3834.7 ns
-   ratio both        idle/full  14.90%  partial/full  34.98%
+   full     both        cells  178.227 mW  measured 559.8 to 1412.8 ns of 559.8 to 3971.7 ns
+   partial  both        cells   60.323 mW  measured 1632.3 to 2485.3 ns of 1632.3 to 2485.3 ns
+   idle     both        cells   24.071 mW  measured 2585.2 to 3438.2 ns of 2585.2 to 3834.7 ns
+   ratio both        idle/full  13.51%  partial/full  33.85%
    POWER PASS
 
 The split of one partition (``u_group0``) by group is given below, in mW.
@@ -105,7 +114,7 @@ The split of one partition (``u_group0``) by group is given below, in mW.
 =========  ==========  =============  =====  =======
 window     sequential  combinational  clock  leakage
 =========  ==========  =============  =====  =======
-full       6.78        4.42           3.50   0.011
+full       6.81        4.44           3.50   0.011
 partial    4.20        2.14           2.13   0.011
 idle       0.95        0.51           0.49   0.012
 =========  ==========  =============  =====  =======
@@ -148,7 +157,10 @@ Before the top's cells joined the measurement, ``make power POWER_CYCLES=4096
 POWER_BUILD=build/pw/whole`` measured the partitions over the whole
 windows (4,096 cycles at full load, 1,500 idle) in about 10 minutes, with a
 2.8 GB dump at full load. Its figures agree with the 1,024-cycle run to within
-0.7%, as given below. Every pin was again annotated, and the run passed.
+0.7%, as given below. Every pin was again annotated, and the run passed. That
+run read the block views as given, so, like the first column of section 6, it
+leaves out the pins behind the register files' outputs (0.4% of the
+partitions' full-load power).
 
 =============  ===============  ===============
 figure         1,024 cycles     whole window
@@ -246,6 +258,22 @@ idle / full          12.23%          12.98%
 partial / full       34.44%          34.87%
 ===================  ==============  ==============
 
+The block views read as given left 53,903 of the top's cell pins and 2,429 of
+each partition's at activity 0 on the layout of run top-10 (``make
+power-bad-activity``), nearly all of them behind the partitions' outputs on
+the gather path and behind the register files' read data. The table below
+compares the two readings of the same dumps on the layout of run top-10.
+
+================  ==============  ==============
+figure            views as given  views with a
+                                  dummy register
+================  ==============  ==============
+full, top         44.00 mW        60.27 mW
+full, partitions  117.52 mW       117.96 mW
+idle / full       14.90%          13.51%
+partial / full    34.98%          33.85%
+================  ==============  ==============
+
 7. Failures
 ===========
 
@@ -268,20 +296,22 @@ prints no idle figures. The script must fail, and it did:
    POWER FAIL: the run prints no FIGURE idle_start_ns (build/pw/ratios_bad/full_load.log)
    POWER BAD INPUT FAILED AS EXPECTED
 
+``make power-bad-activity`` reads the block views as given. The script must
+fail on the pins that the timer skips, and it did:
+
+.. code-block:: text
+
+   POWER FAIL: full window, top: 53903 cell pins without activity; full window, u_group0: 2429 cell pins without activity; ...
+   POWER BAD ACTIVITY FAILED AS EXPECTED
+
 8. Not measured
 ===============
 
-* Part of the top's switching. The timer gives activity 0 to some 54,400 of
-  the top's pins that the dump shows toggling (found on the layout of run
-  top-08, about 500 times in the full window each), 27,087 of 27,371 such cells
-  lying behind the partitions' outputs on the gather path, and about 3,200
-  pins of each partition likewise. ``set_power_activity`` on those pins
-  changed nothing, and the cause is not found. The missing switching power is
-  estimated from their wire loads at about 15 mW at full load and near 0 when
-  idle, so the full-load figure is low and the idle ratio errs on the high
-  side.
-* The switching of the top's nets that the partitions' outputs drive, which
-  the partition's timing view does not model.
+* The switching of the top's nets that the partitions' outputs drive. The
+  timer charges it to the partition instances, whose timing view has no power
+  data, so it is counted nowhere: about 1.16 mW at full load, summed from each
+  net's capacitance and activity on the layout of run top-10a, and near 0
+  when idle.
 * Glitch power. The simulation has zero delay, so every net changes at most
   once a step. Glitches grow with activity, so the full-load figure is low and
   the ratios err on the high side.

@@ -37,3 +37,7 @@ top-09b,RTL of 09:33,global route,-225.8,,-9.1,0,,,,,ilb_cluster as top-09a with
 top-09c,RTL of 09:33,detailed route,-89.6,,+7.5,0,0,,,,ilb_cluster no register block fence: detailed routing clean in 58 s (global route -39.9 ps); slack extracted after routing; the repair on extracted parasitics lost both rounds on delay-cell repeaters
 top-09d,RTL of a1eb5e9,global route,-611.9,,-39.2,0,,,,,ilb_cluster top-09c with a buffer at each of 2472 partition outputs: 3339 congested gcell edges; not kept
 top-09,RTL of a1eb5e9,final,-0.3,0,+4.5,0,0,,,74512,ilb_cluster no register block fence; lockup latches in the RTL; port buffers; delay cells for hold only; partition clock-pin buffers to SLVT where hold is short; flow slack of the final stage
+top-10a,RTL of a1eb5e9,final,-3.8,-28,+4.4,0,0,,,,ilb_cluster ECO of top-09's routed database: partition clock-pin buffers set by the settings; constraints read again on extracted wires; pipe inputs' hold repaired for a launch 12 ps earlier; sign-off slack check -2.4 ps setup at pipe_occupancy[33]; not kept
+top-10b,RTL of a1eb5e9,final,0.0,0,+4.4,0,0,,,,ilb_cluster top-10a with a last setup round on the committed constraints: sign-off slack check passes; flat hold -0.4 ps at FF; not kept
+top-10c,RTL of a1eb5e9,final,0.0,0,+4.4,0,0,,,,ilb_cluster top-10b with 3 ps setup margin and a 14 ps lead: flat setup met; flat hold -0.7 ps at pipe_occupancy[43] at FF; not kept
+top-10,RTL of a1eb5e9,final,0.0,0,+7.9,0,0,,,74540,ilb_cluster top-10c with an 18 ps lead: pipe inputs meet flat hold; flat hold -1.7 ps at 12 lane pins at FF; clock levels met; flow slack of the final stage

@@ -23,10 +23,10 @@ unknown until then. The netlists run on the kit's RVT cell models with timing
 paths and checks off. LVT and SLVT cells are renamed to their RVT twins in
 the build copy.
 
-The partition ran on the flow's ``8_final.v``. The top ran on a netlist
-written from its placed database (``5_place.odb``, the last stage it had
-reached), with the partition's final netlist behind each of the eight
-instances. The results are listed below.
+The partition ran on the flow's ``8_final.v``. The top ran on its final
+netlist of run top-10 (``build/ilb_cluster/8_final.v``), with the partition's
+final netlist behind each of the eight instances. The results are listed
+below.
 
 =========  ======  ========  ==========  ==========================  ======
 level      chain   length    polarity    lockup latches              result
@@ -109,6 +109,4 @@ netlist. It ran with one seed and one phase of ``clk_cfg``, with both resets
 together, and not each reset alone. The bad input removes a flip-flop's reset.
 Removing the reset term from a clock gate enable alone was not shown to fail,
 because in four states an unknown gated clock still gives the flip-flops
-behind it an edge. The top's scan run was on its placed netlist, before the
-clock tree and routing, and must be repeated on its final netlist. The shift
-runs check the shift path only, not capture.
+behind it an edge. The shift runs check the shift path only, not capture.
