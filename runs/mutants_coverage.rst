@@ -109,5 +109,6 @@ The survivors below were still open after the tests were added.
   left survivors 1, 20 and 100 only.
 
 Coverage passed again at both levels in the mutant runs after the last
-change. The bench holds
-``scan_en`` at 0.
+change. The whole sign-off runs top-10 and 19, with the same testbench and
+the same draw, left the same survivors: 11 and 31 at the cluster, 1, 20 and
+100 at the partition. The bench holds ``scan_en`` at 0.

@@ -41,3 +41,4 @@ top-10a,RTL of a1eb5e9,final,-3.8,-28,+4.4,0,0,,,,ilb_cluster ECO of top-09's ro
 top-10b,RTL of a1eb5e9,final,0.0,0,+4.4,0,0,,,,ilb_cluster top-10a with a last setup round on the committed constraints: sign-off slack check passes; flat hold -0.4 ps at FF; not kept
 top-10c,RTL of a1eb5e9,final,0.0,0,+4.4,0,0,,,,ilb_cluster top-10b with 3 ps setup margin and a 14 ps lead: flat setup met; flat hold -0.7 ps at pipe_occupancy[43] at FF; not kept
 top-10,RTL of a1eb5e9,final,0.0,0,+7.9,0,0,,,74540,ilb_cluster top-10c with an 18 ps lead: pipe inputs meet flat hold; flat hold -1.7 ps at 12 lane pins at FF; clock levels met; flow slack of the final stage
+19,RTL of a1eb5e9,final,+14.8,0,+7.5,0,0,,,21249,sign-off of run 15's layout again with the testbench of commit 0badae8 (BIST with lone lanes and the register port's write read data): SIGNOFF PASS ilb_port_group (27 passed; record written)
