@@ -10,14 +10,11 @@ The first synthesis of ``ilb_port_group`` (RTL draft of 07:05, ``LANES`` = 2)
 read every file of ``rtl/files.f`` at the slow corner with the three threshold
 flavours and the register files as black boxes. The estimate of the layout
 missed the 833 ps clock by 573 ps. The latest path ran through the CRC-32 of
-the lane lookup, which the RTL writes as a loop of 128 single-bit steps:
-
-.. code-block:: text
-
-   Note: [FLOW-040] 18208 cells, 3920 of them registers, area 5490.4; the clock
-         of 833 ps is missed by 573 ps
-   Endpoint lanes[1].u_lane.u_lookup.stage2_tag[14]$_DFF_P_/D, slack -649.4297
-     ... 38 XOR and XNOR gates in a row ...
+the lane lookup, which the RTL writes as a loop of 128 single-bit steps. The
+synthesis log counted 18,208 cells, 3,920 of them registers, in 5,490.4 um2,
+and gave the worst endpoint as ``lanes[1].u_lane.u_lookup.stage2_tag[14]`` at
+-649.4 ps, behind 38 XOR and XNOR gates in a row (the log lines are in
+``tools/log_excerpts.rst``).
 
 Synthesis kept the chain as written, and because one path was out of reach it
 relaxed the whole clock, so the 64-bit counters also came out as ripple chains.

@@ -15,7 +15,7 @@ the north outputs and hold at the input registers:
 
 .. code-block:: text
 
-   CTS-0901  Latency 407.6 - 424.6 ps, skew 17.0 ps
+   clock tree latency 407.6 to 424.6 ps, skew 17.0 ps
    cfgbus_write -> access_write$_DFFE_PP_      hold  -33.1 ps (fast)
    u_registers.read_data[0] -> cfgbus_read_data[0]  setup -6.7 ps (slow)
 
