@@ -79,5 +79,10 @@ held at 1, and 3,263 of the 3,937 flip-flops of each partition had no clock.
 The script now reads copies of those libraries without the condition, and
 every flip-flop is clocked in both modes.
 
+Each session reports 1,398 drivers without parasitics. They are outputs that
+drive nothing: the inverted carry (``CON``) of full adders whose sum alone is
+used, 1,390 of them, and one tie-low cell a partition. The extraction writes
+no net for them, so no timed path is left without its wires.
+
 Seen to fail on a bad input: ``make flat-timing-bad`` leaves out the
 partition's SPEF and the run fails on the missing input.
