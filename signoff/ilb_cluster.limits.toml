@@ -69,3 +69,8 @@ max = 18
 [[goal]]
 figure = "bench_occupancy_to_choice_cycles"
 max = 6
+
+# outline at RTL freeze: 418.554 um wide, 350.460 um tall plus a lane buffer strip of up to 4.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 148500

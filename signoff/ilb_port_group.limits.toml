@@ -26,3 +26,8 @@ ir_drop_pct = 0.4
 
 [routing]
 top_layer = "M6"
+
+# outline at RTL freeze: 50.058 x 197.100 um, 63% placed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9867
