@@ -88,7 +88,8 @@ idle spells in which the lanes are gated off. A tick is 2^k cycles with *k* in
 ``TICK_SHIFT``. At the reset value of 8 a tick is 213 ns, the 14-bit time wraps
 after 3.5 ms, and the largest gap (2^13 − 1 ticks) is 1.7 ms.
 
-The aging sweep visits one set every 8 ticks and clears ways whose age is 2^13
+The aging sweep visits one set every 8 ticks, in set order from set 0 after
+each core reset, and clears ways whose age is 2^13
 or more. The margins are derived as follows. A full sweep takes 512 · 8 = 4,096
 ticks. A way whose age reaches 2^13 is visited within 4,096 ticks plus the wait
 for a free slot, which is at most 8 ticks because the lane then forces one. Its

@@ -92,7 +92,8 @@ The survivors below were still open after the tests were added.
   gives no value for it there.
 * Cluster 31 (``ilb_bist.v:106``, lost reset of the March element). Entering
   RUNNING always loads the first element, and outside RUNNING the element
-  reaches no output, so it is equivalent.
+  reaches no output, so it is taken as equivalent. That rests on this reading
+  of the RTL alone, since sign-off's mutant check did not prove it equivalent.
 * Partition 1 (``ilb_lane_buffer.v:310``, ``!pop_valid`` in ``empty``). A pop
   with all 64 entries free would pop an empty queue, and the top never does
   that.
@@ -112,3 +113,146 @@ Coverage passed again at both levels in the mutant runs after the last
 change. The whole sign-off runs top-10 and 19, with the same testbench and
 the same draw, left the same survivors: 11 and 31 at the cluster, 1, 20 and
 100 at the partition. The bench holds ``scan_en`` at 0.
+
+5. Tests for the last survivors
+===============================
+
+Two checks were added to the testbench for the five survivors of section 4.
+The table below lists them with the mutants that they now catch. The other
+three survivors change state that no port or register shows (section 6).
+
+==========================  ==========================================  ==============
+test                        check                                       mutants caught
+==========================  ==========================================  ==============
+bus after a core reset      From 16 cycles after ``rst_core_n`` falls   cluster 11
+(core-side monitor, every   until ``lane_ready`` rises again, every
+run)                        slot of ``pipe_bus`` must read 0. The core
+                            reset clears every ``clk_core`` register,
+                            the pin registers of the bus among them.
+sweep order (``aging``)     ``TICK_SHIFT`` is written inside tick 1,    partition 100
+                            so that from tick 2 on the tick count is
+                            known by the cycle. In every lane two
+                            flows of one set reach an age of 2^13
+                            ticks 264 and 64 ticks before the sweep
+                            visits that set, which clears both. The
+                            second flow then returns and must take
+                            way 0. A third flow takes way 1, a fourth
+                            replaces way 0, and under a ``GAP`` of
+                            6,000 the third flow must hit and the
+                            second must start a new flowlet
+                            (``NEW_LO``, ``EVICTIONS_LO`` and the
+                            flowlet's pipe).
+==========================  ==========================================  ==============
+
+Mutant 11 leaves the pin registers of pipe 2, slot 2, out of the reset. Its
+mutant run starts with every register at 1, and ``occupancy`` failed in cycle
+17, as the bus still read all ones during the reset. A reset in traffic
+(``reset_core``, ``reset_both``) leaves the last descriptor of that slot on
+the bus in the same way.
+
+Mutant 100 starts the sweep of lane 1 at set 16 instead of set 0, so every
+set is visited 128 ticks sooner. The datasheet says that the sweep visits the
+sets in set order, but not which set comes first after a reset. The test takes
+the first visit to be set 0 when the tick count reaches 7, as the RTL does,
+so it checks the RTL beyond the datasheet's wording. A margin of 64 ticks on
+both sides of the visit covers the exact cycle, which the lane's traffic can
+delay. The mutant's run of ``aging`` failed where the third flow of lanes 5,
+11, 13 and 15 left the pipe of its flowlet.
+
+Both levels were run with the commands below, with nothing else changed.
+
+.. code-block:: text
+
+   taskset -c 8-10 signoff run signoff/ilb_cluster.toml --only design,bench,coverage,mutants -j 3 --out build/h_mut_cluster
+   taskset -c 8-10 signoff run signoff/ilb_port_group.toml --only design,bench,coverage,mutants -j 3 --out build/h_mut_partition
+
+Their mutant items read as follows.
+
+.. code-block:: text
+
+   cluster    all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+   cluster    control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   cluster    note: survivor 31 (all): rtl/ilb_bist.v:106: u_group2.lanes[0].u_lane.u_buffer.reset_n stuck at 1 ...
+   partition  all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   partition  control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   partition  note: survivor 1 (all): rtl/ilb_lane_buffer.v:310: '!pop_valid' stuck at 1 ...
+   partition  note: survivor 20 (all): rtl/ilb_lane_lookup.v:183: ... in the logic of lanes[1].u_lane.u_lookup.stage2_sweep
+
+The results before (sign-off runs top-10 and 19) and after (the two runs
+above) are listed in the following table. Both used the default draw.
+
+====================================  ==============  ==============
+figure                                before          after
+====================================  ==============  ==============
+cluster mutants, all                  28 of 30        29 of 30
+cluster mutants, control              20 of 20        20 of 20
+partition mutants, all                28 of 30        28 of 30
+partition mutants, control            19 of 20        20 of 20
+survivors, cluster                    11, 31          31
+survivors, partition                  1, 20, 100      1, 20
+coverage, both levels                 pass            pass
+bench, all 12 runs                    7.6 s CPU       6.9 s CPU
+``aging`` run                         23,772 cycles   24,046 cycles
+====================================  ==============  ==============
+
+The CPU times are the sum of the simulator's reports in the bench logs of
+the cluster's mutant run before the change and of ``build/h_mut_cluster``.
+The cluster run took 11 min 10 s (mutants 668 s) and the partition run
+4 min 34 s (mutants 272 s), on three cores. Gate-level simulation was not
+run with the new checks.
+
+6. Survivors without an observable effect
+=========================================
+
+Each mutant below changes one register's next value in cycles that the
+design's other logic ignores. The arguments rest on reading the RTL, since the
+sign-off analysis did not prove them equivalent within its time limit.
+
+6.1 Cluster 31, reset of the March element
+------------------------------------------
+
+The mutant keeps ``element`` of ``u_bist`` through a core reset. The reset
+still returns ``state`` to IDLE, and ``element`` is loaded with the first
+element (UP_W0) at the edge that enters RUNNING, which is reached only from
+WAITING. Outside RUNNING the element sets ``read_address``, the pending write
+address, pattern and inject bit, and ``read_value``, but every read and write
+enable and both compare flags are then 0, because ``step_reads`` and
+``step_writes`` include ``running``. Values taken from the old element at the
+last WAITING edge reach ``read_address`` in the first RUNNING cycle and
+``pattern``, ``inject_step`` and ``expected`` in the second, when the enables
+and compare flags still carry the zeros of the WAITING cycles. From the third cycle on they follow the
+loaded element. The memories, ``FAIL_MACRO``, ``FAIL``, ``DONE`` and every
+other status bit therefore see the same values as in the design, and nothing
+else reads the element.
+
+6.2 Partition 1, pop term of the buffer's empty flag
+----------------------------------------------------
+
+The mutant drops ``!pop_valid`` from ``empty`` in ``ilb_lane_buffer``, so it
+differs only in a cycle with a pop and all 64 entries free. ``free_count``
+is 64 less the entries allocated and not yet popped, and an entry is
+allocated in cycle *a*\ +1, pushed to the scheduler in *a*\ +5 and popped no
+sooner than *a*\ +7. The partition's ports allow no pop of an empty queue
+(section 7 of the datasheet), and the scheduler pops a queue only while its
+count of pushes less pops is above 0, so every pop meets an allocated entry
+and ``free_count`` of 63 or less. The scheduler's counts and the partition's
+queues leave reset in the same cycle. The flag reaches only the BIST drain
+condition, which is read in WAITING, after a register write and so after
+every reset. No sequence at the cluster's pins can therefore make the
+difference, and the partition is used only inside the cluster.
+
+6.3 Partition 20, reset of the sweep flag of stage 2
+----------------------------------------------------
+
+The mutant loads ``stage2_sweep`` with ``sweep_take`` during reset as well.
+``sweep_ready`` is cleared at the first reset edge, so ``sweep_take`` is 0
+from then on, and the mutant can set ``stage2_sweep`` only for the one cycle
+after that edge, while ``stage2_valid`` is 0. A reset of two cycles or more
+clears ``stage3_sweep`` at the next edge. After a reset of one cycle the flag
+moves on to ``stage3_sweep`` and ``stage4_sweep`` with the valid bits of
+those stages at 0. Every use of ``stage4_sweep`` in the decision registers,
+``write_pending`` and the eviction flag is gated by ``stage4_valid``, and the
+decided word is loaded into ``write_word`` only through the gate opened by
+``stage4_valid`` or ``reset_early_n`` low, which is high two cycles after a
+one-cycle reset. No other register takes a different value, so the table,
+the decisions and every port are as in the design.

@@ -30,6 +30,8 @@ module ilb_tb;
   localparam int WINDOW_LENGTH = 4096;
   localparam int TIME_MODULUS = 16384;
   localparam int SWEEP_SLOT_SPACING = 2048;
+  localparam int SWEEP_AGE = 8192;
+  localparam int SWEEP_ROUND = 4096;
   localparam int OCCUPANCY_MAX = 4095;
 
   // Cycles after a reset pin falls by which the bench expects the reset at
@@ -382,6 +384,13 @@ module ilb_tb;
   int     pending_lookup [LANES][$];
   int     lookups_unsure = 0;
 
+  // The model leaves the aging sweep out, except for visits that a test
+  // schedules in sets of its own. A visit clears each way whose age has
+  // reached 2^13 ticks; a test schedules visits only with one-cycle ticks.
+  int     visit_lane[$];
+  int     visit_set[$];
+  longint visit_cycle[$];
+
   // gap and tick length in force, by decision cycle
   longint segment_start[$];
   int     segment_gap_low[$];
@@ -490,6 +499,17 @@ module ilb_tb;
     gap_high = segment_gap_high[segment];
     record_decided[identity] = 1;
     event_accepted[lane].push_back(decision);
+
+    for (int index = visit_lane.size() - 1; index >= 0; index--) begin
+      if (visit_lane[index] == lane && visit_set[index] == set_index && visit_cycle[index] <= decision) begin
+        for (int way = 0; way < way_total; way++) begin
+          if (visit_cycle[index] - table_time[lane][set_index][way] >= SWEEP_AGE) table_valid[lane][set_index][way] = 0;
+        end
+        visit_lane.delete(index);
+        visit_set.delete(index);
+        visit_cycle.delete(index);
+      end
+    end
 
     for (int way = 0; way < way_total; way++) begin
       status[way] = liveness(lane, set_index, way, decision, gap_low, gap_high);
@@ -744,6 +764,9 @@ module ilb_tb;
       event_evict_maybe[lane].delete();
     end
     for (int pipe = 0; pipe < pipe_total; pipe++) event_sent[pipe].delete();
+    visit_lane.delete();
+    visit_set.delete();
+    visit_cycle.delete();
     segment_start.delete();
     segment_gap_low.delete();
     segment_gap_high.delete();
@@ -793,6 +816,16 @@ module ilb_tb;
       if (!checks_armed) checks_armed = 1;
       if (lane_ready !== '0) fail($sformatf("lane_ready %h during core reset or table initialization", lane_ready));
       if (pipe_valid !== '0) fail($sformatf("pipe_valid %h during core reset or table initialization", pipe_valid));
+
+      // The core reset clears every clk_core register, the bus pin registers
+      // among them, so a slot holds no descriptor from before the reset.
+      for (int slot = 0; slot < pipe_total * slot_total; slot++) begin
+        if (pipe_bus[128*slot +: 128] !== '0) begin
+          fail($sformatf("pipe_bus slot %0d of pipe %0d reads %h during core reset or table initialization",
+                         slot % SLOTS, slot / SLOTS, pipe_bus[128*slot +: 128]));
+          break;
+        end
+      end
     end
 
     if (core_awaiting_ready && !core_in_reset) begin
@@ -1571,6 +1604,15 @@ module ilb_tb;
     script_cycle[lane].push_back(cycle);
   endfunction
 
+  // a transfer among the lane's scripted ones, in cycle order
+  function automatic void insert_script(input int lane, input logic [127:0] key, input longint cycle);
+    int place;
+    place = script_cycle[lane].size();
+    while (place > 0 && script_cycle[lane][place - 1] > cycle) place--;
+    script_key[lane].insert(place, key);
+    script_cycle[lane].insert(place, cycle);
+  endfunction
+
   task automatic wait_scripts(input int limit);
     int waited;
     bit busy;
@@ -2108,6 +2150,119 @@ module ilb_tb;
   endtask
 
   // ==========================================================================
+  // Sweep order
+  // ==========================================================================
+
+  // Ticks of one cycle from tick 2 on: tick t is the count in cycle
+  // tick_origin + t. The sweep visits set s when the count reaches
+  // 8*(s + 512*n) + 7, starting at set 0 after the reset, and decides the
+  // visit five cycles later.
+  localparam int TICK_1_AFTER_READY = 127;
+  localparam int TICK_2_AFTER_READY = 383;
+  localparam int VISIT_DECISION_TICK = 12;
+  localparam int SWEEP_FIRST_SET = 16;      // an earlier visit by 128 ticks is in the same round
+  localparam int SWEEP_MARGIN = 64;
+  localparam int SWEEP_RETURN_GAP = 6000;
+
+  longint       tick_origin = -1;
+  int           sweep_check_set [LANES];
+  longint       sweep_check_visit [LANES];
+  logic [127:0] sweep_flow [LANES][4];
+
+  // The new length is taken at the next tick, so the write must fall
+  // inside tick 1 with some margin on both sides.
+  task automatic tick_shift_zero_at_tick_2();
+    longint start;
+    while (ready_rise_cycle < core_rise) wait_cycles(1);
+    start = ready_rise_cycle + TICK_1_AFTER_READY + 16;
+    if (next_cycle() < start) wait_cycles(int'(start - next_cycle()));
+    set_tick_shift(0);
+    if (access_request_cycle <= ready_rise_cycle + TICK_1_AFTER_READY ||
+        access_ack_cycle >= ready_rise_cycle + TICK_2_AFTER_READY - 16) begin
+      fail($sformatf("TICK_SHIFT write in cycles %0d to %0d, not inside tick 1 (lane_ready rose in cycle %0d)",
+                     access_request_cycle, access_ack_cycle, ready_rise_cycle));
+    end
+    tick_origin = ready_rise_cycle + TICK_2_AFTER_READY - 2;
+  endtask
+
+  function automatic bit set_taken(input int lane, input int set_index);
+    for (int way = 0; way < way_total; way++) begin
+      if (table_valid[lane][set_index][way]) return 1;
+    end
+    for (int index = 0; index < script_key[lane].size(); index++) begin
+      if (crc_set(crc32_key(script_key[lane][index])) == set_index) return 1;
+    end
+    return 0;
+  endfunction
+
+  // In every lane two flows of a free set, long expired, reach an age of
+  // 2^13 ticks 264 and 64 ticks before the set's visit, which clears both.
+  // The second flow then returns and takes way 0 of the empty set, a third
+  // flow way 1, and a fourth replaces way 0 once both have aged. Had the
+  // visit come 128 ticks sooner, the second flow would have kept way 1.
+  function automatic void sweep_order_scripts(input longint earliest);
+    int     start;
+    int     set_index;
+    longint visit;
+    longint candidate;
+    int     first_tag;
+
+    for (int lane = 0; lane < lane_total; lane++) begin
+      visit = -1;
+      start = random_below(SETS);
+      for (int step = 0; step < set_total && visit < 0; step++) begin
+        set_index = (start + step) % SETS;
+        candidate = tick_origin + 8 * set_index + VISIT_DECISION_TICK;
+        while (candidate < earliest) candidate += SWEEP_ROUND;
+        if (set_index >= SWEEP_FIRST_SET && candidate < earliest + 1024 && !set_taken(lane, set_index)) visit = candidate;
+      end
+      if (visit < 0) begin
+        fail($sformatf("no free set for the sweep order check in lane %0d", lane));
+        continue;
+      end
+      sweep_check_set[lane] = set_index;
+      sweep_check_visit[lane] = visit;
+
+      first_tag = random_below(32767);
+      for (int index = 0; index < 4; index++) begin
+        sweep_flow[lane][index] = key_of_flow(fresh_key(lane), {15'(1 + (first_tag + 1000 * index) % 32767), 9'(set_index)});
+      end
+
+      insert_script(lane, sweep_flow[lane][0], visit - SWEEP_AGE - 200 - SWEEP_MARGIN - DECISION_DELAY);
+      insert_script(lane, sweep_flow[lane][1], visit - SWEEP_AGE - SWEEP_MARGIN - DECISION_DELAY);
+      insert_script(lane, sweep_flow[lane][1], visit + 1500 - DECISION_DELAY);
+      insert_script(lane, sweep_flow[lane][2], visit + 1501 - DECISION_DELAY);
+      insert_script(lane, sweep_flow[lane][3], visit + 1560 - DECISION_DELAY);
+      visit_lane.push_back(lane);
+      visit_set.push_back(set_index);
+      visit_cycle.push_back(visit);
+    end
+  endfunction
+
+  // Under a gap that covers them, the flow in way 1 must hit and the one
+  // replaced from way 0 must start a new flowlet.
+  task automatic sweep_order_returns();
+    longint cycle;
+    longint oldest;
+    oldest = sweep_check_visit[0];
+    for (int lane = 1; lane < lane_total; lane++) begin
+      if (sweep_check_visit[lane] < oldest) oldest = sweep_check_visit[lane];
+    end
+    set_gap(SWEEP_RETURN_GAP);
+    cycle = next_cycle() + 4;
+    if (cycle + 3 * LANES > oldest + 1500 + SWEEP_RETURN_GAP - SWEEP_MARGIN) begin
+      fail($sformatf("sweep order flows return in cycle %0d, too late for a gap of %0d", cycle, SWEEP_RETURN_GAP));
+    end
+    traffic_lanes = 16'hFFFF;
+    for (int lane = 0; lane < lane_total; lane++) begin
+      add_script(lane, sweep_flow[lane][2], cycle + 3 * lane);
+      add_script(lane, sweep_flow[lane][1], cycle + 3 * lane + 2);
+    end
+    wait_scripts(200);
+    drain(2000);
+  endtask
+
+  // ==========================================================================
   // Test: aging with one-cycle ticks
   // ==========================================================================
 
@@ -2124,7 +2279,7 @@ module ilb_tb;
     int returns [8];
 
     power_up(0);
-    set_tick_shift(0);
+    tick_shift_zero_at_tick_2();
     set_gap(GAP);
     wait_cycles(300);
     select_margin = 1000;
@@ -2218,6 +2373,7 @@ module ilb_tb;
         cycle += GAP - 3 - random_below(4);
       end
     end
+    sweep_order_scripts(base + 12000);
     wait_cycles(200);
     lowest = random_other_pipe(lowest);
     hold_occupancy(lowest, 0, 4000);
@@ -2234,6 +2390,7 @@ module ilb_tb;
     check_uncontended_latency(0);
     select_margin = 0;
     follow_occupancy();
+    sweep_order_returns();
     check_counters(16'hFFFF, 1);
   endtask
 
