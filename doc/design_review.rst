@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. design_review.rst: review findings on the design and their cover
+.. design_review.rst: faults found in the plan and their tests
 .. ===========================================================================
 
 =====================
@@ -9,11 +9,13 @@ Design review record
 1. Findings
 ===========
 
-The architecture was read against the requirements by engineers who had no
-part in it, working concrete cases through it. The table below lists each fault
-that they showed, its severity, the fix now in the design, and the test or run
-that covers it. Bench runs are named by their ``+test`` argument; unit benches
-are under ``tests/unit``.
+The architecture was read against the requirements, and concrete cases were
+worked through it step by step: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. The table below lists each fault that a case showed,
+its severity, the fix now in the design, and the test or run that checks it.
+Bench runs are named by their ``+test`` argument, and unit benches are under
+``tests/unit``.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,7 @@ are under ``tests/unit``.
      - failing case
      - severity
      - fix
-     - covered by
+     - test or run
    * - 1
      - A used grant reached the selector's load only with the lane's report,
        about 6 cycles after the offer. After an occupancy drop of 8 on one pipe
@@ -54,7 +56,8 @@ are under ``tests/unit``.
      - medium
      - The scheduler keeps its counts beside itself and its pops leave from
        registers.
-     - placed timing of the top at the slow corner
+     - placed timing of the top at the slow corner (run top-01r after a
+       trial repair, +22.1 ps); sign-off slack of run top-10
    * - 5
      - The tick counter stopped behind the root gate, and the 14-bit time
        wrapped, so an old entry read as young.
@@ -69,8 +72,9 @@ are under ``tests/unit``.
      - high
      - Every gate enable includes the reset one stage ahead; root and lane
        enables include BIST, register select and sweep.
-     - four-state reset simulation; ``partial_idle`` (access to an idle
-       partition)
+     - four-state reset simulation (RTL, both resets together, not shown to
+       fail when a gate enable loses its reset term);
+       ``partial_idle`` (access to an idle partition)
    * - 7
      - BIST started in mid-traffic overwrote live descriptors and table words,
        and the table held random data after reset.
@@ -90,13 +94,15 @@ are under ``tests/unit``.
      - medium
      - Each bump is modelled as its pad with points on every M9 strap under
        it, and the M8 and M9 straps are sized to that model.
-     - top IR run with the bump map on the first floorplan
+     - top IR run with the bump map on the first floorplan (run top-01,
+       estimated power); sign-off IR of run top-10 (1.11% VDD, 1.22% VSS)
    * - 10
      - An outline sized from the synthesized netlist placed at 70 to 80%.
      - medium
      - The outline is sized from the expected placed area, and 63% is held on
        the placed partition.
-     - first placement with the floorplan check
+     - first placement with the floorplan check (runs 10 and 11); 61.6%
+       placed in run 15
    * - 11
      - With every lane assumed to use its grant, a lone busy lane was offered a
        pipe ten deeper than the least-loaded one in a quarter of its cycles.
@@ -109,17 +115,21 @@ are under ``tests/unit``.
        with no port.
      - medium
      - The top's scan ports are vectors, with chains for each clock.
-     - scan shift simulation through every chain
+     - scan shift simulation through every chain (final netlists of runs
+       15 and top-10)
    * - 13
      - The memory read inside the decision loop missed timing by about 180 ps.
      - note
      - The read data is registered before the loop.
-     - placed timing of the lane loop at the slow corner
+     - placed timing of the lane loop at the slow corner; sign-off slack of
+       run 19
 
-2. Second review
-================
+2. Second reading
+=================
 
-A second reading of the plan found the cases below.
+The plan was read against the requirements a second time after the fixes of
+section 1, again with concrete cases worked through it, and showed the faults
+below.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +139,7 @@ A second reading of the plan found the cases below.
      - failing case
      - severity
      - fix
-     - covered by
+     - test or run
    * - 14
      - With all sixteen lanes charged, the limit of four offers a pipe forced
        four offers to each pipe whatever its occupancy, so a stopped pipe at
@@ -167,4 +177,4 @@ A second reading of the plan found the cases below.
      - The rule treats pipes within 3 of the least load as equal and offers
        them in turn; the loop holds small differences and counts only.
      - selector unit bench (reference model of the rule); placed timing of
-       the top at the slow corner
+       the top at the slow corner; sign-off slack of run top-10

@@ -2,9 +2,9 @@
 .. interface.rst: ports, timing and registers of Longspur-ILB
 .. ===========================================================================
 
-===============================
+================================
 Longspur-ILB interface datasheet
-===============================
+================================
 
 1. Overview
 ===========
@@ -12,9 +12,10 @@ Longspur-ILB interface datasheet
 The cluster top ``ilb_cluster`` takes sixteen lanes of descriptors and flow
 keys, keeps every flowlet on one of four packet pipelines, and places up to
 four descriptors a cycle on each pipeline's 512-bit bus. Everything seen at its
-ports is specified here, fully enough to verify the block from its pins. The
-partition ``ilb_port_group`` is internal to the cluster; its ports are given in
-section 7 for integration and for its own timing views.
+ports is specified here, so that a testbench can check the block from its
+pins alone. The partition ``ilb_port_group`` is internal to the cluster. Its
+ports are given in section 7 for its own timing views, and the chip's side of
+integration is described in ``doc/integration.rst``.
 
 Cycle numbers below count ``clk_core`` rising edges. "Cycle *t*" is the clock
 period that ends with edge *t*; a signal "in cycle *t*" is the value sampled at
@@ -44,10 +45,9 @@ reset             minimum low time             clears
 ``rst_cfg_n``     4 ``clk_cfg`` cycles         the register port handshake on both sides
 ================  ===========================  ==========================================
 
-The minimum lengths cover the three synchronizer stages with one cycle of
-margin for capture. ``rst_cfg_n`` also reaches the core side of the handshake
-through a ``clk_core`` synchronizer, and 4 ``clk_cfg`` cycles are 19
-``clk_core`` cycles.
+The specification derives the minimum lengths (section 4). ``rst_cfg_n``
+also reaches the core side of the handshake through a ``clk_core``
+synchronizer, and 4 ``clk_cfg`` cycles are 19 ``clk_core`` cycles.
 
 The core reset takes effect inside the block 8 cycles after ``rst_core_n``
 falls at the pin, after its synchronizer and reset pipeline. From the 9th cycle
@@ -169,7 +169,7 @@ descriptors of a flowlet leave in order.
 ---------------
 
 Because the time wraps, each lane sweeps its table: it visits one set every 8
-ticks, in set order, and clears the valid bit of each way whose age is 2^13 or
+ticks, in set order from set 0 after each core reset, and clears the valid bit of each way whose age is 2^13 or
 more. A full sweep takes 4,096 ticks, so a valid entry is cleared before its
 age reaches 2^13 + 4,096 + 8 and no valid entry is ever read with an aliased
 age. A visit uses a cycle in which the lane has no lookup in its first stage.

@@ -88,13 +88,16 @@ deadlock freedom                       from every state, with the lanes idle and
 =====================================  ==============================================
 
 A descriptor that is lost leaves a queue or a pending count that never
-drains, so the last check also covers exactly-once delivery.
+drains, which the last check reports. A descriptor popped a second time is
+no longer a queued entry, which the pop checks report (the model's error
+"queue head is not a queued descriptor"). Between them the checks hold each
+descriptor to one delivery within the model's size.
 
 2.3 Left out
 ------------
 
-The model leaves out the selector's fill and quarter weights, the split of
-the selector into two phases, the real delays, reset, BIST and
+The model leaves out the selector's choice of pipes, the split of the
+selector into two phases, the real delays, reset, BIST and
 ``LANE_ENABLE``, the eight cycles that a pipe absorbs after ``pipe_ready``
 falls, and the free-list order (the lowest free entry is taken). Descriptors
 are identified by their buffer entry and an age order. Between an offer and
@@ -238,9 +241,13 @@ The models fixed the rules below, which the specification must state.
 ======================================
 
 The rules as specified passed every check. Each variant below breaks one rule
-of section 4 and fails within seconds. Each trace gives a scenario that a
-bench test reproduces on the RTL, listed below with the variant that
-produced it.
+of section 4, or a limit of the design, and fails within seconds. The traces
+are listed below by the variant that produced them, and six of them give a
+scenario for a bench test. The ``same_set`` run looks up one set from each
+lane at spacings of one to four cycles, which includes the scenario of
+``pipeline_depth_two``. No bench run is named here for the other five
+scenarios, and the testbench sets none of them up by name, so whether each
+one is reproduced exactly on the RTL is not known.
 
 ``pipeline_depth_two`` (decided-in-*a*\ +1 word not forwarded)
    A lane transfers key K in cycle *a*, idles or carries other sets in *a*\ +1

@@ -42,5 +42,5 @@ hold TNS (FF)           -853 ps     -292 ps     0
 hold buffers            1,189       663         599
 ======================  ==========  ==========  ==========
 
-The specification's timing budgets still state 650 ps and 158 ps and must
-follow this change.
+The specification's timing budgets (section 8) now give the 600 ps and
+208 ps of run 06, with the first split of 650 ps and 158 ps as the reason.

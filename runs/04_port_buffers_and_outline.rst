@@ -2,9 +2,9 @@
 .. 04_port_buffers_and_outline.rst: port buffers and the outline factor
 .. ===========================================================================
 
-=============================================
+==============================================
 Run 10-11: port buffers and the outline factor
-=============================================
+==============================================
 
 Run 10 routed cleanly, and sign-off's timing checks on it passed slack and
 clocks. The electrical check failed on its port-buffer item:

@@ -2,9 +2,9 @@
 .. 06_final_stage_signoff.rst: final stage and the first whole sign-off
 .. ===========================================================================
 
-======================================================
+=======================================================
 Run 14-15: final stage, whole sign-off and partition IR
-======================================================
+=======================================================
 
 Run 14 was the first one through the final stage (fill, checks, database,
 DEF, netlist, SPEF a corner, and the KLayout GDS merge with the register files

@@ -23,10 +23,10 @@ unknown until then. The netlists run on the kit's RVT cell models with timing
 paths and checks off. LVT and SLVT cells are renamed to their RVT twins in
 the build copy.
 
-The partition ran on the flow's ``8_final.v``. The top ran on its final
-netlist of run top-10 (``build/ilb_cluster/8_final.v``), with the partition's
-final netlist behind each of the eight instances. The results are listed
-below.
+The partition ran on the flow's ``8_final.v`` of run 15. The top ran on its
+final netlist of run top-10 (``build/ilb_cluster/8_final.v``), with the
+partition's final netlist behind each of the eight instances. The results are
+listed below.
 
 =========  ======  ========  ==========  ==========================  ======
 level      chain   length    polarity    lockup latches              result
@@ -88,7 +88,7 @@ write and read back, group 5              after initialization                  
 ========================================  =====================================  ======
 
 The group reads are ``GAP_COPY`` and ``LANE_ENABLE`` of all eight groups, and
-the write is to group 5's ``LANE_ENABLE``. The run covers 1,475 core cycles
+the write is to group 5's ``LANE_ENABLE``. The run lasts 1,475 core cycles
 and takes about a second.
 
 ``make reset-x-bad`` runs a build copy of the RTL in which the reset of the

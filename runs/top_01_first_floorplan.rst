@@ -2,9 +2,9 @@
 .. top_01_first_floorplan.rst: cluster top, first floorplan, grid and IR
 .. ===========================================================================
 
-=================================================
+===================================================
 Run top-01: first floorplan, power grid and IR drop
-=================================================
+===================================================
 
 The top was synthesized with the partition as a black box, by the timing views
 that the abstract step wrote from the partition's routed database (run 11,

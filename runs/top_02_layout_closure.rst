@@ -102,9 +102,10 @@ The whole sign-off run of top-09 ends ``SIGNOFF OPEN`` with 28 checks passing
 (``runs/ilb_cluster_signoff_02.txt``); only ``electrical:port_buffers`` stays
 open, on its ``tool:`` row. IR drop with the final die's bump map is 1.11% on
 VDD and 1.22% on VSS. ``runs/ilb_cluster_ir_VDD.png`` and
-``runs/ilb_cluster_ir_VSS.png`` are drawn by ``make ir-maps``
+``runs/ilb_cluster_ir_VSS.png`` were drawn by ``make ir-maps``
 (``scripts/ir_map.py``) from that run's static analysis, and
-``runs/ilb_cluster_final.png`` by ``make top-picture``.
+``runs/ilb_cluster_final.png`` by ``make top-picture``. The committed pictures
+were drawn again from run top-10.
 
 Not kept from these trials: the flow's two-corner session reads port paths at
 each corner against one reference pin, which matched the sign-off's per-corner

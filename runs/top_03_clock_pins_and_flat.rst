@@ -124,11 +124,14 @@ meets them by 2.3 ps.
 5. Left open
 ============
 
-The flat lane hold cannot be moved further from the top. The reference
-register of the flat budgets lies inside a partition's tree, so the lane
-launch and the capture flip-flop share only the top's trunk, and 5% OCV on the
-rest of both paths takes most of the lane inputs' own margin. Moving one
-partition's clock earlier also moves the flat mean, by about a tenth as much
-for each partition moved. The fix is more hold margin on the lane inputs
-inside the partition, which needs a new partition layout and views. It is
-listed in ``signoff/pending``.
+The flat lane hold cannot be moved further by the top's clock in this
+layout, where no cell stands between a lane port and its partition pin. The
+reference register of the flat budgets lies inside a partition's tree, so the
+lane launch and the capture flip-flop share only the top's trunk, and 5% OCV
+on the rest of both paths takes most of the lane inputs' own margin. Moving
+one partition's clock earlier also moves the flat mean, by about a tenth as
+much for each partition moved. Either more hold margin on the lane inputs
+inside the partition, which needs a new partition layout and views, or a cell
+of the top's own on each lane port, which needs rows of the top between the
+south die edge and the partitions, would change it. Neither was run. The miss
+is listed in ``signoff/pending``.
