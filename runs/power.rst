@@ -30,12 +30,15 @@ window's start and ends the run at its end. ``scripts/power.tcl`` reads each
 partition's final DEF and SPEF, and the top's with the partition's typical
 timing view and abstract so that the partitions are blocks there, with the
 typical libraries and the functional SDC (1.2 GHz). It reads the window's VCD
-scoped at the instance and reports power. The top's standard-cell power is its
-total less the block group, and a partition's its total less the register
-files. The script sums the eight partitions and the top and compares the
+scoped at the instance and reports power. The standard-cell power of a level
+is its total less its blocks (the partitions at the top, the register files in
+a partition), with the nets that the blocks drive added back as described
+below. The script sums the eight partitions and the top and compares the
 ratios with the limits. It fails when a run does not pass, a window figure,
 dump or report is missing, fewer than 95% of the cell pins of any session are
-annotated, any cell pin is left without activity, or a ratio is over its limit.
+annotated, any cell pin is left without activity, the switching of the nets
+that a block drives does not match their load and activity, or a ratio is over
+its limit.
 
 The timer carries a dumped value to a pin only where its forward search
 reaches the pin, and it crosses a block only through a register of the
@@ -46,6 +49,32 @@ report counted it as annotated. ``scripts/power.tcl`` therefore reads each
 block view from a copy in which the outputs follow a dummy register clocked
 by the view's clock. The timing arcs, internal power and leakage of the view
 are unchanged.
+
+The timer charges the switching power of a net to the cell that drives it, so
+the nets that a block drives fall in the macro group of the report. These are
+the top's nets on the partitions' outputs and a partition's nets on the
+register files' read data. The partition's timing view names no supply for its
+pins, neither a related power pin nor default operating conditions, so the
+timer took 0 V for its outputs and reported no switching for them at all.
+The copy of each view made for the dummy register therefore gets the view's
+nominal process, voltage and temperature as its default operating conditions
+where it has none (the register files' views have their own). The switching of
+every block's output nets is then moved from the macro group to the cells of
+the level, less the share of the block pin's own capacitance. That share is the
+wire inside the partition up to its pin, which the partition's session counts.
+
+The partition's SDC puts 4 fF on every output to stand for the top. The
+partition's sessions set that load to 0, because the top's session counts the
+real nets. The nets that enter a partition are counted at the top, since the
+view's input pin capacitance is the whole input net inside the partition
+(2.1465 fF on ``cfgbus_select``, the same as that net's total in the
+partition's session).
+
+For each block, ``scripts/power.tcl`` sums the load of every output net (from
+``report_net``) times the pin's transition density. The reported switching of
+the block must be within 1% of half the square of the supply (0.70 V) times
+that sum, and every session that holds blocks must count some of it at full
+load.
 
 The limits are at most 15% of full-load standard-cell power when idle and at
 most 40% at partial load, where partial load is one busy lane in each of four
@@ -61,67 +90,83 @@ partial    ``partial_idle``  ``partial_start_ns``, ``partial_end_ns``    1,024 c
 idle       ``partial_idle``  ``idle_start_ns``, ``idle_end_ns``          1,500 cycles  1,024
 =========  ================  ==========================================  ============  ========
 
-The figures below come from this command, which took 9 minutes:
+The figures below come from this command on the layouts of run top-10 and
+partition run 15, which took 11 minutes:
 
 .. code-block:: text
 
-   taskset -c 12-14 make power POWER_BUILD=build/pw_top10
+   taskset -c 11-13 make power POWER_BUILD=build/h_pw
 
 2. Results
 ==========
 
-Both gate-level runs passed and printed the same figures and run summaries as
-the RTL in the same simulator. Every cell pin of every session was annotated
-from the dump and reached by the timer (266,169 of the top and 80,209 of each
-partition). The standard-cell power of both levels is given below.
+Both gate-level runs passed, and the windows are those of the earlier run in
+section 6. Every cell pin of every session was annotated from the dump and
+reached by the timer (266,169 of the top and 80,209 of each partition). The
+standard-cell power of both levels, with the nets that the blocks drive, is
+given below.
 
 =========  ==============  ============  ===========  =======
 window     8 partitions    top           both         ratio
 =========  ==============  ============  ===========  =======
-full       117.96 mW       60.27 mW      178.23 mW    100%
-partial    41.08 mW        19.24 mW      60.32 mW     33.85%
-idle       15.25 mW        8.82 mW       24.07 mW     13.51%
+full       120.10 mW       61.34 mW      181.45 mW    100%
+partial    41.60 mW        19.46 mW      61.06 mW     33.65%
+idle       15.25 mW        8.82 mW       24.07 mW     13.27%
 =========  ==============  ============  ===========  =======
 
-Both ratios are under their limits, the idle one by 1.5% of full load. The top
-alone draws 14.63% of its full-load power when idle: 3,295 of its flip-flops
-are on the ungated core clock (``u_scheduler`` 1,200, ``u_regs`` 1,179,
-``u_selector`` 682, ``u_cfg_port`` 222), and its sequential and clock groups
-draw 8.14 of its 8.82 mW idle, while the 4,096 gated flip-flops of
+Both ratios are under their limits, the idle one by 1.7% of full load. The
+nets that the blocks drive are part of these figures, as given below.
+
+=========  ====================  ======================  ==================
+window     top nets on the       partition pins' own     register file
+           partitions' outputs   wire (in partitions)    read data nets
+=========  ====================  ======================  ==================
+full       1.08 mW               0.12 mW                 3.19 mW
+partial    0.22 mW               0.03 mW                 0.75 mW
+idle       0.00 mW               0.00 mW                 0.00 mW
+=========  ====================  ======================  ==================
+
+The top alone draws 14.37% of its full-load power when idle: 3,295 of its
+flip-flops are on the ungated core clock (``u_scheduler`` 1,200, ``u_regs``
+1,179, ``u_selector`` 682, ``u_cfg_port`` 222), and its sequential and clock
+groups draw 8.14 of its 8.82 mW idle, while the 4,096 gated flip-flops of
 ``u_gather`` draw almost nothing. The partitions' own figures follow.
 
 =========  =================  ===============  ===========  =======
 window     cells, busy        cells, other     cells, all   ratio
            partition          partition        partitions
 =========  =================  ===============  ===========  =======
-full       14.74 to 14.77 mW  (all busy)       117.96 mW    100%
-partial    8.49 to 8.51 mW    1.77 to 1.78 mW  41.08 mW     34.83%
-idle       (none busy)        1.87 to 1.95 mW  15.25 mW     12.93%
+full       15.00 to 15.04 mW  (all busy)       120.10 mW    100%
+partial    8.62 to 8.64 mW    1.77 to 1.78 mW  41.60 mW     34.64%
+idle       (none busy)        1.87 to 1.95 mW  15.25 mW     12.70%
 =========  =================  ===============  ===========  =======
 
 The lines of the summary that decide the result are:
 
 .. code-block:: text
 
-   full     both        cells  178.227 mW  measured 559.8 to 1412.8 ns of 559.8 to 3971.7 ns
-   partial  both        cells   60.323 mW  measured 1632.3 to 2485.3 ns of 1632.3 to 2485.3 ns
-   idle     both        cells   24.071 mW  measured 2585.2 to 3438.2 ns of 2585.2 to 3834.7 ns
-   ratio both        idle/full  13.51%  partial/full  33.85%
+   full     both        cells  181.447 mW  measured 559.8 to 1412.8 ns of 559.8 to 3971.7 ns
+   partial  both        cells   61.064 mW  measured 1632.3 to 2485.3 ns of 1632.3 to 2485.3 ns
+   idle     both        cells   24.072 mW  measured 2585.2 to 3438.2 ns of 2585.2 to 3834.7 ns
+   ratio both        idle/full  13.27%  partial/full  33.65%
    POWER PASS
 
 The split of one partition (``u_group0``) by group is given below, in mW.
+The first three groups include their cells' leakage.
 
-=========  ==========  =============  =====  =======
-window     sequential  combinational  clock  leakage
-=========  ==========  =============  =====  =======
-full       6.81        4.44           3.50   0.011
-partial    4.20        2.14           2.13   0.011
-idle       0.95        0.51           0.49   0.012
-=========  ==========  =============  =====  =======
+=========  ==========  =============  =====  =======  ==============
+window     sequential  combinational  clock  leakage  read data nets
+=========  ==========  =============  =====  =======  ==============
+full       6.81        4.31           3.50   0.011    0.40
+partial    4.22        2.09           2.13   0.011    0.19
+idle       0.95        0.51           0.49   0.012    0.00
+=========  ==========  =============  =====  =======  ==============
 
 The idle power of a partition that is never busy (``u_group1``, whole idle
 window) is split by cells below, from ``report_power -instances`` on that
-dump summed by instance name (taken once, outside ``make power``). The lane
+dump summed by instance name (taken once, outside ``make power``, before the
+nets that blocks drive were counted, which changes a partition's idle power by
+less than 0.001 mW). The lane
 input registers and the lane port
 buffers draw a third of it. The input registers stay on the ungated clock,
 as the specification requires, and the port buffers switch because the
@@ -140,15 +185,11 @@ the rest                            0.32
 all                                 1.86
 ==================================  ========
 
-The column "unknown at start" is the share of the partitions' net bits that
-are x at the window's first time step. These are flip-flops without a reset
-that were never loaded, most of them behind a gate that stayed closed. They
-do not toggle in the window.
-
-The macro group of the report comes from the register files' typical Liberty
-alone and is an estimate: 79.1 mW for a partition's 12 macros at full load and
-2.1 mW idle (1.55 mW of it leakage). It is far above the specification's
-figures for IR and is kept out of the ratios.
+Less the switching of the read data nets, the macro group of the report comes
+from the register files' typical Liberty alone and is an estimate. It is
+79.1 mW for a partition's 12 macros at full load and 2.1 mW idle (1.55 mW of
+it leakage). It is far above the specification's figures for IR and is kept
+out of the ratios.
 
 3. Whole windows
 ================
@@ -232,10 +273,12 @@ specification uses for IR.
 ===========
 
 With the specification's macro figures, a partition at full load counts
-14.7 mW of standard cells and 11.2 mW of macros (four table banks at 0.6 mW
-and two buffer halves at 1.6 mW for each lane), 25.9 mW in all. The eight
-partitions count 117.5 mW and 89.6 mW, 207.1 mW in all, and the top's cells
-44.0 mW more.
+15.0 mW of standard cells (section 2) and 11.2 mW of macros (four table banks
+at 0.6 mW and two buffer halves at 1.6 mW for each lane), 26.2 mW in all. The
+eight partitions count 120.1 mW and 89.6 mW, 209.7 mW in all, and the top's
+cells 61.3 mW more. No IR run used these figures. Sign-off's IR analyses read
+the register files' typical Liberty, 36.7 mW for a partition's twelve over the
+whole ``full_load`` run (sign-off run 19).
 
 6. Before and after
 ===================
@@ -274,6 +317,38 @@ idle / full       14.90%          13.51%
 partial / full    34.98%          33.85%
 ================  ==============  ==============
 
+Before the nets that blocks drive were counted, the partitions' sessions
+charged the SDC's 4 fF on each output in place of the top's nets, and the
+register files' read data nets were left out with the macro group. The run
+before (``taskset -c 12-14 make power POWER_BUILD=build/pw_top10``) and the
+run of section 2 used the same layouts (run top-10 and partition run 15) and
+gave the same windows. Their figures are compared below.
+
+================  ==============  ==============
+figure            before          after
+================  ==============  ==============
+full, top         60.27 mW        61.34 mW
+full, partitions  117.96 mW       120.10 mW
+partial, both     60.32 mW        61.06 mW
+idle, both        24.07 mW        24.07 mW
+idle / full       13.51%          13.27%
+partial / full    33.85%          33.65%
+================  ==============  ==============
+
+The difference is made of the three terms below. The assumed output load
+(1.05 mW at full load, 0.01 mW of it the output buffers' internal power) was
+close to the top's real nets (1.08 mW), so most of the change comes from the
+read data nets.
+
+==========================================  =========  =========  ======
+term                                        full       partial    idle
+==========================================  =========  =========  ======
+top's nets on the partitions' outputs       +1.08 mW   +0.22 mW   0.00
+assumed load on the partitions' outputs     -1.05 mW   -0.23 mW   0.00
+register file read data nets                +3.19 mW   +0.75 mW   0.00
+all                                         +3.22 mW   +0.74 mW   0.00
+==========================================  =========  =========  ======
+
 7. Failures
 ===========
 
@@ -304,14 +379,26 @@ fail on the pins that the timer skips, and it did:
    POWER FAIL: full window, top: 53903 cell pins without activity; full window, u_group0: 2429 cell pins without activity; ...
    POWER BAD ACTIVITY FAILED AS EXPECTED
 
+``make power-bad-switching`` reads the block views without the added operating
+conditions, so that the top's nets on the partitions' outputs switch at 0 V.
+The script must fail on the top's sessions, and it did on the layouts of run
+top-10 and partition run 15. The expected 1.199 mW includes the partition
+pins' own wire (0.12 mW). The command and its result were:
+
+.. code-block:: text
+
+   taskset -c 11-13 make power-bad-switching POWER_BUILD=build/h_pw_bad_switching
+   POWER FAIL: full window, top: the output nets of 8 of 8 blocks (u_group0 first) switch 0 mW where their load and activity give 1.199 mW at 0.70 V; full window, top: no switching counted on the nets that its blocks drive; partial window, top: ...
+   POWER BAD SWITCHING FAILED AS EXPECTED
+
+``make power-bad`` and ``make power-bad-activity`` were not run again after
+the nets that blocks drive were counted.
+
 8. Not measured
 ===============
 
-* The switching of the top's nets that the partitions' outputs drive. The
-  timer charges it to the partition instances, whose timing view has no power
-  data, so it is counted nowhere: about 1.16 mW at full load, summed from each
-  net's capacitance and activity on the layout of run top-10a, and near 0
-  when idle.
+* The nets that the cluster's own input ports drive, whose switching the
+  outside drivers supply.
 * Glitch power. The simulation has zero delay, so every net changes at most
   once a step. Glitches grow with activity, so the full-load figure is low and
   the ratios err on the high side.
@@ -319,8 +406,9 @@ fail on the pins that the timer skips, and it did:
   the final stage's slow-corner extraction (the fast file is the same),
   read with typical cell libraries.
 * One seed for each workload. The figures of section 2 cover the first
-  1,024 cycles of each window, which section 3 checks against the whole
-  windows.
+  1,024 cycles of each window. Section 3 compares them with the whole windows
+  for the partitions alone, with the block views as given. The top's cells
+  were not measured over the whole windows.
 * Leakage with the states of the unknown nets, which OpenSTA does not take
   from the dump.
 * The forced-open clock gate case. A missing window was used as the bad input

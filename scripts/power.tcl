@@ -55,6 +55,20 @@ proc activity_view {lib view_dir} {
         error "$lib: no data input"
     }
 
+    # The timer takes an output's supply from its related power pin, or else
+    # from the library's default operating conditions. The partition view has
+    # neither, so the nets it drives would switch at 0 V and count nothing. The
+    # view's nominal conditions are made its default.
+    if {![regexp {default_operating_conditions\s*:} $text] && ![info exists ::env(POWER_BLOCK_SUPPLY_AS_GIVEN)]} {
+        foreach item {process voltage temperature} {
+            if {![regexp "\\snom_$item\\s*:\\s*(\[0-9.eE+-\]+)" $text -> nominal($item)]} {
+                error "$lib: no nom_$item for the default operating conditions"
+            }
+        }
+        set conditions "  operating_conditions (power_nominal) {\n    process : $nominal(process);\n    voltage : $nominal(voltage);\n    temperature : $nominal(temperature);\n  }\n  default_operating_conditions : power_nominal;\n"
+        regsub {\n\s*cell\s*\(} $text "\n$conditions&" text
+    }
+
     set ff "    ff (\"IQ_POWER\", \"IQN_POWER\") {\n      clocked_on : \"$clock\";\n      next_state : \"$data\";\n    }\n"
     regsub {\n\s*cell\s*\([^)]*\)\s*\{[^\n]*\n} $text "&$ff" text
     set outputs [regsub -all -line {^([ \t]*)direction[ \t]*:[ \t]*output[ \t]*;} $text "&\n\\1function : \"IQ_POWER\";" text]
@@ -85,6 +99,12 @@ foreach lib $block_libs {
 
 read_def $layout
 read_sdc constraints/$level.func.sdc
+
+# A partition's SDC puts an assumed load on its outputs. The top's session
+# counts the real nets there, so the partition's session drops the assumption.
+if {[info exists ::env(POWER_OUTPUT_LOAD)]} {
+    set_load $::env(POWER_OUTPUT_LOAD) [all_outputs]
+}
 
 # Routed levels have extracted parasitics, a placed level has estimates only.
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
@@ -119,6 +139,42 @@ foreach pin $cell_pins {
         incr unknown
     }
 }
+
+# ---------------------------------------------------------------------------
+# Nets driven by blocks
+# ---------------------------------------------------------------------------
+
+# The timer charges a net's switching to its driver, so the nets that a block
+# drives fall in the macro group. Each block's outputs are summed as load times
+# transition density, and apart from that the block pins' own capacitance, which
+# is wire inside the block and is counted in the block's own session.
+set net_file [open $report_dir/block_nets.txt w]
+foreach block $blocks {
+    set cell [get_property $block ref_name]
+    set nets 0
+    set load 0.0
+    set own  0.0
+    foreach pin [get_pins -of_objects $block -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        sta::redirect_string_begin
+        report_net -digits 6 [get_full_name $net]
+        set text [sta::redirect_string_end]
+        if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+            error "[get_full_name $net]: no total capacitance"
+        }
+        set capacitance [expr {$high eq "" ? $low : $high}]
+        set pin_capacitance [get_property [get_lib_pins $cell/[get_property $pin lib_pin_name]] capacitance]
+        set density [lindex [get_property $pin activity] 0]
+        set load [expr {$load + $capacitance * $density}]
+        set own  [expr {$own + $pin_capacitance * $density}]
+        incr nets
+    }
+    puts $net_file [format "%s nets %d load_fF_per_s %.6e own_fF_per_s %.6e" [get_full_name $block] $nets $load $own]
+}
+close $net_file
 
 set pin_file [open $report_dir/pins.txt w]
 puts $pin_file "cell_pins [llength $cell_pins]"

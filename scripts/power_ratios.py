@@ -19,6 +19,8 @@ WINDOWS = {
     "idle": ("partial_idle +seed=4", "idle_start_ns", "idle_end_ns"),
 }
 ANNOTATION_MIN = 0.95
+SUPPLY_VOLTS = 0.70
+BLOCK_NET_TOLERANCE = 0.01
 MACRO_MODELS = ["macros/fakeregfile_128x64.v", "macros/fakeregfile_64x64.v"]
 CLOCK_GATE_MODEL = "tb/cells/ICGx1_ASAP7_75t_R.v"
 WRAPPER = "tests/power/ilb_power_top.sv"
@@ -101,9 +103,10 @@ def unknown_shares(vcd):
 
 
 def power_of(report_dir):
-    """Group totals, the annotated share of all pins and of the kit cells' pins, and the
-    kit cells' pins that the timer left without activity."""
-    paths = {name: os.path.join(report_dir, f"{name}.txt") for name in ("power", "annotation", "pins")}
+    """Group totals, the annotated share of all pins and of the kit cells' pins, the
+    kit cells' pins that the timer left without activity, and the nets that blocks drive."""
+    paths = {name: os.path.join(report_dir, f"{name}.txt")
+             for name in ("power", "annotation", "pins", "macros", "block_nets")}
     for path in paths.values():
         if not os.path.exists(path):
             fail(f"no report {path}")
@@ -142,9 +145,39 @@ def power_of(report_dir):
     if unknown_activity is None:
         fail(f"{paths['pins']} gives no count of cell pins without activity")
     cell_unannotated = sum(1 for pin in unannotated_pins if "/" in pin and pin.rsplit("/", 1)[0] not in blocks)
+
+    # The timer charges the nets that a block drives to the block, in the macro
+    # group. Their switching is moved to the cells, less the block pins' own share.
+    switching = {}
+    for line in open(paths["macros"]):
+        fields = line.split()
+        if len(fields) == 5 and re.fullmatch(r"[-+.0-9eE]+", fields[1]):
+            switching[fields[4].replace("\\", "")] = float(fields[1])
+    loads = {}
+    for line in open(paths["block_nets"]):
+        fields = line.split()
+        if len(fields) != 7 or fields[1:6:2] != ["nets", "load_fF_per_s", "own_fF_per_s"]:
+            fail(f"unreadable line in {paths['block_nets']}: {line.strip()}")
+        loads[fields[0]] = (float(fields[4]), float(fields[6]))
+    block_nets = 0.0
+    expected_all = 0.0
+    wrong = []
+    for block in sorted(blocks):
+        if block not in switching or block not in loads:
+            fail(f"no switching or load of the block {block} in {report_dir}")
+        load, own = loads[block]
+        expected = 0.5 * SUPPLY_VOLTS ** 2 * load * 1e-15
+        expected_all += expected
+        if abs(switching[block] - expected) > BLOCK_NET_TOLERANCE * expected:
+            wrong.append(block)
+        if load > 0:
+            block_nets += switching[block] * (1 - own / load)
     return {
         "groups": groups,
-        "cells": groups["Total"] - groups["Macro"],
+        "cells": groups["Total"] - groups["Macro"] + block_nets,
+        "block_nets": block_nets,
+        "blocks": len(blocks),
+        "block_nets_wrong": (wrong, sum(switching[block] for block in blocks), expected_all),
         "all_pins": (annotated, annotated + unannotated),
         "cell_pins": (cell_pins - cell_unannotated, cell_pins),
         "unknown_activity": unknown_activity,
@@ -229,7 +262,8 @@ def main():
     top_views = {"POWER_LEVEL": "ilb_cluster", "POWER_DEF": args.top_def, "POWER_SPEF": args.top_spef,
                  "POWER_EXTRA_LIBS": args.top_lib, "POWER_EXTRA_LEFS": args.top_lef,
                  "POWER_SCOPE": "/".join(DUT_SCOPE)}
-    partition_views = {"POWER_LEVEL": "ilb_port_group", "POWER_DEF": args.layout, "POWER_SPEF": args.spef}
+    partition_views = {"POWER_LEVEL": "ilb_port_group", "POWER_DEF": args.layout, "POWER_SPEF": args.spef,
+                       "POWER_OUTPUT_LOAD": "0"}
 
     def analyse(job):
         window, part = job
@@ -260,6 +294,7 @@ def main():
     for window in windows:
         start, stop, end = limits[window]
         partition_cells = 0.0
+        partition_nets = 0.0
         macros = 0.0
         for part in parts:
             result = results[(window, part)]
@@ -271,20 +306,31 @@ def main():
             # An annotated pin can still be skipped by the timer, which then gives it activity 0.
             if result["unknown_activity"]:
                 low.append(f"{window} window, {name}: {result['unknown_activity']} cell pins without activity")
+            wrong, counted, expected = result["block_nets_wrong"]
+            if wrong:
+                low.append(f"{window} window, {name}: the output nets of {len(wrong)} of {result['blocks']} blocks"
+                           f" ({wrong[0]} first) switch {1e3 * counted:.4g} mW where their load and activity"
+                           f" give {1e3 * expected:.4g} mW at {SUPPLY_VOLTS:.2f} V")
+            if window == "full" and result["blocks"] and result["block_nets"] <= 0:
+                low.append(f"full window, {name}: no switching counted on the nets that its blocks drive")
+            block_macros = result["groups"]["Macro"] - result["block_nets"]
             if part != "top":
                 partition_cells += result["cells"]
-                macros += result["groups"]["Macro"]
+                partition_nets += result["block_nets"]
+                macros += block_macros
             lines.append(f"{window:8s} {name:11s} cells {1e3 * result['cells']:8.3f} mW"
-                         f"  macros {1e3 * result['groups']['Macro']:8.3f} mW"
+                         f"  block nets {1e3 * result['block_nets']:6.3f} mW  macros {1e3 * block_macros:8.3f} mW"
                          f"  cell pins annotated {result['cell_pins'][0]} of {result['cell_pins'][1]}"
                          f"  all pins {result['all_pins'][0]} of {result['all_pins'][1]}"
                          f"  without activity {result['unknown_activity']}")
         top_cells = results[(window, "top")]["cells"]
+        top_nets = results[(window, "top")]["block_nets"]
         totals[window] = {"partitions": partition_cells, "top": top_cells, "both": partition_cells + top_cells}
         lines.append(f"{window:8s} partitions  cells {1e3 * partition_cells:8.3f} mW"
-                     f"  macros {1e3 * macros:8.3f} mW  unknown at start {100 * unknown[window]['partitions']:.2f}%")
+                     f"  block nets {1e3 * partition_nets:6.3f} mW  macros {1e3 * macros:8.3f} mW"
+                     f"  unknown at start {100 * unknown[window]['partitions']:.2f}%")
         lines.append(f"{window:8s} top         cells {1e3 * top_cells:8.3f} mW"
-                     f"  unknown at start {100 * unknown[window]['top']:.2f}%")
+                     f"  block nets {1e3 * top_nets:6.3f} mW  unknown at start {100 * unknown[window]['top']:.2f}%")
         lines.append(f"{window:8s} both        cells {1e3 * (partition_cells + top_cells):8.3f} mW"
                      f"  measured {start:.1f} to {stop:.1f} ns of {start:.1f} to {end:.1f} ns")
 
