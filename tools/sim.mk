@@ -98,7 +98,7 @@ POWER_RATIOS       = python3 scripts/power_ratios.py --simulator "$(POWER_SIM)" 
                      --top-lef $(POWER_TOP)/partition/ilb_port_group.lef \
                      --jobs $(POWER_JOBS) --window-cycles $(POWER_CYCLES)
 
-.PHONY: power power-bad power-bad-activity power-enables
+.PHONY: power power-bad power-bad-activity power-bad-switching power-enables
 
 # The top's views are no prerequisites, so that a power run never starts
 # the top's layout. The script fails where one is missing.
@@ -124,6 +124,17 @@ power-bad-activity: $(POWER_PARTITION)/8_final.v
 	grep "without activity" $(POWER_BUILD)/power_bad_activity.log | head -4
 	grep -q "^POWER FAIL: .* cell pins without activity" $(POWER_BUILD)/power_bad_activity.log
 	@echo "POWER BAD ACTIVITY FAILED AS EXPECTED"
+
+# the block views read without a supply, so that the nets their outputs drive
+# switch at 0 V: the check must fail
+power-bad-switching: $(POWER_PARTITION)/8_final.v
+	mkdir -p $(POWER_BUILD)
+	! POWER_BLOCK_SUPPLY_AS_GIVEN=1 $(POWER_RATIOS) --work $(POWER_BUILD)/ratios_bad_switching \
+	    > $(POWER_BUILD)/power_bad_switching.log 2>&1
+	grep "^POWER FAIL" $(POWER_BUILD)/power_bad_switching.log
+	grep -q "^POWER FAIL: .* blocks (.*) switch .* mW where their load and activity give" \
+	    $(POWER_BUILD)/power_bad_switching.log
+	@echo "POWER BAD SWITCHING FAILED AS EXPECTED"
 
 # register file enables against their accesses, cluster RTL
 power-enables:
