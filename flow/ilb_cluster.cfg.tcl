@@ -54,6 +54,24 @@ set band_height         151.20
 # top's logic kept out of the channels and off the partitions
 set partition_halo      0.54
 
+# The band's rows start this far above the partitions, where the tap cell
+# command's default halo of 2 um left them in runs up to top-10.
+set band_clearance      2.16
+
+# Strip of rows between the south core edge and the partition row, with one
+# buffer for each lane port under its pin. Its 16 rows hold 14 rows of
+# buffers and the partitions' halo, and the die stays inside its 148,500 um2
+# goal. The buffers of one partition take the rows in turn, in the order of
+# their pins, so that a row's buffers stand 14 pins apart (about 0.57 um where
+# the M3 and M5 pins interleave). The input buffers are SLVT: with RVT ones,
+# the lane inputs of the two partitions whose flip-flops see the clock 17 to
+# 18 ps before the top's mean missed setup by 7 ps at SS (trial for run
+# top-11).
+set strip_rows          16
+set strip_buffer_rows   14
+set lane_input_buffer   BUFx2_ASAP7_75t_SL
+set lane_output_buffer  BUFx3_ASAP7_75t_R
+
 # pin layers; pipe pins north in four quarters; lane pins under their
 # partitions take the layer of the partition pin above them
 set pin_layers_ver      {M5 M7}
@@ -82,6 +100,9 @@ set strap_offset_m8     1.0
 set strap_width_m9      1.6
 set strap_pitch_m9      5.2
 set strap_offset_m9     1.0
+
+# distance between the lane strip's via stacks, VDD and VSS in turn
+set strip_feed_pitch    2.16
 
 # via spacing above M6 (V6 and V8 rules)
 set cut_pitch_m6_m7     0.078
@@ -164,6 +185,14 @@ set cts_root_buffer     BUFx16f_ASAP7_75t_L
 set cts_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer    M5
 
+# Each partition's flip-flops are brought to within about this much before the
+# top's mean clock arrival at SS, by buffers at its clock pin that each add
+# about the step. The lane budget keeps 30 ps for this lead (specification,
+# section 8), and the lane inputs' hold at FF gains what the lead gives.
+set partition_clock_lead   15
+set partition_clock_step   20
+set partition_clock_buffer BUFx4_ASAP7_75t_L
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
@@ -189,22 +218,9 @@ set eco_hold_margin     5
 # extraction (runs top-10a and top-10b), so the repair keeps a few ps in hand
 set eco_setup_margin    3
 
-# Threshold voltage of the buffer at each partition's clock pin, then of the
-# one above it, where the tree's own choice is changed. Sign-off of run top-09
-# left hold at the lane pins of u_group3 and u_group4 at 3.4 ps (FF), and
-# flat timing 3.6 ps short, while u_group1 saw the clock 31.9 ps before the
-# top's mean (limit 30).
-set partition_clock_vt {
-    u_group0 {SL}
-    u_group1 {R}
-    u_group3 {SL SL}
-    u_group4 {SL SL}
-    u_group7 {SL}
-}
-
 # The flat cluster counts its port budgets from the mean clock arrival of all
-# its flip-flops, which lay 10 ps (FF) to 21 ps (SS) before the top's own in
-# run top-09, so the repair pads the pipe inputs for a launch this much earlier
-# (14 ps left 0.7 ps of flat hold missing at FF in run top-10c, where the
-# flow's two-corner session read those paths up to 15 ps better than sign-off).
+# its flip-flops, so the repair pads the pipe inputs for a launch this much
+# earlier than sign-off by level. With a lead of 6 ps, flat timing read the
+# pipe inputs' hold at FF 9.5 ps below sign-off by level (run top-11a), so the
+# lead is 6 + 9.5 ps with 2.5 ps in hand.
 set flat_reference_lead 18

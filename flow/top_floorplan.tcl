@@ -1,5 +1,5 @@
 # ============================================================================
-# top_floorplan.tcl: partition row, band rows, taps and pins
+# top_floorplan.tcl: lane strip, partition row, band, pins
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
@@ -17,7 +17,7 @@ proc microns {value} {
 }
 
 # ---------------------------------------------------------------------------
-# Partition row along the south edge
+# Partition row above the lane strip
 # ---------------------------------------------------------------------------
 
 set partitions {}
@@ -36,26 +36,27 @@ set partition_height [microns [$master getHeight]]
 set partition_pitch [expr {ceil(($partition_width + $least_channel) / $partition_grid) * $partition_grid}]
 set channel [expr {$partition_pitch - $partition_width}]
 set row_x   [expr {ceil($core_margin / $partition_grid) * $partition_grid}]
-set row_y   $core_margin
+set strip_height [expr {$strip_rows * $row_height}]
+set row_y   [expr {$core_margin + $strip_height}]
 
 # ---------------------------------------------------------------------------
-# Outline: the row below, the band above
+# Outline: the strip, the row, the band above
 # ---------------------------------------------------------------------------
 
 set core_width  [expr {($partition_count - 1) * $partition_pitch + $partition_width}]
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set band_bottom [expr {$row_y + $partition_height}]
-set core_height [expr {ceil(($partition_height + $band_height) / $row_height) * $row_height}]
+set core_height [expr {$strip_height + ceil(($partition_height + $band_height) / $row_height) * $row_height}]
 set die_width   [expr {$row_x + $core_width + $row_x}]
-set die_height  [expr {$row_y + $core_height + $row_y}]
+set die_height  [expr {$core_margin + $core_height + $core_margin}]
 puts [format "floorplan: partitions %.3f x %.3f um at a pitch of %.3f um, channels %.3f um" \
     $partition_width $partition_height $partition_pitch $channel]
-puts [format "floorplan: die %.3f x %.3f um, band %.3f um from y = %.3f um" \
-    $die_width $die_height [expr {$core_height - $partition_height}] $band_bottom]
+puts [format "floorplan: die %.3f x %.3f um, strip %.3f um, band %.3f um from y = %.3f um" \
+    $die_width $die_height $strip_height [expr {$core_height - $strip_height - $partition_height}] $band_bottom]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $row_x $row_y [expr {$row_x + $core_width}] [expr {$row_y + $core_height}]]
+    -core_area [list $row_x $core_margin [expr {$row_x + $core_width}] [expr {$core_margin + $core_height}]]
 source $tracks_file
 
 set index 0
@@ -68,19 +69,22 @@ foreach inst $partitions {
 }
 
 # ---------------------------------------------------------------------------
-# Rows in the band only
+# Rows in the strip and the band only
 # ---------------------------------------------------------------------------
 
 # The channels carry only the grid above M6, so the top's cells and taps stay
-# north of the partitions and their halo.
-set band_rows_from [expr {round(($band_bottom + $partition_halo) * $dbu)}]
+# in the strip, south of the partitions' halo, and in the band north of it.
+set strip_rows_to  [expr {round(($row_y - $partition_halo) * $dbu)}]
+set band_rows_from [expr {round(($band_bottom + $band_clearance) * $dbu)}]
 foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] < $band_rows_from} {
+    set box [$row getBBox]
+    if {[$box yMax] > $strip_rows_to && [$box yMin] < $band_rows_from} {
         odb::dbRow_destroy $row
     }
 }
 
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x 0 -halo_width_y 0
 
 # ---------------------------------------------------------------------------
 # Lane pins straight below their partition pins
@@ -119,6 +123,102 @@ foreach port $lane_ports {
         -pin_size [list $width [expr {4 * $width}]] -force_to_die_boundary
 }
 puts "floorplan: [llength $lane_ports] lane pins below their partitions"
+
+# ---------------------------------------------------------------------------
+# Lane buffers in the strip, each under its pin
+# ---------------------------------------------------------------------------
+
+# A partition's buffers take the strip's rows in turn, in the order of their
+# pins, each centred on its pin's column or moved east to the next free
+# sites. They are fixed and kept from every repair, since timing-driven
+# placement would otherwise take them out again.
+set strip_rows_list [lsort -integer -index 0 [lmap row [$block getRows] {
+    set y [[$row getBBox] yMin]
+    if {$y >= $strip_rows_to} continue
+    list $y $row
+}]]
+if {[llength $strip_rows_list] != $strip_buffer_rows} {
+    error "floorplan: [llength $strip_rows_list] strip rows, $strip_buffer_rows expected"
+}
+
+# sites taken in each strip row by taps and end caps
+foreach entry $strip_rows_list {
+    lassign $entry y row
+    set taken($y) {}
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[info exists taken([$box yMin])]} {
+        lappend taken([$box yMin]) [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc free_x {y x width} {
+    global taken
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach span $taken($y) {
+            lassign $span x1 x2
+            if {$x < $x2 && $x + $width > $x1} {
+                set x $x2
+                set moved 1
+            }
+        }
+    }
+    return $x
+}
+
+set site_step [expr {round($site_width * $dbu)}]
+set lane_buffers {}
+for {set index 0} {$index < $partition_count} {incr index} {
+    set inst [$block findInst $partition_prefix$index]
+    set ports {}
+    foreach port $lane_ports {
+        lassign [lane_pin $port] inst_name pin_name
+        if {$inst_name ne "$partition_prefix$index"} continue
+        set box [[$inst findITerm $pin_name] getBBox]
+        lappend ports [list [expr {([$box xMin] + [$box xMax]) / 2}] $port]
+    }
+    set turn 0
+    foreach entry [lsort -integer -index 0 $ports] {
+        lassign $entry target port
+        lassign [lindex $strip_rows_list [expr {$turn % $strip_buffer_rows}]] y row
+        set bterm [$block findBTerm $port]
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            set cell $lane_output_buffer
+            set where [list -load_pins [get_ports [string map {[ \\[ ] \\]} $port]]]
+        } else {
+            set cell $lane_input_buffer
+            set where [list -net [get_nets -of_objects [get_ports [string map {[ \\[ ] \\]} $port]]]]
+        }
+        set master [[ord::get_db] findMaster $cell]
+        set width  [$master getWidth]
+        set origin [[$row getBBox] xMin]
+        set x [expr {$origin + round(($target - $width / 2.0 - $origin) / double($site_step)) * $site_step}]
+        set x [free_x $y $x $width]
+        set buffer [insert_buffer -buffer_cell $cell {*}$where -buffer_name lane_buffer \
+            -location [list [microns $x] [microns $y]]]
+        set db_buffer [sta::sta_to_db_inst $buffer]
+        $db_buffer setOrient [$row getOrient]
+        $db_buffer setLocation $x $y
+        $db_buffer setPlacementStatus LOCKED
+        lappend taken($y) [list $x [expr {$x + $width}]]
+        lappend lane_buffers $buffer
+        incr turn
+    }
+}
+set_dont_touch $lane_buffers
+foreach buffer $lane_buffers {
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer]]
+}
+puts "floorplan: [llength $lane_buffers] lane buffers in $strip_buffer_rows strip rows"
+
+# Global placement leaves the strip to the lane buffers. The blockage is soft,
+# since the placement check rejects fixed cells under a hard one.
+set strip_blockage [odb::dbBlockage_create $block 0 [expr {round($core_margin * $dbu)}] \
+    [expr {round($die_width * $dbu)}] [expr {round($row_y * $dbu)}]]
+$strip_blockage setSoft
 
 # ---------------------------------------------------------------------------
 # Pipe pins on the north edge, pipe 0 in the west quarter
@@ -170,7 +270,7 @@ for {set pipe 0} {$pipe < 4} {incr pipe} {
 # ---------------------------------------------------------------------------
 
 set names [lmap port [get_ports $west_pins] { get_name $port }]
-set_io_pin_constraint -pin_names $names -region left:$band_bottom-[expr {$row_y + $core_height}]
+set_io_pin_constraint -pin_names $names -region left:$band_bottom-[expr {$core_margin + $core_height}]
 
 place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver
 

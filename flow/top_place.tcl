@@ -164,8 +164,16 @@ foreach entry $pin_registers {
 # 80 x 28 um, the two fences' edges held most of the 227 violations that
 # detailed routing left (run top-06); they are now 90 x 80 um and 120 x 40 um.
 
-set band_bottom [expr {[lindex [lindex [lsort -integer -index 0 \
-    [lmap row [$block getRows] { list [[$row getBBox] yMin] }]] 0] 0] / double($dbu)}]
+# the band's floor is its lowest row north of the partitions
+set partition_top [lindex [lsort -integer -decreasing [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    [$inst getBBox] yMax
+}]] 0]
+set band_bottom [expr {[lindex [lsort -integer [lmap row [$block getRows] {
+    set y [[$row getBBox] yMin]
+    if {$y < $partition_top} continue
+    set y
+}]] 0] / double($dbu)}]
 set middle [expr {[$die dx] / 2.0 / $dbu}]
 
 # Members are registers whose names match one of the regular expressions and

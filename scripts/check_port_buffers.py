@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_port_buffers.py: top ports buffered inside their partitions
+# check_port_buffers.py: every top port on a buffer of its own
 # ============================================================================
 
 import argparse
@@ -10,11 +10,16 @@ import re
 import sys
 
 # The kit's hold buffers (HB*) are plain buffers too (Y = A), and repair
-# resizes many port buffers to them, so both families are accepted.
-BUFFER_PREFIXES = ("BUF", "HB")
-BUFFER_PINS     = {"input": "A", "output": "Y"}
+# resizes many port buffers to them, so they count with buffers and inverters.
+BUFFER_PREFIXES = ("BUF", "HB", "INV")
+BUFFER_PINS     = {"input": ("A", "Y"), "output": ("Y", "A")}
 SUPPLY_NETS     = ("VDD", "VSS")
 DETAIL_LINES    = 5
+
+# lane bus bits a partition, as the floorplan's lane_pin maps them
+LANE_BUSES         = {"lane_descriptor": 256, "lane_key": 256, "lane_valid": 2, "lane_ready": 2}
+LANE_BUFFER_PREFIX = "lane_buffer"
+REQUIRED_SETTINGS  = ("partition_module", "partition_prefix", "lane_input_buffer", "lane_output_buffer")
 
 TOKEN        = re.compile(r"\\\S+|//[^\n]*|/\*.*?\*/|[A-Za-z_][\w$]*|\d+|\S", re.S)
 IDENTIFIER   = re.compile(r"[A-Za-z_][\w$]*")
@@ -138,6 +143,8 @@ def parse_statement(module, tokens):
         i = expect(tokens, i, ")")
         if tokens[i] == ",":
             i += 1
+        elif tokens[i] != ")":
+            raise NetlistError(f"expected ',' or ')' after pin {pin}, found '{tokens[i]}'")
     expect(tokens, i + 1, ";")
     module.instances.append((cell, name, pins))
 
@@ -187,6 +194,37 @@ def read_netlist(path):
 
 
 # ---------------------------------------------------------------------------
+# Settings
+# ---------------------------------------------------------------------------
+
+def read_settings(path):
+    if not os.path.isfile(path):
+        raise NetlistError(f"no settings at {path}")
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip("{}\"")
+    missing = [name for name in REQUIRED_SETTINGS if name not in settings]
+    if missing:
+        raise NetlistError(f"{path} sets no {', '.join(missing)}")
+    for name in REQUIRED_SETTINGS:
+        if "$" in settings[name] or "[" in settings[name]:
+            raise NetlistError(f"{path}: {name} is not a plain value ({settings[name]})")
+    return settings
+
+
+# partition and pin of a lane port bit, None for other ports
+def lane_pin(name, prefix):
+    match = re.match(r"(\w+)\[(\d+)\]$", name)
+    if not match or match.group(1) not in LANE_BUSES:
+        return None
+    width = LANE_BUSES[match.group(1)]
+    bit = int(match.group(2))
+    return f"{prefix}{bit // width}", f"{match.group(1)}[{bit % width}]"
+
+
+# ---------------------------------------------------------------------------
 # Connectivity of the port nets
 # ---------------------------------------------------------------------------
 
@@ -216,104 +254,113 @@ class Ports:
             for bit in module.bits([(name, None, None)]):
                 self.bits.append(bit)
                 self.on_net[self.root(bit)].append(bit)
-
-        # cell pins on those nets
-        self.loads = collections.defaultdict(list)
-        for index, (cell, name, pins) in enumerate(module.instances):
-            for pin, refs in pins.items():
-                for position, bit in enumerate(module.bits(refs)):
-                    net = self.root(bit)
-                    if net in self.on_net:
-                        self.loads[net].append((index, pin, position))
+        self.loads = self.pins_on(set(self.on_net))
 
     def root(self, bit):
         while bit in self.alias:
             bit = self.alias[bit]
         return bit
 
-    def describe(self, load):
+    # instance index, pin and bit position of each cell pin on the nets
+    def pins_on(self, nets):
+        loads = collections.defaultdict(list)
+        for index, (cell, name, pins) in enumerate(self.module.instances):
+            for pin, refs in pins.items():
+                for position, bit in enumerate(self.module.bits(refs)):
+                    net = self.root(bit)
+                    if net in nets:
+                        loads[net].append((index, pin, position))
+        return loads
+
+    def net_of(self, index, pin):
+        refs = self.module.instances[index][2].get(pin, [])
+        bits = self.module.bits(refs)
+        return self.root(bits[0]) if len(bits) == 1 else None
+
+    def describe(self, load, partition=None):
         cell, name, pins = self.module.instances[load[0]]
+        if partition is not None and cell == partition.name and load[1] in partition.direction:
+            return f"{cell} {name}/{bit_name(partition.bits([(load[1], None, None)])[load[2]])}"
         return f"{cell} {name}.{load[1]}"
-
-
-def partition_verdict(partition, bit):
-    direction = partition.module.direction[bit[0]]
-    net = partition.root(bit)
-    loads = partition.loads[net]
-    others = [bit_name(other) for other in partition.on_net[net] if other != bit]
-    wanted = BUFFER_PINS.get(direction)
-    if wanted and len(loads) == 1 and not others:
-        cell, name, pins = partition.module.instances[loads[0][0]]
-        if cell.startswith(BUFFER_PREFIXES) and loads[0][1] == wanted:
-            if set(pins) != set(BUFFER_PINS.values()):
-                raise NetlistError(f"buffer {name} ({cell}) has pins {sorted(pins)}")
-            return cell, None
-    found = ", ".join([partition.describe(load) for load in loads[:3]] + others[:2]) or "nothing"
-    return None, f"{len(loads)} cell pins and {len(others)} ports on its net ({found})"
 
 
 # ---------------------------------------------------------------------------
 # Check
 # ---------------------------------------------------------------------------
 
-def check(top, partition):
+def check(top, partition, settings):
     faults = collections.defaultdict(list)
-    verdicts = {}
     buffers = collections.Counter()
-    groups = set()
-    checked = on_top_cells = 0
+    lane_buffers = {}
+    prefix = settings["partition_prefix"]
+    lane_cells = {"input": settings["lane_input_buffer"], "output": settings["lane_output_buffer"]}
 
+    def found(loads, others):
+        return ", ".join([top.describe(load, partition) for load in loads[:3]]
+                         + [bit_name(other) for other in others[:2]]) or "nothing"
+
+    # each port bit on exactly one buffer or inverter
     for bit in top.bits:
+        name = bit_name(bit)
+        direction = top.module.direction[bit[0]]
+        if direction not in BUFFER_PINS:
+            faults[f"top port bits are {direction} and can't be classified"].append(name)
+            continue
         net = top.root(bit)
         loads = top.loads[net]
         others = [other for other in top.on_net[net] if other != bit]
-        hits = [load for load in loads if top.module.instances[load[0]][0] == partition.module.name]
-        direction = top.module.direction[bit[0]]
-
-        if direction == "inout":
-            faults["top port bits are inout and can't be classified"].append(bit_name(bit))
+        outer, inner = BUFFER_PINS[direction]
+        cell, instance, pins = top.module.instances[loads[0][0]] if len(loads) == 1 else (None, None, {})
+        if others or len(loads) != 1 or loads[0][1] != outer or not cell.startswith(BUFFER_PREFIXES):
+            faults["top port bits meet no buffer or inverter of their own"].append(
+                f"{name}: {len(loads)} cell pins and {len(others)} ports on its net ({found(loads, others)})")
             continue
-        if not hits:
-            if loads:
-                on_top_cells += 1
-            else:
-                faults["top port bits reach no cell"].append(bit_name(bit))
-            continue
-        if len(loads) != 1 or others:
-            found = ", ".join([top.describe(load) for load in loads[:3]] + [bit_name(o) for o in others[:2]])
-            faults["top port bits share a partition pin's net"].append(f"{bit_name(bit)}: {found}")
-            continue
-
-        # the partition pin behind the port
-        index, pin, position = hits[0]
-        instance = top.module.instances[index][1]
-        width = len(top.module.bits(top.module.instances[index][2][pin]))
-        pin_bits = partition.module.bits([(pin, None, None)]) if pin in partition.module.direction else []
-        if len(pin_bits) != width:
-            faults["partition pins connected at the wrong width"].append(f"{instance}/{pin}")
-            continue
-        pin_bit = pin_bits[position]
-        where = f"{bit_name(bit)} -> {instance}/{bit_name(pin_bit)}"
-        if partition.module.direction[pin] != direction:
-            faults["top port bits reach a partition pin of the other direction"].append(where)
-            continue
-
-        if pin_bit not in verdicts:
-            verdicts[pin_bit] = partition_verdict(partition, pin_bit)
-        cell, problem = verdicts[pin_bit]
-        if problem:
-            faults[f"top port bits reach a partition {direction} without its own buffer"].append(f"{where}: {problem}")
-            continue
-        checked += 1
-        groups.add(instance)
+        if set(pins) != set(BUFFER_PINS[direction]):
+            raise NetlistError(f"buffer {instance} ({cell}) has pins {sorted(pins)}")
         buffers[cell] += 1
 
+        # a lane port's buffer is its lane buffer, on the partition pin alone
+        target = lane_pin(name, prefix)
+        if target is None:
+            continue
+        if cell != lane_cells[direction] or not instance.startswith(LANE_BUFFER_PREFIX):
+            faults["lane port bits meet a buffer that is not their lane buffer"].append(
+                f"{name}: {cell} {instance}, {lane_cells[direction]} {LANE_BUFFER_PREFIX}* expected")
+            continue
+        lane_buffers[name] = (loads[0][0], inner, target)
+
+    # the far side of each lane buffer
+    inner_nets = {top.net_of(index, pin): name for name, (index, pin, target) in lane_buffers.items()}
+    if None in inner_nets:
+        raise NetlistError(f"lane buffer of {inner_nets[None]} has no single-bit net on its far pin")
+    far = top.pins_on(set(inner_nets))
+    for name, (index, pin, target) in sorted(lane_buffers.items()):
+        net = top.net_of(index, pin)
+        loads = [load for load in far[net] if load[:2] != (index, pin)]
+        others = top.on_net.get(net, [])
+        reached = None
+        if len(loads) == 1 and not others:
+            cell, instance, pins = top.module.instances[loads[0][0]]
+            if cell == partition.name and loads[0][1] in partition.direction:
+                pin_bits = partition.bits([(loads[0][1], None, None)])
+                if len(pin_bits) != len(top.module.bits(pins[loads[0][1]])):
+                    raise NetlistError(f"{instance}/{loads[0][1]} connected at the wrong width")
+                reached = (instance, bit_name(pin_bits[loads[0][2]]))
+                if partition.direction[loads[0][1]] != top.module.direction[name.split("[")[0]]:
+                    reached = None
+        if reached != target:
+            buffer = top.module.instances[index][1]
+            faults["lane port bits whose lane buffer does not reach their partition pin alone"].append(
+                f"{name}: {buffer}.{pin} reaches {found(loads, others)}, {target[0]}/{target[1]} expected")
+
     # report
-    if not faults and checked == 0:
-        print("PORT BUFFERS FAIL: no top port bit reaches a partition pin")
+    lanes = sum(1 for bit in top.bits if lane_pin(bit_name(bit), prefix))
+    if not faults and not lanes:
+        print("PORT BUFFERS FAIL: the top has no lane port")
         return 1
+    totals = {"top": len(top.bits), "lane": lanes}
     for reason, items in faults.items():
-        print(f"PORT BUFFERS FAIL: {len(items)} {reason}")
+        print(f"PORT BUFFERS FAIL: {len(items)} of {totals[reason.split()[0]]} {reason}")
         for item in items[:DETAIL_LINES]:
             print(f"  {item}")
         if len(items) > DETAIL_LINES:
@@ -322,9 +369,9 @@ def check(top, partition):
         return 1
 
     print("buffers: " + ", ".join(f"{cell} {count}" for cell, count in sorted(buffers.items())))
-    print(f"PORT BUFFERS PASS: {checked} port bits checked through {len(groups)} partitions, "
-          f"{on_top_cells} port bits on top cells, {len(top.bits)} bits in {len(top.module.ports) - top.skipped} ports"
-          f" ({top.skipped} supply ports skipped)")
+    print(f"PORT BUFFERS PASS: {len(top.bits)} port bits in {len(top.module.ports) - top.skipped} ports each on "
+          f"one buffer or inverter of the top, the {lanes} lane port bits through their lane buffer to their "
+          f"partition pin alone ({top.skipped} supply ports skipped)")
     return 0
 
 
@@ -332,14 +379,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", default="build/ilb_cluster/8_final.v", help="the top's final netlist")
     parser.add_argument("--partition", default="build/ilb_port_group/8_final.v",
-                        help="the partition's final netlist")
+                        help="the partition's final netlist, for its pin widths and directions")
+    parser.add_argument("--config", default="flow/ilb_cluster.cfg.tcl", help="the top's flow settings")
     args = parser.parse_args()
 
     try:
+        settings = read_settings(args.config)
         top = read_netlist(args.top)
         partition = read_netlist(args.partition)
-        return check(Ports(top), Ports(partition))
-    except NetlistError as error:
+        if partition.name != settings["partition_module"]:
+            raise NetlistError(f"{args.partition} holds {partition.name}, not {settings['partition_module']}")
+        return check(Ports(top), partition, settings)
+    except (NetlistError, OSError) as error:
         print(f"PORT BUFFERS FAIL: {error}")
         return 1
 

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import collections
 import fnmatch
 import glob
 import os
@@ -14,7 +15,6 @@ import sys
 # Targets
 # ---------------------------------------------------------------------------
 
-LANES              = 2
 PIPES              = 4
 CHANNEL_LIMIT_UM   = 12.0
 SIGNAL_TOP_LAYER   = 7
@@ -23,8 +23,20 @@ PARTITION_ORIENT   = "N"                     # R0, as the partition was drawn
 PLACED_STATUSES    = ("FIXED", "PLACED")
 DETAIL_LINES       = 6
 
+# lane bus bits a partition, as the floorplan's lane_pin maps them
+LANE_BUSES         = {"lane_descriptor": 256, "lane_key": 256, "lane_valid": 2, "lane_ready": 2}
+LANE_BUFFER_PREFIX = "lane_buffer"
+STRIP_FILL         = ("TAPCELL", "FILLER", "DECAP")
+
+# A buffer stands centred on its pin's column unless a tap is in the way,
+# which moves it east by less than the tap's and the buffer's widths together
+# (0.108 + 0.324 um).
+LANE_BUFFER_REACH_UM = 0.432
+
 REQUIRED_SETTINGS = ("top_module", "partition_module", "partition_count", "partition_prefix",
                      "partition_grid", "least_channel", "core_margin", "band_height",
+                     "partition_halo", "band_clearance", "strip_rows", "strip_buffer_rows",
+                     "lane_input_buffer", "lane_output_buffer",
                      "west_pins", "signal_layers", "clock_layers")
 
 faults = []
@@ -71,20 +83,43 @@ def read_settings(path):
     return settings
 
 
-def read_lef_sizes(lef_dir):
+# macro sizes from every LEF, pin boxes of the partition alone
+def read_lefs(lef_dirs, module):
     sizes = {}
-    paths = glob.glob(os.path.join(lef_dir, "*.lef"))
-    if not paths:
-        raise InputError(f"no LEF in {lef_dir}")
-    for path in paths:
-        name = None
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                name = words[1]
-            elif name and len(words) >= 4 and words[0] == "SIZE":
-                sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
+    pins = {}
+    for lef_dir in lef_dirs:
+        paths = glob.glob(os.path.join(lef_dir, "*.lef"))
+        if not paths:
+            raise InputError(f"no LEF in {lef_dir}")
+        for path in paths:
+            name = pin = layer = None
+            for line in open(path):
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) >= 2:
+                    name, pin = words[1], None
+                elif name and words[0] == "SIZE":
+                    if len(words) < 4 or words[2] != "BY":
+                        raise InputError(f"{path}: unreadable size of {name}: {line.strip()}")
+                    sizes[name] = (float(words[1]), float(words[3]))
+                elif name == module and words[0] == "PIN" and len(words) >= 2:
+                    pin, layer = words[1], None
+                    pins[pin] = {"box": None, "layers": set()}
+                elif pin and words[:2] == ["END", pin]:
+                    pin = None
+                elif pin and words[0] == "LAYER":
+                    layer = words[1]
+                elif pin and words[0] == "RECT":
+                    match = re.search(r"(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;", line)
+                    if not match or layer is None:
+                        raise InputError(f"{path}: unreadable shape of pin {pin}: {line.strip()}")
+                    box = [float(value) for value in match.groups()]
+                    old = pins[pin]["box"] or box
+                    pins[pin]["box"] = [min(old[0], box[0]), min(old[1], box[1]),
+                                        max(old[2], box[2]), max(old[3], box[3])]
+                    pins[pin]["layers"].add(layer)
+    return sizes, pins
 
 
 def clean(name):
@@ -108,11 +143,24 @@ def via_top_layer(name, vias):
 def read_def(path):
     design = {"units": None, "die": None, "name": None, "rows": [], "components": {},
               "pins": {}, "vias": {}, "wire_layers": {}, "via_layers": {}, "wired_nets": 0,
-              "declared": {}, "sections": set()}
+              "connections": {}, "declared": {}, "sections": set()}
     section = None
     statement = []
     net_wired = False
+    net = None
+    pending = ""
     point = r"\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+    row_line = re.compile(r"ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)"
+                          r"\s+STEP\s+(\d+)\s+(\d+)")
+
+    def connect(text):
+        # the net's (instance pin) and (PIN port) pairs, before its first option
+        if text.count("(") != text.count(")"):
+            raise InputError(f"unreadable connections of net {net}: {text.strip()}")
+        pairs = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)
+        if len(pairs) != text.count("("):
+            raise InputError(f"unreadable connections of net {net}: {text.strip()}")
+        design["connections"][net] += [(clean(inst), clean(pin)) for inst, pin in pairs]
 
     for line in open(path):
         words = line.split()
@@ -132,10 +180,14 @@ def read_def(path):
             elif words[0] == "DIEAREA":
                 design["die"] = [int(value) for pair in re.findall(point, line) for value in pair]
             elif words[0] == "ROW":
-                match = re.match(r"ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", line.strip())
+                match = row_line.match(line.strip())
                 if not match:
                     raise InputError(f"unreadable row: {line.strip()}")
-                design["rows"].append([int(value) for value in match.groups()])
+                x, y, orient, count, rows, step, _ = match.groups()
+                if int(rows) != 1:
+                    raise InputError(f"row of {rows} rows: {line.strip()}")
+                design["rows"].append({"x": int(x), "y": int(y), "orient": orient,
+                                       "count": int(count), "step": int(step)})
             continue
         if words[0] == "END" and len(words) >= 2 and words[1] == section:
             section = None
@@ -143,8 +195,21 @@ def read_def(path):
 
         # signal wiring, line by line, because a routed top has millions of segments
         if section == "NETS":
+            text = line
             if words[0] == "-":
                 net_wired = False
+                net = clean(words[1])
+                if net in design["connections"]:
+                    raise InputError(f"net {net} appears twice")
+                design["connections"][net] = []
+                pending = ""
+                text = line.split(None, 2)[2] if len(words) > 2 else ""
+            if net is not None and pending is not None:
+                option = re.search(r"[+;]", text)
+                pending += text[:option.start()] if option else text
+                if option:
+                    connect(pending)
+                    pending = None
             for layer in re.findall(r"(?:^|\s)(?:ROUTED|FIXED|COVER|NEW)\s+(\w+)", line):
                 design["wire_layers"][layer] = design["wire_layers"].get(layer, 0) + 1
                 if not net_wired:
@@ -185,10 +250,12 @@ def read_def(path):
             name = clean(text.split()[1])
             place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s*" + point, text)
             use = re.search(r"\+\s+USE\s+(\S+)", text)
+            direction = re.search(r"\+\s+DIRECTION\s+(\S+)", text)
             shapes = re.findall(r"\+\s+LAYER\s+(\S+)\s*" + point + r"\s*" + point, text)
             design["pins"][name] = {
                 "at": (int(place.group(1)), int(place.group(2))) if place else None,
                 "use": use.group(1) if use else "SIGNAL",
+                "direction": direction.group(1) if direction else None,
                 "layers": sorted({shape[0] for shape in shapes}),
                 "reach": max((abs(int(value)) for shape in shapes for value in shape[1:]), default=0),
             }
@@ -203,22 +270,45 @@ def read_def(path):
             raise InputError(f"{path} has no {name} section")
     if section is not None:
         raise InputError(f"{path} ends inside its {section} section")
+    if pending:
+        raise InputError(f"{path}: net {net} ends without options or a semicolon")
     if len(design["components"]) != design["declared"]["COMPONENTS"]:
         raise InputError(f"read {len(design['components'])} components of {design['declared']['COMPONENTS']}")
     if len(design["pins"]) != design["declared"]["PINS"]:
         raise InputError(f"read {len(design['pins'])} pins of {design['declared']['PINS']}")
-    if design.get("nets", 0) != design["declared"]["NETS"]:
+    if design.get("nets", 0) != design["declared"]["NETS"] or len(design["connections"]) != design["declared"]["NETS"]:
         raise InputError(f"read {design.get('nets', 0)} nets of {design['declared']['NETS']}")
     if not design["rows"]:
         raise InputError(f"{path} has no rows, so its core is unknown")
     return design
 
 
+# west and east edges of a partition LEF box as the partition is placed
+def placed_x(part, box):
+    width, height = part["lef_width"], part["lef_height"]
+    x1, y1, x2, y2 = box
+    low, high = {
+        "N": (x1, x2), "FS": (x1, x2), "S": (width - x2, width - x1), "FN": (width - x2, width - x1),
+        "E": (y1, y2), "FE": (y1, y2), "W": (height - y2, height - y1), "FW": (height - y2, height - y1),
+    }[part["orient"]]
+    return part["x"] + low, part["x"] + high
+
+
+# partition and pin of a lane port bit, None for other ports
+def lane_pin(name, prefix):
+    match = re.match(r"(\w+)\[(\d+)\]$", name)
+    if not match or match.group(1) not in LANE_BUSES:
+        return None
+    width = LANE_BUSES[match.group(1)]
+    bit = int(match.group(2))
+    return f"{prefix}{bit // width}", f"{match.group(1)}[{bit % width}]"
+
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 
-def check(design, settings, sizes):
+def check(design, settings, sizes, partition_pins):
     units = design["units"]
     um = lambda value: value / units
 
@@ -231,21 +321,24 @@ def check(design, settings, sizes):
         return
     llx, lly, urx, ury = die
 
-    # The flow removes the rows under the partitions, so the rows give the
-    # core's west, east and north edges, and the south edge is the margin.
+    # The flow removes the rows beside the partitions, so the rows give the
+    # core: the strip's lowest row is its south edge, the band's top row its
+    # north edge.
     margin = round(float(settings["core_margin"]) * units)
-    heights = sorted({row[1] for row in design["rows"]})
+    heights = sorted({row["y"] for row in design["rows"]})
     if len(heights) < 2:
         raise InputError("fewer than two rows, so the row height is unknown")
-    core = [min(row[0] for row in design["rows"]),
-            lly + margin,
-            max(row[0] + row[2] * row[4] for row in design["rows"]),
-            heights[-1] + min(upper - lower for lower, upper in zip(heights, heights[1:]))]
+    pitch = min(upper - lower for lower, upper in zip(heights, heights[1:]))
+    core = [min(row["x"] for row in design["rows"]),
+            heights[0],
+            max(row["x"] + row["count"] * row["step"] for row in design["rows"]),
+            heights[-1] + pitch]
+    south_margin = core[1] - lly
     north_margin = ury - core[3]
-    report("die", urx > llx and ury > lly and north_margin == margin,
+    report("die", urx > llx and ury > lly and south_margin == margin and north_margin == margin,
            f"rectangle {um(urx - llx):.3f} x {um(ury - lly):.3f} um, core ({um(core[0]):.3f}, {um(core[1]):.3f}) "
-           f"to ({um(core[2]):.3f}, {um(core[3]):.3f}) um, north margin {um(north_margin):.3f} um "
-           f"against core_margin {um(margin):.3f} um")
+           f"to ({um(core[2]):.3f}, {um(core[3]):.3f}) um, south and north margins {um(south_margin):.3f} and "
+           f"{um(north_margin):.3f} um against core_margin {um(margin):.3f} um")
 
     # partitions
     module = settings["partition_module"]
@@ -267,6 +360,7 @@ def check(design, settings, sizes):
     for part in row:
         turned = part["orient"] in ("E", "W", "FE", "FW")
         part["width"], part["height"] = (height, width) if turned else (width, height)
+        part["lef_width"], part["lef_height"] = width, height
 
     # placement status and legality
     grid = round(float(settings["partition_grid"]) * units)
@@ -294,16 +388,54 @@ def check(design, settings, sizes):
     report("orientation", not turned,
            f"all {len(row)} {PARTITION_ORIENT} (R0)" if not turned
            else f"{PARTITION_ORIENT} (R0) expected for every partition", turned)
+    if any(part["orient"] not in ("N", "S", "FN", "FS", "E", "W", "FE", "FW") for part in row):
+        raise InputError(f"unknown orientation in {' '.join(part['orient'] for part in row)}")
 
     # order west to east
     order = [part["name"] for part in sorted(row, key=lambda part: part["x"])]
     report("order", order == [part["name"] for part in row],
            f"west to east {' '.join(name[len(prefix):] for name in order)}")
 
-    # south core edge
-    lifted = [f"{part['name']} at y = {um(part['y']):.3f} um" for part in row if part["y"] != core[1]]
+    # south edge: the core's south edge plus the strip
+    strip = int(settings["strip_rows"]) * pitch
+    row_y = core[1] + strip
+    lifted = [f"{part['name']} at y = {um(part['y']):.3f} um" for part in row if part["y"] != row_y]
     report("south edge", not lifted,
-           f"{len(row) - len(lifted)} of {len(row)} flush with the south core edge at y = {um(core[1]):.3f} um", lifted)
+           f"{len(row) - len(lifted)} of {len(row)} at y = {um(row_y):.3f} um, the south core edge "
+           f"{um(core[1]):.3f} um plus the strip's {settings['strip_rows']} rows of {um(pitch):.3f} um", lifted)
+
+    # strip rows and what stands on them
+    partition_floor = min(part["y"] for part in row)
+    strip_rows = sorted((r for r in design["rows"] if r["y"] < partition_floor), key=lambda r: r["y"])
+    buffer_rows = int(settings["strip_buffer_rows"])
+    halo = round(float(settings["partition_halo"]) * units)
+    wrong = []
+    wanted = [core[1] + index * pitch for index in range(buffer_rows)]
+    if [r["y"] for r in strip_rows] != wanted:
+        found = " ".join(f"{um(strip_row['y']):.3f}" for strip_row in strip_rows[:16]) or "none"
+        wrong.append(f"rows at y = {found} um, {buffer_rows} rows from {um(core[1]):.3f} um expected")
+    if strip_rows and partition_floor - (strip_rows[-1]["y"] + pitch) < halo:
+        wrong.append(f"top strip row ends {um(partition_floor - strip_rows[-1]['y'] - pitch):.3f} um below the "
+                     f"partitions, inside their {um(halo):.3f} um halo")
+    buffer_cells = (settings["lane_input_buffer"], settings["lane_output_buffer"])
+    strangers = collections.Counter()
+    for name, comp in design["components"].items():
+        if comp["y"] is None or comp["master"] == module or not core[1] <= comp["y"] < partition_floor:
+            continue
+        if comp["master"].startswith(STRIP_FILL):
+            continue
+        if name.startswith(LANE_BUFFER_PREFIX) and comp["master"] in buffer_cells:
+            continue
+        strangers[comp["master"]] += 1
+        if sum(strangers.values()) <= DETAIL_LINES:
+            wrong.append(f"{name} ({comp['master']}) at ({um(comp['x']):.3f}, {um(comp['y']):.3f}) um in the strip")
+    if sum(strangers.values()) > DETAIL_LINES:
+        wrong.append(f"{sum(strangers.values())} cells in the strip besides lane buffers, taps and fill: "
+                     + ", ".join(f"{master} {number}" for master, number in strangers.most_common(4)))
+    report("strip", not wrong,
+           f"{len(strip_rows)} rows from y = {um(core[1]):.3f} um, {um(partition_floor - core[1] - len(strip_rows) * pitch):.3f} um "
+           f"clear below the partitions (halo {um(halo):.3f}), only lane buffers, taps and fill on them"
+           if not wrong else counted(len(wrong), "fault"), wrong)
 
     # channels
     least = float(settings["least_channel"])
@@ -315,18 +447,25 @@ def check(design, settings, sizes):
     report("channels", not wrong,
            f"{' '.join(f'{channel:.3f}' for channel in channels)} um (at least {least}, under {CHANNEL_LIMIT_UM})", wrong)
 
-    # band north of the row
+    # band north of the row, its rows from the clearance above the partitions
     band_bottom = max(part["y"] + part["height"] for part in row)
     band = um(core[3] - band_bottom)
     band_height = float(settings["band_height"])
-    report("band", band >= band_height - 0.0005,
-           f"{band:.3f} um north of the row (at least {band_height})")
+    clearance = round(float(settings["band_clearance"]) * units)
+    band_rows = [r["y"] for r in design["rows"] if r["y"] >= partition_floor]
+    floor = min(band_rows) if band_rows else None
+    floor_right = floor is not None and band_bottom + clearance <= floor < band_bottom + clearance + pitch
+    report("band", band >= band_height - 0.0005 and floor_right,
+           f"{band:.3f} um north of the row (at least {band_height}), rows from "
+           + (f"{um(floor - band_bottom):.3f} um above it" if floor is not None else "nowhere")
+           + f" (band_clearance {settings['band_clearance']})")
 
-    check_pins(design, settings, core, row, band_bottom)
+    check_pins(design, settings, core, row, band_bottom, partition_pins)
+    check_lane_buffers(design, settings, sizes, strip_rows)
     check_layers(design, settings)
 
 
-def check_pins(design, settings, core, row, band_bottom):
+def check_pins(design, settings, core, row, band_bottom, partition_pins):
     units = design["units"]
     um = lambda value: value / units
     llx, lly, urx, ury = design["die"]
@@ -367,29 +506,34 @@ def check_pins(design, settings, core, row, band_bottom):
            f"{total} on the north edge, pipe p in quarter p of {um(quarter):.3f} um" if not wrong
            else f"{counted(len(wrong), 'fault')} in {total} pins", wrong or ["no pipe_ pins"])
 
-    # lane pins: south edge, below partition l / LANES
+    # lane pins: south edge, under the partition pin of the lane and on its layer
     wrong = []
     total = 0
-    lanes = LANES * len(row)
-    for base, bits in sorted(bus("lane_").items()):
-        share = max(1, len(bits) // lanes)
-        for bit, name in bits:
-            total += 1
-            x, y = signals[name]["at"]
-            lane = bit // share
-            part = row[lane // LANES] if lane // LANES < len(row) else None
-            if abs(y - lly) > signals[name]["reach"]:
-                wrong.append(f"{name} at ({um(x):.3f}, {um(y):.3f}) um is not on the south edge")
-            if part is None:
-                wrong.append(f"{name} of lane {lane} has no partition")
-                continue
-            middle = part["x"] + part["width"] / 2
-            low, high = (part["x"], middle) if lane % LANES == 0 else (middle, part["x"] + part["width"])
-            if not low <= x <= high:
-                wrong.append(f"{name} of lane {lane} at x = {um(x):.3f} um is outside its half of "
-                             f"{part['name']}, {um(low):.3f} to {um(high):.3f} um")
+    parts = {part["name"]: part for part in row}
+    for name, pin in sorted(signals.items()):
+        if not name.startswith("lane_"):
+            continue
+        total += 1
+        x, y = pin["at"]
+        if abs(y - lly) > pin["reach"]:
+            wrong.append(f"{name} at ({um(x):.3f}, {um(y):.3f}) um is not on the south edge")
+        target = lane_pin(name, settings["partition_prefix"])
+        if target is None or target[0] not in parts:
+            wrong.append(f"{name} is no bit of a lane bus of {' '.join(LANE_BUSES)} with a partition")
+            continue
+        part = parts[target[0]]
+        shape = partition_pins.get(target[1])
+        if shape is None or shape["box"] is None:
+            wrong.append(f"{name}: {settings['partition_module']} has no pin {target[1]} with a shape")
+            continue
+        low, high = placed_x(part, [round(value * units) for value in shape["box"]])
+        if not low <= x <= high:
+            wrong.append(f"{name} at x = {um(x):.3f} um is not under {part['name']}/{target[1]}, "
+                         f"{um(low):.3f} to {um(high):.3f} um")
+        if pin["layers"] != sorted(shape["layers"]):
+            wrong.append(f"{name} on {' '.join(pin['layers'])}, {part['name']}/{target[1]} on {' '.join(sorted(shape['layers']))}")
     report("lane pins", total and not wrong,
-           f"{total} on the south edge, each below its lane's half of its partition" if not wrong
+           f"{total} on the south edge, each under its partition pin and on its layer" if not wrong
            else f"{counted(len(wrong), 'fault')} in {total} pins", wrong or ["no lane_ pins"])
 
     # clocks, resets, register port and test: west edge, beside the band
@@ -430,6 +574,120 @@ def check_pins(design, settings, core, row, band_bottom):
            if not high else f"{counted(len(high), 'signal pin')} on {' or '.join(POWER_LAYERS)} or without a layer", high)
 
 
+def check_lane_buffers(design, settings, sizes, strip_rows):
+    units = design["units"]
+    um = lambda value: value / units
+    prefix = settings["partition_prefix"]
+    components = design["components"]
+    cells = {"INPUT": (settings["lane_input_buffer"], "A", "Y"),
+             "OUTPUT": (settings["lane_output_buffer"], "Y", "A")}
+    for cell, *_ in cells.values():
+        if cell not in sizes:
+            raise InputError(f"no LEF size for {cell}")
+
+    # nets by the cell pins and ports on them
+    net_of = {}
+    for net, pins in design["connections"].items():
+        for pin in pins:
+            net_of[pin] = net
+
+    wrong = []
+    buffers = {}
+    ports = collections.defaultdict(list)
+    lanes = sorted(name for name, pin in design["pins"].items()
+                   if name.startswith("lane_") and pin["use"] not in ("POWER", "GROUND"))
+    for port in lanes:
+        target = lane_pin(port, prefix)
+        direction = design["pins"][port]["direction"]
+        if target is None or direction not in cells:
+            wrong.append(f"{port} ({direction}) has no lane buffer rule")
+            continue
+        if design["pins"][port]["at"] is None:
+            wrong.append(f"{port} is not placed")
+            continue
+        ports[target[0]].append(port)
+        cell, outer, inner = cells[direction]
+        net = net_of.get(("PIN", port))
+        others = [pin for pin in design["connections"].get(net, []) if pin != ("PIN", port)]
+        buffer = others[0][0] if len(others) == 1 else None
+        if buffer is None or others[0][1] != outer or not buffer.startswith(LANE_BUFFER_PREFIX) \
+                or components.get(buffer, {}).get("master") != cell:
+            found = " ".join(f"{inst}/{pin}" for inst, pin in others[:3]) or "nothing"
+            wrong.append(f"{port} meets {found}, not one {cell} {LANE_BUFFER_PREFIX}*/{outer}")
+            continue
+        inside = [pin for pin in design["connections"].get(net_of.get((buffer, inner)), []) if pin != (buffer, inner)]
+        if inside != [target]:
+            found = " ".join(f"{inst}/{pin}" for inst, pin in inside[:3]) or "nothing"
+            wrong.append(f"{port}: {buffer}/{inner} reaches {found}, not {target[0]}/{target[1]} alone")
+            continue
+        if buffer in buffers:
+            wrong.append(f"{buffer} serves {buffers[buffer]} and {port}")
+            continue
+        buffers[buffer] = port
+    spare = sorted(name for name, comp in components.items()
+                   if name.startswith(LANE_BUFFER_PREFIX) and name not in buffers)
+    wrong += [f"{name} ({components[name]['master']}) serves no lane port" for name in spare[:DETAIL_LINES]]
+    if len(spare) > DETAIL_LINES:
+        wrong.append(f"{len(spare)} lane buffers serve no lane port")
+
+    # placement: fixed on a strip row, centred on the port pin's column
+    rows = {r["y"]: (index, r) for index, r in enumerate(strip_rows)}
+    offsets = []
+    turn_of = {}
+    for buffer, port in sorted(buffers.items(), key=lambda item: item[1]):
+        comp = components[buffer]
+        if comp["status"] != "FIXED" or comp["x"] is None:
+            wrong.append(f"{buffer} of {port} is {comp['status']}, not FIXED")
+            continue
+        where = f"{buffer} of {port} at ({um(comp['x']):.3f}, {um(comp['y']):.3f}) um"
+        if comp["y"] not in rows:
+            wrong.append(f"{where} is on no strip row")
+            continue
+        index, strip_row = rows[comp["y"]]
+        turn_of[port] = index
+        width = round(sizes[comp["master"]][0] * units)
+        if comp["orient"] != strip_row["orient"]:
+            wrong.append(f"{where} is {comp['orient']} on a row of {strip_row['orient']}")
+        if (comp["x"] - strip_row["x"]) % strip_row["step"] \
+                or not strip_row["x"] <= comp["x"] <= strip_row["x"] + strip_row["count"] * strip_row["step"] - width:
+            wrong.append(f"{where} is off the sites of its row")
+        offset = abs(comp["x"] + width / 2 - design["pins"][port]["at"][0])
+        offsets.append(offset)
+        if um(offset) > LANE_BUFFER_REACH_UM:
+            wrong.append(f"{where} stands {um(offset):.3f} um from its pin at x = "
+                         f"{um(design['pins'][port]['at'][0]):.3f} um (limit {LANE_BUFFER_REACH_UM})")
+
+    # A partition's buffers take the strip rows in turn, in the order of its
+    # pins. A port without its buffer keeps its turn, so one fault stays one.
+    buffer_rows = int(settings["strip_buffer_rows"])
+    served = {port: buffer for buffer, port in buffers.items()}
+    for part, names in sorted(ports.items()):
+        names.sort(key=lambda port: (design["pins"][port]["at"][0], port))
+        by_row = collections.defaultdict(list)
+        for position, port in enumerate(names):
+            if port not in turn_of:
+                continue
+            by_row[turn_of[port]].append(port)
+            if turn_of[port] != position % buffer_rows:
+                wrong.append(f"{port}, pin {position} of {part} west to east, has its buffer on strip row "
+                             f"{turn_of[port]}, not {position % buffer_rows}")
+        for index, row_ports in sorted(by_row.items()):
+            for west, east in zip(row_ports, row_ports[1:]):
+                west_x, east_x = components[served[west]]["x"], components[served[east]]["x"]
+                if east_x <= west_x:
+                    wrong.append(f"{served[east]} of {east} at x = {um(east_x):.3f} um is not east of "
+                                 f"{served[west]} of {west} at {um(west_x):.3f} um on strip row {index}")
+
+    cells_used = collections.Counter(components[buffer]["master"] for buffer in buffers)
+    worst = um(max(offsets)) if offsets else 0.0
+    report("lane buffers", lanes and not wrong,
+           f"{len(buffers)} of {len(lanes)} lane ports each through its own FIXED lane buffer to its partition pin "
+           f"({', '.join(f'{cell} {number}' for cell, number in sorted(cells_used.items()))}), on {len(strip_rows)} "
+           f"strip rows in turn in pin order, worst {worst:.3f} um from the pin (limit {LANE_BUFFER_REACH_UM})"
+           if lanes and not wrong else f"{counted(len(wrong), 'fault')} in {len(lanes)} lane ports",
+           wrong or ["no lane_ pins"])
+
+
 def check_layers(design, settings):
     # the flow's own layer ranges
     signal_top = settings["signal_layers"].split("-")[-1]
@@ -463,14 +721,15 @@ def main():
                     "top's floorplan rules in the specification (section 9).")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--lef-dir", required=True, help="folder holding the partition's LEF")
+    parser.add_argument("--lef-dir", action="append", required=True,
+                        help="folder holding the partition's LEF, then the kit's cell LEFs (repeat)")
     args = parser.parse_args()
     try:
         settings = read_settings(args.config)
-        sizes = read_lef_sizes(args.lef_dir)
+        sizes, partition_pins = read_lefs(args.lef_dir, settings["partition_module"])
         design = read_def(args.def_file)
-        check(design, settings, sizes)
-    except (OSError, InputError, ValueError, IndexError, AttributeError) as error:
+        check(design, settings, sizes, partition_pins)
+    except (OSError, InputError, ValueError, IndexError, AttributeError, KeyError, TypeError) as error:
         report("input", False, f"could not read the design: {error}")
     if faults:
         print(f"check_top_floorplan: FAIL ({counted(len(faults), 'fault')})")

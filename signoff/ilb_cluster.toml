@@ -9,14 +9,17 @@ design = "design.json"
 # which took over an hour at the slow corner in run top-08.
 patience = 6
 
-# -D layout=7_route judges an earlier stage of the flow
+# -D layout=7_route judges an earlier stage of the flow, and -D build=DIR
+# with -D partition=DIR a trial's build folders
 [vars]
-layout = "8_final"
+layout    = "8_final"
+build     = "build/ilb_cluster"
+partition = "build/ilb_port_group"
 
 [files]
-synth = "build/ilb_cluster/1_synth.v"
-def   = "build/ilb_cluster/$layout.def"
-gds   = "build/ilb_cluster/$layout.gds"
+synth = "$build/1_synth.v"
+def   = "$build/$layout.def"
+gds   = "$build/$layout.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -92,9 +95,9 @@ output_ns = [0.0, 5.0]
 
 [[macro]]
 name = "ilb_port_group"
-lef  = "build/ilb_cluster/partition/ilb_port_group.lef"
-gds  = "build/ilb_port_group/8_final.gds"
-lib  = { slow = "build/ilb_cluster/partition/ilb_port_group_slow.lib", typical = "build/ilb_cluster/partition/ilb_port_group_typical.lib", fast = "build/ilb_cluster/partition/ilb_port_group_fast.lib" }
+lef  = "$build/partition/ilb_port_group.lef"
+gds  = "$partition/8_final.gds"
+lib  = { slow = "$build/partition/ilb_port_group_slow.lib", typical = "$build/partition/ilb_port_group_typical.lib", fast = "$build/partition/ilb_port_group_fast.lib" }
 
 # ---------------------------------------------------------------------------
 # Register files inside the partitions, typical view only
@@ -166,779 +169,775 @@ reason = "command and read data are held while the synchronized request or ackno
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 15.296, 19.230],
-    ["M9", 15.296, 23.230],
-    ["M9", 15.296, 27.230],
-    ["M9", 15.296, 31.230],
-    ["M9", 10.096, 19.230],
-    ["M9", 10.096, 23.230],
-    ["M9", 10.096, 27.230],
-    ["M9", 10.096, 31.230],
-    ["M9", 4.896, 19.230],
-    ["M9", 4.896, 23.230],
-    ["M9", 4.896, 27.230],
-    ["M9", 4.896, 31.230],
-    ["M9", 114.096, 19.230],
-    ["M9", 114.096, 23.230],
-    ["M9", 114.096, 27.230],
-    ["M9", 114.096, 31.230],
-    ["M9", 108.896, 19.230],
-    ["M9", 108.896, 23.230],
-    ["M9", 108.896, 27.230],
-    ["M9", 108.896, 31.230],
-    ["M9", 103.696, 19.230],
-    ["M9", 103.696, 23.230],
-    ["M9", 103.696, 27.230],
-    ["M9", 103.696, 31.230],
-    ["M9", 212.896, 19.230],
-    ["M9", 212.896, 23.230],
-    ["M9", 212.896, 27.230],
-    ["M9", 212.896, 31.230],
-    ["M9", 207.696, 19.230],
-    ["M9", 207.696, 23.230],
-    ["M9", 207.696, 27.230],
-    ["M9", 207.696, 31.230],
-    ["M9", 202.496, 19.230],
-    ["M9", 202.496, 23.230],
-    ["M9", 202.496, 27.230],
-    ["M9", 202.496, 31.230],
-    ["M9", 316.896, 19.230],
-    ["M9", 316.896, 23.230],
-    ["M9", 316.896, 27.230],
-    ["M9", 316.896, 31.230],
-    ["M9", 311.696, 19.230],
-    ["M9", 311.696, 23.230],
-    ["M9", 311.696, 27.230],
-    ["M9", 311.696, 31.230],
-    ["M9", 306.496, 19.230],
-    ["M9", 306.496, 23.230],
-    ["M9", 306.496, 27.230],
-    ["M9", 306.496, 31.230],
-    ["M9", 301.296, 19.230],
-    ["M9", 301.296, 23.230],
-    ["M9", 301.296, 27.230],
-    ["M9", 301.296, 31.230],
-    ["M9", 415.696, 19.230],
-    ["M9", 415.696, 23.230],
-    ["M9", 415.696, 27.230],
-    ["M9", 415.696, 31.230],
-    ["M9", 410.496, 19.230],
-    ["M9", 410.496, 23.230],
-    ["M9", 410.496, 27.230],
-    ["M9", 410.496, 31.230],
-    ["M9", 405.296, 19.230],
-    ["M9", 405.296, 23.230],
-    ["M9", 405.296, 27.230],
-    ["M9", 405.296, 31.230],
-    ["M9", 62.096, 69.230],
-    ["M9", 62.096, 73.230],
-    ["M9", 62.096, 77.230],
-    ["M9", 62.096, 81.230],
-    ["M9", 56.896, 69.230],
-    ["M9", 56.896, 73.230],
-    ["M9", 56.896, 77.230],
-    ["M9", 56.896, 81.230],
-    ["M9", 51.696, 69.230],
-    ["M9", 51.696, 73.230],
-    ["M9", 51.696, 77.230],
-    ["M9", 51.696, 81.230],
-    ["M9", 166.096, 69.230],
-    ["M9", 166.096, 73.230],
-    ["M9", 166.096, 77.230],
-    ["M9", 166.096, 81.230],
-    ["M9", 160.896, 69.230],
-    ["M9", 160.896, 73.230],
-    ["M9", 160.896, 77.230],
-    ["M9", 160.896, 81.230],
-    ["M9", 155.696, 69.230],
-    ["M9", 155.696, 73.230],
-    ["M9", 155.696, 77.230],
-    ["M9", 155.696, 81.230],
-    ["M9", 264.896, 69.230],
-    ["M9", 264.896, 73.230],
-    ["M9", 264.896, 77.230],
-    ["M9", 264.896, 81.230],
-    ["M9", 259.696, 69.230],
-    ["M9", 259.696, 73.230],
-    ["M9", 259.696, 77.230],
-    ["M9", 259.696, 81.230],
-    ["M9", 254.496, 69.230],
-    ["M9", 254.496, 73.230],
-    ["M9", 254.496, 77.230],
-    ["M9", 254.496, 81.230],
-    ["M9", 363.696, 69.230],
-    ["M9", 363.696, 73.230],
-    ["M9", 363.696, 77.230],
-    ["M9", 363.696, 81.230],
-    ["M9", 358.496, 69.230],
-    ["M9", 358.496, 73.230],
-    ["M9", 358.496, 77.230],
-    ["M9", 358.496, 81.230],
-    ["M9", 353.296, 69.230],
-    ["M9", 353.296, 73.230],
-    ["M9", 353.296, 77.230],
-    ["M9", 353.296, 81.230],
-    ["M9", 15.296, 119.230],
-    ["M9", 15.296, 123.230],
-    ["M9", 15.296, 127.230],
-    ["M9", 15.296, 131.230],
-    ["M9", 10.096, 119.230],
-    ["M9", 10.096, 123.230],
-    ["M9", 10.096, 127.230],
-    ["M9", 10.096, 131.230],
-    ["M9", 4.896, 119.230],
-    ["M9", 4.896, 123.230],
-    ["M9", 4.896, 127.230],
-    ["M9", 4.896, 131.230],
-    ["M9", 114.096, 119.230],
-    ["M9", 114.096, 123.230],
-    ["M9", 114.096, 127.230],
-    ["M9", 114.096, 131.230],
-    ["M9", 108.896, 119.230],
-    ["M9", 108.896, 123.230],
-    ["M9", 108.896, 127.230],
-    ["M9", 108.896, 131.230],
-    ["M9", 103.696, 119.230],
-    ["M9", 103.696, 123.230],
-    ["M9", 103.696, 127.230],
-    ["M9", 103.696, 131.230],
-    ["M9", 212.896, 119.230],
-    ["M9", 212.896, 123.230],
-    ["M9", 212.896, 127.230],
-    ["M9", 212.896, 131.230],
-    ["M9", 207.696, 119.230],
-    ["M9", 207.696, 123.230],
-    ["M9", 207.696, 127.230],
-    ["M9", 207.696, 131.230],
-    ["M9", 202.496, 119.230],
-    ["M9", 202.496, 123.230],
-    ["M9", 202.496, 127.230],
-    ["M9", 202.496, 131.230],
-    ["M9", 316.896, 119.230],
-    ["M9", 316.896, 123.230],
-    ["M9", 316.896, 127.230],
-    ["M9", 316.896, 131.230],
-    ["M9", 311.696, 119.230],
-    ["M9", 311.696, 123.230],
-    ["M9", 311.696, 127.230],
-    ["M9", 311.696, 131.230],
-    ["M9", 306.496, 119.230],
-    ["M9", 306.496, 123.230],
-    ["M9", 306.496, 127.230],
-    ["M9", 306.496, 131.230],
-    ["M9", 301.296, 119.230],
-    ["M9", 301.296, 123.230],
-    ["M9", 301.296, 127.230],
-    ["M9", 301.296, 131.230],
-    ["M9", 415.696, 119.230],
-    ["M9", 415.696, 123.230],
-    ["M9", 415.696, 127.230],
-    ["M9", 415.696, 131.230],
-    ["M9", 410.496, 119.230],
-    ["M9", 410.496, 123.230],
-    ["M9", 410.496, 127.230],
-    ["M9", 410.496, 131.230],
-    ["M9", 405.296, 119.230],
-    ["M9", 405.296, 123.230],
-    ["M9", 405.296, 127.230],
-    ["M9", 405.296, 131.230],
-    ["M9", 62.096, 169.230],
-    ["M9", 62.096, 173.230],
-    ["M9", 62.096, 177.230],
-    ["M9", 62.096, 181.230],
-    ["M9", 56.896, 169.230],
-    ["M9", 56.896, 173.230],
-    ["M9", 56.896, 177.230],
-    ["M9", 56.896, 181.230],
-    ["M9", 51.696, 169.230],
-    ["M9", 51.696, 173.230],
-    ["M9", 51.696, 177.230],
-    ["M9", 51.696, 181.230],
-    ["M9", 166.096, 169.230],
-    ["M9", 166.096, 173.230],
-    ["M9", 166.096, 177.230],
-    ["M9", 166.096, 181.230],
-    ["M9", 160.896, 169.230],
-    ["M9", 160.896, 173.230],
-    ["M9", 160.896, 177.230],
-    ["M9", 160.896, 181.230],
-    ["M9", 155.696, 169.230],
-    ["M9", 155.696, 173.230],
-    ["M9", 155.696, 177.230],
-    ["M9", 155.696, 181.230],
-    ["M9", 264.896, 169.230],
-    ["M9", 264.896, 173.230],
-    ["M9", 264.896, 177.230],
-    ["M9", 264.896, 181.230],
-    ["M9", 259.696, 169.230],
-    ["M9", 259.696, 173.230],
-    ["M9", 259.696, 177.230],
-    ["M9", 259.696, 181.230],
-    ["M9", 254.496, 169.230],
-    ["M9", 254.496, 173.230],
-    ["M9", 254.496, 177.230],
-    ["M9", 254.496, 181.230],
-    ["M9", 363.696, 169.230],
-    ["M9", 363.696, 173.230],
-    ["M9", 363.696, 177.230],
-    ["M9", 363.696, 181.230],
-    ["M9", 358.496, 169.230],
-    ["M9", 358.496, 173.230],
-    ["M9", 358.496, 177.230],
-    ["M9", 358.496, 181.230],
-    ["M9", 353.296, 169.230],
-    ["M9", 353.296, 173.230],
-    ["M9", 353.296, 177.230],
-    ["M9", 353.296, 181.230],
-    ["M9", 15.296, 219.230],
-    ["M9", 15.296, 223.230],
-    ["M9", 15.296, 227.230],
-    ["M9", 15.296, 231.230],
-    ["M9", 10.096, 219.230],
-    ["M9", 10.096, 223.230],
-    ["M9", 10.096, 227.230],
-    ["M9", 10.096, 231.230],
-    ["M9", 4.896, 219.230],
-    ["M9", 4.896, 223.230],
-    ["M9", 4.896, 227.230],
-    ["M9", 4.896, 231.230],
-    ["M9", 114.096, 219.230],
-    ["M9", 114.096, 223.230],
-    ["M9", 114.096, 227.230],
-    ["M9", 114.096, 231.230],
-    ["M9", 108.896, 219.230],
-    ["M9", 108.896, 223.230],
-    ["M9", 108.896, 227.230],
-    ["M9", 108.896, 231.230],
-    ["M9", 103.696, 219.230],
-    ["M9", 103.696, 223.230],
-    ["M9", 103.696, 227.230],
-    ["M9", 103.696, 231.230],
-    ["M9", 212.896, 219.230],
-    ["M9", 212.896, 223.230],
-    ["M9", 212.896, 227.230],
-    ["M9", 212.896, 231.230],
-    ["M9", 207.696, 219.230],
-    ["M9", 207.696, 223.230],
-    ["M9", 207.696, 227.230],
-    ["M9", 207.696, 231.230],
-    ["M9", 202.496, 219.230],
-    ["M9", 202.496, 223.230],
-    ["M9", 202.496, 227.230],
-    ["M9", 202.496, 231.230],
-    ["M9", 316.896, 219.230],
-    ["M9", 316.896, 223.230],
-    ["M9", 316.896, 227.230],
-    ["M9", 316.896, 231.230],
-    ["M9", 311.696, 219.230],
-    ["M9", 311.696, 223.230],
-    ["M9", 311.696, 227.230],
-    ["M9", 311.696, 231.230],
-    ["M9", 306.496, 219.230],
-    ["M9", 306.496, 223.230],
-    ["M9", 306.496, 227.230],
-    ["M9", 306.496, 231.230],
-    ["M9", 301.296, 219.230],
-    ["M9", 301.296, 223.230],
-    ["M9", 301.296, 227.230],
-    ["M9", 301.296, 231.230],
-    ["M9", 415.696, 219.230],
-    ["M9", 415.696, 223.230],
-    ["M9", 415.696, 227.230],
-    ["M9", 415.696, 231.230],
-    ["M9", 410.496, 219.230],
-    ["M9", 410.496, 223.230],
-    ["M9", 410.496, 227.230],
-    ["M9", 410.496, 231.230],
-    ["M9", 405.296, 219.230],
-    ["M9", 405.296, 223.230],
-    ["M9", 405.296, 227.230],
-    ["M9", 405.296, 231.230],
-    ["M9", 62.096, 269.230],
-    ["M9", 62.096, 273.230],
-    ["M9", 62.096, 277.230],
-    ["M9", 62.096, 281.230],
-    ["M9", 56.896, 269.230],
-    ["M9", 56.896, 273.230],
-    ["M9", 56.896, 277.230],
-    ["M9", 56.896, 281.230],
-    ["M9", 51.696, 269.230],
-    ["M9", 51.696, 273.230],
-    ["M9", 51.696, 277.230],
-    ["M9", 51.696, 281.230],
-    ["M9", 166.096, 269.230],
-    ["M9", 166.096, 273.230],
-    ["M9", 166.096, 277.230],
-    ["M9", 166.096, 281.230],
-    ["M9", 160.896, 269.230],
-    ["M9", 160.896, 273.230],
-    ["M9", 160.896, 277.230],
-    ["M9", 160.896, 281.230],
-    ["M9", 155.696, 269.230],
-    ["M9", 155.696, 273.230],
-    ["M9", 155.696, 277.230],
-    ["M9", 155.696, 281.230],
-    ["M9", 264.896, 269.230],
-    ["M9", 264.896, 273.230],
-    ["M9", 264.896, 277.230],
-    ["M9", 264.896, 281.230],
-    ["M9", 259.696, 269.230],
-    ["M9", 259.696, 273.230],
-    ["M9", 259.696, 277.230],
-    ["M9", 259.696, 281.230],
-    ["M9", 254.496, 269.230],
-    ["M9", 254.496, 273.230],
-    ["M9", 254.496, 277.230],
-    ["M9", 254.496, 281.230],
-    ["M9", 363.696, 269.230],
-    ["M9", 363.696, 273.230],
-    ["M9", 363.696, 277.230],
-    ["M9", 363.696, 281.230],
-    ["M9", 358.496, 269.230],
-    ["M9", 358.496, 273.230],
-    ["M9", 358.496, 277.230],
-    ["M9", 358.496, 281.230],
-    ["M9", 353.296, 269.230],
-    ["M9", 353.296, 273.230],
-    ["M9", 353.296, 277.230],
-    ["M9", 353.296, 281.230],
-    ["M9", 15.296, 319.230],
-    ["M9", 15.296, 323.230],
-    ["M9", 15.296, 327.230],
-    ["M9", 15.296, 331.230],
-    ["M9", 10.096, 319.230],
-    ["M9", 10.096, 323.230],
-    ["M9", 10.096, 327.230],
-    ["M9", 10.096, 331.230],
-    ["M9", 4.896, 319.230],
-    ["M9", 4.896, 323.230],
-    ["M9", 4.896, 327.230],
-    ["M9", 4.896, 331.230],
-    ["M9", 114.096, 319.230],
-    ["M9", 114.096, 323.230],
-    ["M9", 114.096, 327.230],
-    ["M9", 114.096, 331.230],
-    ["M9", 108.896, 319.230],
-    ["M9", 108.896, 323.230],
-    ["M9", 108.896, 327.230],
-    ["M9", 108.896, 331.230],
-    ["M9", 103.696, 319.230],
-    ["M9", 103.696, 323.230],
-    ["M9", 103.696, 327.230],
-    ["M9", 103.696, 331.230],
-    ["M9", 212.896, 319.230],
-    ["M9", 212.896, 323.230],
-    ["M9", 212.896, 327.230],
-    ["M9", 212.896, 331.230],
-    ["M9", 207.696, 319.230],
-    ["M9", 207.696, 323.230],
-    ["M9", 207.696, 327.230],
-    ["M9", 207.696, 331.230],
-    ["M9", 202.496, 319.230],
-    ["M9", 202.496, 323.230],
-    ["M9", 202.496, 327.230],
-    ["M9", 202.496, 331.230],
-    ["M9", 316.896, 319.230],
-    ["M9", 316.896, 323.230],
-    ["M9", 316.896, 327.230],
-    ["M9", 316.896, 331.230],
-    ["M9", 311.696, 319.230],
-    ["M9", 311.696, 323.230],
-    ["M9", 311.696, 327.230],
-    ["M9", 311.696, 331.230],
-    ["M9", 306.496, 319.230],
-    ["M9", 306.496, 323.230],
-    ["M9", 306.496, 327.230],
-    ["M9", 306.496, 331.230],
-    ["M9", 301.296, 319.230],
-    ["M9", 301.296, 323.230],
-    ["M9", 301.296, 327.230],
-    ["M9", 301.296, 331.230],
-    ["M9", 415.696, 319.230],
-    ["M9", 415.696, 323.230],
-    ["M9", 415.696, 327.230],
-    ["M9", 415.696, 331.230],
-    ["M9", 410.496, 319.230],
-    ["M9", 410.496, 323.230],
-    ["M9", 410.496, 327.230],
-    ["M9", 410.496, 331.230],
-    ["M9", 405.296, 319.230],
-    ["M9", 405.296, 323.230],
-    ["M9", 405.296, 327.230],
-    ["M9", 405.296, 331.230],
+    ["M9", 15.296, 21.390],
+    ["M9", 15.296, 25.390],
+    ["M9", 15.296, 29.390],
+    ["M9", 15.296, 33.390],
+    ["M9", 10.096, 21.390],
+    ["M9", 10.096, 25.390],
+    ["M9", 10.096, 29.390],
+    ["M9", 10.096, 33.390],
+    ["M9", 4.896, 21.390],
+    ["M9", 4.896, 25.390],
+    ["M9", 4.896, 29.390],
+    ["M9", 4.896, 33.390],
+    ["M9", 114.096, 21.390],
+    ["M9", 114.096, 25.390],
+    ["M9", 114.096, 29.390],
+    ["M9", 114.096, 33.390],
+    ["M9", 108.896, 21.390],
+    ["M9", 108.896, 25.390],
+    ["M9", 108.896, 29.390],
+    ["M9", 108.896, 33.390],
+    ["M9", 103.696, 21.390],
+    ["M9", 103.696, 25.390],
+    ["M9", 103.696, 29.390],
+    ["M9", 103.696, 33.390],
+    ["M9", 212.896, 21.390],
+    ["M9", 212.896, 25.390],
+    ["M9", 212.896, 29.390],
+    ["M9", 212.896, 33.390],
+    ["M9", 207.696, 21.390],
+    ["M9", 207.696, 25.390],
+    ["M9", 207.696, 29.390],
+    ["M9", 207.696, 33.390],
+    ["M9", 202.496, 21.390],
+    ["M9", 202.496, 25.390],
+    ["M9", 202.496, 29.390],
+    ["M9", 202.496, 33.390],
+    ["M9", 316.896, 21.390],
+    ["M9", 316.896, 25.390],
+    ["M9", 316.896, 29.390],
+    ["M9", 316.896, 33.390],
+    ["M9", 311.696, 21.390],
+    ["M9", 311.696, 25.390],
+    ["M9", 311.696, 29.390],
+    ["M9", 311.696, 33.390],
+    ["M9", 306.496, 21.390],
+    ["M9", 306.496, 25.390],
+    ["M9", 306.496, 29.390],
+    ["M9", 306.496, 33.390],
+    ["M9", 415.696, 21.390],
+    ["M9", 415.696, 25.390],
+    ["M9", 415.696, 29.390],
+    ["M9", 415.696, 33.390],
+    ["M9", 410.496, 21.390],
+    ["M9", 410.496, 25.390],
+    ["M9", 410.496, 29.390],
+    ["M9", 410.496, 33.390],
+    ["M9", 405.296, 21.390],
+    ["M9", 405.296, 25.390],
+    ["M9", 405.296, 29.390],
+    ["M9", 405.296, 33.390],
+    ["M9", 67.296, 71.390],
+    ["M9", 67.296, 75.390],
+    ["M9", 67.296, 79.390],
+    ["M9", 67.296, 83.390],
+    ["M9", 62.096, 71.390],
+    ["M9", 62.096, 75.390],
+    ["M9", 62.096, 79.390],
+    ["M9", 62.096, 83.390],
+    ["M9", 56.896, 71.390],
+    ["M9", 56.896, 75.390],
+    ["M9", 56.896, 79.390],
+    ["M9", 56.896, 83.390],
+    ["M9", 51.696, 71.390],
+    ["M9", 51.696, 75.390],
+    ["M9", 51.696, 79.390],
+    ["M9", 51.696, 83.390],
+    ["M9", 166.096, 71.390],
+    ["M9", 166.096, 75.390],
+    ["M9", 166.096, 79.390],
+    ["M9", 166.096, 83.390],
+    ["M9", 160.896, 71.390],
+    ["M9", 160.896, 75.390],
+    ["M9", 160.896, 79.390],
+    ["M9", 160.896, 83.390],
+    ["M9", 155.696, 71.390],
+    ["M9", 155.696, 75.390],
+    ["M9", 155.696, 79.390],
+    ["M9", 155.696, 83.390],
+    ["M9", 264.896, 71.390],
+    ["M9", 264.896, 75.390],
+    ["M9", 264.896, 79.390],
+    ["M9", 264.896, 83.390],
+    ["M9", 259.696, 71.390],
+    ["M9", 259.696, 75.390],
+    ["M9", 259.696, 79.390],
+    ["M9", 259.696, 83.390],
+    ["M9", 254.496, 71.390],
+    ["M9", 254.496, 75.390],
+    ["M9", 254.496, 79.390],
+    ["M9", 254.496, 83.390],
+    ["M9", 363.696, 71.390],
+    ["M9", 363.696, 75.390],
+    ["M9", 363.696, 79.390],
+    ["M9", 363.696, 83.390],
+    ["M9", 358.496, 71.390],
+    ["M9", 358.496, 75.390],
+    ["M9", 358.496, 79.390],
+    ["M9", 358.496, 83.390],
+    ["M9", 353.296, 71.390],
+    ["M9", 353.296, 75.390],
+    ["M9", 353.296, 79.390],
+    ["M9", 353.296, 83.390],
+    ["M9", 15.296, 121.390],
+    ["M9", 15.296, 125.390],
+    ["M9", 15.296, 129.390],
+    ["M9", 15.296, 133.390],
+    ["M9", 10.096, 121.390],
+    ["M9", 10.096, 125.390],
+    ["M9", 10.096, 129.390],
+    ["M9", 10.096, 133.390],
+    ["M9", 4.896, 121.390],
+    ["M9", 4.896, 125.390],
+    ["M9", 4.896, 129.390],
+    ["M9", 4.896, 133.390],
+    ["M9", 114.096, 121.390],
+    ["M9", 114.096, 125.390],
+    ["M9", 114.096, 129.390],
+    ["M9", 114.096, 133.390],
+    ["M9", 108.896, 121.390],
+    ["M9", 108.896, 125.390],
+    ["M9", 108.896, 129.390],
+    ["M9", 108.896, 133.390],
+    ["M9", 103.696, 121.390],
+    ["M9", 103.696, 125.390],
+    ["M9", 103.696, 129.390],
+    ["M9", 103.696, 133.390],
+    ["M9", 212.896, 121.390],
+    ["M9", 212.896, 125.390],
+    ["M9", 212.896, 129.390],
+    ["M9", 212.896, 133.390],
+    ["M9", 207.696, 121.390],
+    ["M9", 207.696, 125.390],
+    ["M9", 207.696, 129.390],
+    ["M9", 207.696, 133.390],
+    ["M9", 202.496, 121.390],
+    ["M9", 202.496, 125.390],
+    ["M9", 202.496, 129.390],
+    ["M9", 202.496, 133.390],
+    ["M9", 316.896, 121.390],
+    ["M9", 316.896, 125.390],
+    ["M9", 316.896, 129.390],
+    ["M9", 316.896, 133.390],
+    ["M9", 311.696, 121.390],
+    ["M9", 311.696, 125.390],
+    ["M9", 311.696, 129.390],
+    ["M9", 311.696, 133.390],
+    ["M9", 306.496, 121.390],
+    ["M9", 306.496, 125.390],
+    ["M9", 306.496, 129.390],
+    ["M9", 306.496, 133.390],
+    ["M9", 415.696, 121.390],
+    ["M9", 415.696, 125.390],
+    ["M9", 415.696, 129.390],
+    ["M9", 415.696, 133.390],
+    ["M9", 410.496, 121.390],
+    ["M9", 410.496, 125.390],
+    ["M9", 410.496, 129.390],
+    ["M9", 410.496, 133.390],
+    ["M9", 405.296, 121.390],
+    ["M9", 405.296, 125.390],
+    ["M9", 405.296, 129.390],
+    ["M9", 405.296, 133.390],
+    ["M9", 67.296, 171.390],
+    ["M9", 67.296, 175.390],
+    ["M9", 67.296, 179.390],
+    ["M9", 67.296, 183.390],
+    ["M9", 62.096, 171.390],
+    ["M9", 62.096, 175.390],
+    ["M9", 62.096, 179.390],
+    ["M9", 62.096, 183.390],
+    ["M9", 56.896, 171.390],
+    ["M9", 56.896, 175.390],
+    ["M9", 56.896, 179.390],
+    ["M9", 56.896, 183.390],
+    ["M9", 51.696, 171.390],
+    ["M9", 51.696, 175.390],
+    ["M9", 51.696, 179.390],
+    ["M9", 51.696, 183.390],
+    ["M9", 166.096, 171.390],
+    ["M9", 166.096, 175.390],
+    ["M9", 166.096, 179.390],
+    ["M9", 166.096, 183.390],
+    ["M9", 160.896, 171.390],
+    ["M9", 160.896, 175.390],
+    ["M9", 160.896, 179.390],
+    ["M9", 160.896, 183.390],
+    ["M9", 155.696, 171.390],
+    ["M9", 155.696, 175.390],
+    ["M9", 155.696, 179.390],
+    ["M9", 155.696, 183.390],
+    ["M9", 264.896, 171.390],
+    ["M9", 264.896, 175.390],
+    ["M9", 264.896, 179.390],
+    ["M9", 264.896, 183.390],
+    ["M9", 259.696, 171.390],
+    ["M9", 259.696, 175.390],
+    ["M9", 259.696, 179.390],
+    ["M9", 259.696, 183.390],
+    ["M9", 254.496, 171.390],
+    ["M9", 254.496, 175.390],
+    ["M9", 254.496, 179.390],
+    ["M9", 254.496, 183.390],
+    ["M9", 363.696, 171.390],
+    ["M9", 363.696, 175.390],
+    ["M9", 363.696, 179.390],
+    ["M9", 363.696, 183.390],
+    ["M9", 358.496, 171.390],
+    ["M9", 358.496, 175.390],
+    ["M9", 358.496, 179.390],
+    ["M9", 358.496, 183.390],
+    ["M9", 353.296, 171.390],
+    ["M9", 353.296, 175.390],
+    ["M9", 353.296, 179.390],
+    ["M9", 353.296, 183.390],
+    ["M9", 15.296, 221.390],
+    ["M9", 15.296, 225.390],
+    ["M9", 15.296, 229.390],
+    ["M9", 15.296, 233.390],
+    ["M9", 10.096, 221.390],
+    ["M9", 10.096, 225.390],
+    ["M9", 10.096, 229.390],
+    ["M9", 10.096, 233.390],
+    ["M9", 4.896, 221.390],
+    ["M9", 4.896, 225.390],
+    ["M9", 4.896, 229.390],
+    ["M9", 4.896, 233.390],
+    ["M9", 114.096, 221.390],
+    ["M9", 114.096, 225.390],
+    ["M9", 114.096, 229.390],
+    ["M9", 114.096, 233.390],
+    ["M9", 108.896, 221.390],
+    ["M9", 108.896, 225.390],
+    ["M9", 108.896, 229.390],
+    ["M9", 108.896, 233.390],
+    ["M9", 103.696, 221.390],
+    ["M9", 103.696, 225.390],
+    ["M9", 103.696, 229.390],
+    ["M9", 103.696, 233.390],
+    ["M9", 212.896, 221.390],
+    ["M9", 212.896, 225.390],
+    ["M9", 212.896, 229.390],
+    ["M9", 212.896, 233.390],
+    ["M9", 207.696, 221.390],
+    ["M9", 207.696, 225.390],
+    ["M9", 207.696, 229.390],
+    ["M9", 207.696, 233.390],
+    ["M9", 202.496, 221.390],
+    ["M9", 202.496, 225.390],
+    ["M9", 202.496, 229.390],
+    ["M9", 202.496, 233.390],
+    ["M9", 316.896, 221.390],
+    ["M9", 316.896, 225.390],
+    ["M9", 316.896, 229.390],
+    ["M9", 316.896, 233.390],
+    ["M9", 311.696, 221.390],
+    ["M9", 311.696, 225.390],
+    ["M9", 311.696, 229.390],
+    ["M9", 311.696, 233.390],
+    ["M9", 306.496, 221.390],
+    ["M9", 306.496, 225.390],
+    ["M9", 306.496, 229.390],
+    ["M9", 306.496, 233.390],
+    ["M9", 415.696, 221.390],
+    ["M9", 415.696, 225.390],
+    ["M9", 415.696, 229.390],
+    ["M9", 415.696, 233.390],
+    ["M9", 410.496, 221.390],
+    ["M9", 410.496, 225.390],
+    ["M9", 410.496, 229.390],
+    ["M9", 410.496, 233.390],
+    ["M9", 405.296, 221.390],
+    ["M9", 405.296, 225.390],
+    ["M9", 405.296, 229.390],
+    ["M9", 405.296, 233.390],
+    ["M9", 67.296, 271.390],
+    ["M9", 67.296, 275.390],
+    ["M9", 67.296, 279.390],
+    ["M9", 67.296, 283.390],
+    ["M9", 62.096, 271.390],
+    ["M9", 62.096, 275.390],
+    ["M9", 62.096, 279.390],
+    ["M9", 62.096, 283.390],
+    ["M9", 56.896, 271.390],
+    ["M9", 56.896, 275.390],
+    ["M9", 56.896, 279.390],
+    ["M9", 56.896, 283.390],
+    ["M9", 51.696, 271.390],
+    ["M9", 51.696, 275.390],
+    ["M9", 51.696, 279.390],
+    ["M9", 51.696, 283.390],
+    ["M9", 166.096, 271.390],
+    ["M9", 166.096, 275.390],
+    ["M9", 166.096, 279.390],
+    ["M9", 166.096, 283.390],
+    ["M9", 160.896, 271.390],
+    ["M9", 160.896, 275.390],
+    ["M9", 160.896, 279.390],
+    ["M9", 160.896, 283.390],
+    ["M9", 155.696, 271.390],
+    ["M9", 155.696, 275.390],
+    ["M9", 155.696, 279.390],
+    ["M9", 155.696, 283.390],
+    ["M9", 264.896, 271.390],
+    ["M9", 264.896, 275.390],
+    ["M9", 264.896, 279.390],
+    ["M9", 264.896, 283.390],
+    ["M9", 259.696, 271.390],
+    ["M9", 259.696, 275.390],
+    ["M9", 259.696, 279.390],
+    ["M9", 259.696, 283.390],
+    ["M9", 254.496, 271.390],
+    ["M9", 254.496, 275.390],
+    ["M9", 254.496, 279.390],
+    ["M9", 254.496, 283.390],
+    ["M9", 363.696, 271.390],
+    ["M9", 363.696, 275.390],
+    ["M9", 363.696, 279.390],
+    ["M9", 363.696, 283.390],
+    ["M9", 358.496, 271.390],
+    ["M9", 358.496, 275.390],
+    ["M9", 358.496, 279.390],
+    ["M9", 358.496, 283.390],
+    ["M9", 353.296, 271.390],
+    ["M9", 353.296, 275.390],
+    ["M9", 353.296, 279.390],
+    ["M9", 353.296, 283.390],
+    ["M9", 15.296, 321.390],
+    ["M9", 15.296, 325.390],
+    ["M9", 15.296, 329.390],
+    ["M9", 15.296, 333.390],
+    ["M9", 10.096, 321.390],
+    ["M9", 10.096, 325.390],
+    ["M9", 10.096, 329.390],
+    ["M9", 10.096, 333.390],
+    ["M9", 4.896, 321.390],
+    ["M9", 4.896, 325.390],
+    ["M9", 4.896, 329.390],
+    ["M9", 4.896, 333.390],
+    ["M9", 114.096, 321.390],
+    ["M9", 114.096, 325.390],
+    ["M9", 114.096, 329.390],
+    ["M9", 114.096, 333.390],
+    ["M9", 108.896, 321.390],
+    ["M9", 108.896, 325.390],
+    ["M9", 108.896, 329.390],
+    ["M9", 108.896, 333.390],
+    ["M9", 103.696, 321.390],
+    ["M9", 103.696, 325.390],
+    ["M9", 103.696, 329.390],
+    ["M9", 103.696, 333.390],
+    ["M9", 212.896, 321.390],
+    ["M9", 212.896, 325.390],
+    ["M9", 212.896, 329.390],
+    ["M9", 212.896, 333.390],
+    ["M9", 207.696, 321.390],
+    ["M9", 207.696, 325.390],
+    ["M9", 207.696, 329.390],
+    ["M9", 207.696, 333.390],
+    ["M9", 202.496, 321.390],
+    ["M9", 202.496, 325.390],
+    ["M9", 202.496, 329.390],
+    ["M9", 202.496, 333.390],
+    ["M9", 316.896, 321.390],
+    ["M9", 316.896, 325.390],
+    ["M9", 316.896, 329.390],
+    ["M9", 316.896, 333.390],
+    ["M9", 311.696, 321.390],
+    ["M9", 311.696, 325.390],
+    ["M9", 311.696, 329.390],
+    ["M9", 311.696, 333.390],
+    ["M9", 306.496, 321.390],
+    ["M9", 306.496, 325.390],
+    ["M9", 306.496, 329.390],
+    ["M9", 306.496, 333.390],
+    ["M9", 415.696, 321.390],
+    ["M9", 415.696, 325.390],
+    ["M9", 415.696, 329.390],
+    ["M9", 415.696, 333.390],
+    ["M9", 410.496, 321.390],
+    ["M9", 410.496, 325.390],
+    ["M9", 410.496, 329.390],
+    ["M9", 410.496, 333.390],
+    ["M9", 405.296, 321.390],
+    ["M9", 405.296, 325.390],
+    ["M9", 405.296, 329.390],
+    ["M9", 405.296, 333.390],
 ]
 sources.VSS = [
-    ["M9", 64.696, 19.230],
-    ["M9", 64.696, 23.230],
-    ["M9", 64.696, 27.230],
-    ["M9", 64.696, 31.230],
-    ["M9", 59.496, 19.230],
-    ["M9", 59.496, 23.230],
-    ["M9", 59.496, 27.230],
-    ["M9", 59.496, 31.230],
-    ["M9", 54.296, 19.230],
-    ["M9", 54.296, 23.230],
-    ["M9", 54.296, 27.230],
-    ["M9", 54.296, 31.230],
-    ["M9", 163.496, 19.230],
-    ["M9", 163.496, 23.230],
-    ["M9", 163.496, 27.230],
-    ["M9", 163.496, 31.230],
-    ["M9", 158.296, 19.230],
-    ["M9", 158.296, 23.230],
-    ["M9", 158.296, 27.230],
-    ["M9", 158.296, 31.230],
-    ["M9", 153.096, 19.230],
-    ["M9", 153.096, 23.230],
-    ["M9", 153.096, 27.230],
-    ["M9", 153.096, 31.230],
-    ["M9", 262.296, 19.230],
-    ["M9", 262.296, 23.230],
-    ["M9", 262.296, 27.230],
-    ["M9", 262.296, 31.230],
-    ["M9", 257.096, 19.230],
-    ["M9", 257.096, 23.230],
-    ["M9", 257.096, 27.230],
-    ["M9", 257.096, 31.230],
-    ["M9", 251.896, 19.230],
-    ["M9", 251.896, 23.230],
-    ["M9", 251.896, 27.230],
-    ["M9", 251.896, 31.230],
-    ["M9", 366.296, 19.230],
-    ["M9", 366.296, 23.230],
-    ["M9", 366.296, 27.230],
-    ["M9", 366.296, 31.230],
-    ["M9", 361.096, 19.230],
-    ["M9", 361.096, 23.230],
-    ["M9", 361.096, 27.230],
-    ["M9", 361.096, 31.230],
-    ["M9", 355.896, 19.230],
-    ["M9", 355.896, 23.230],
-    ["M9", 355.896, 27.230],
-    ["M9", 355.896, 31.230],
-    ["M9", 12.696, 69.230],
-    ["M9", 12.696, 73.230],
-    ["M9", 12.696, 77.230],
-    ["M9", 12.696, 81.230],
-    ["M9", 7.496, 69.230],
-    ["M9", 7.496, 73.230],
-    ["M9", 7.496, 77.230],
-    ["M9", 7.496, 81.230],
-    ["M9", 2.296, 69.230],
-    ["M9", 2.296, 73.230],
-    ["M9", 2.296, 77.230],
-    ["M9", 2.296, 81.230],
-    ["M9", 116.696, 69.230],
-    ["M9", 116.696, 73.230],
-    ["M9", 116.696, 77.230],
-    ["M9", 116.696, 81.230],
-    ["M9", 111.496, 69.230],
-    ["M9", 111.496, 73.230],
-    ["M9", 111.496, 77.230],
-    ["M9", 111.496, 81.230],
-    ["M9", 106.296, 69.230],
-    ["M9", 106.296, 73.230],
-    ["M9", 106.296, 77.230],
-    ["M9", 106.296, 81.230],
-    ["M9", 215.496, 69.230],
-    ["M9", 215.496, 73.230],
-    ["M9", 215.496, 77.230],
-    ["M9", 215.496, 81.230],
-    ["M9", 210.296, 69.230],
-    ["M9", 210.296, 73.230],
-    ["M9", 210.296, 77.230],
-    ["M9", 210.296, 81.230],
-    ["M9", 205.096, 69.230],
-    ["M9", 205.096, 73.230],
-    ["M9", 205.096, 77.230],
-    ["M9", 205.096, 81.230],
-    ["M9", 314.296, 69.230],
-    ["M9", 314.296, 73.230],
-    ["M9", 314.296, 77.230],
-    ["M9", 314.296, 81.230],
-    ["M9", 309.096, 69.230],
-    ["M9", 309.096, 73.230],
-    ["M9", 309.096, 77.230],
-    ["M9", 309.096, 81.230],
-    ["M9", 303.896, 69.230],
-    ["M9", 303.896, 73.230],
-    ["M9", 303.896, 77.230],
-    ["M9", 303.896, 81.230],
-    ["M9", 413.096, 69.230],
-    ["M9", 413.096, 73.230],
-    ["M9", 413.096, 77.230],
-    ["M9", 413.096, 81.230],
-    ["M9", 407.896, 69.230],
-    ["M9", 407.896, 73.230],
-    ["M9", 407.896, 77.230],
-    ["M9", 407.896, 81.230],
-    ["M9", 402.696, 69.230],
-    ["M9", 402.696, 73.230],
-    ["M9", 402.696, 77.230],
-    ["M9", 402.696, 81.230],
-    ["M9", 64.696, 119.230],
-    ["M9", 64.696, 123.230],
-    ["M9", 64.696, 127.230],
-    ["M9", 64.696, 131.230],
-    ["M9", 59.496, 119.230],
-    ["M9", 59.496, 123.230],
-    ["M9", 59.496, 127.230],
-    ["M9", 59.496, 131.230],
-    ["M9", 54.296, 119.230],
-    ["M9", 54.296, 123.230],
-    ["M9", 54.296, 127.230],
-    ["M9", 54.296, 131.230],
-    ["M9", 163.496, 119.230],
-    ["M9", 163.496, 123.230],
-    ["M9", 163.496, 127.230],
-    ["M9", 163.496, 131.230],
-    ["M9", 158.296, 119.230],
-    ["M9", 158.296, 123.230],
-    ["M9", 158.296, 127.230],
-    ["M9", 158.296, 131.230],
-    ["M9", 153.096, 119.230],
-    ["M9", 153.096, 123.230],
-    ["M9", 153.096, 127.230],
-    ["M9", 153.096, 131.230],
-    ["M9", 262.296, 119.230],
-    ["M9", 262.296, 123.230],
-    ["M9", 262.296, 127.230],
-    ["M9", 262.296, 131.230],
-    ["M9", 257.096, 119.230],
-    ["M9", 257.096, 123.230],
-    ["M9", 257.096, 127.230],
-    ["M9", 257.096, 131.230],
-    ["M9", 251.896, 119.230],
-    ["M9", 251.896, 123.230],
-    ["M9", 251.896, 127.230],
-    ["M9", 251.896, 131.230],
-    ["M9", 366.296, 119.230],
-    ["M9", 366.296, 123.230],
-    ["M9", 366.296, 127.230],
-    ["M9", 366.296, 131.230],
-    ["M9", 361.096, 119.230],
-    ["M9", 361.096, 123.230],
-    ["M9", 361.096, 127.230],
-    ["M9", 361.096, 131.230],
-    ["M9", 355.896, 119.230],
-    ["M9", 355.896, 123.230],
-    ["M9", 355.896, 127.230],
-    ["M9", 355.896, 131.230],
-    ["M9", 12.696, 169.230],
-    ["M9", 12.696, 173.230],
-    ["M9", 12.696, 177.230],
-    ["M9", 12.696, 181.230],
-    ["M9", 7.496, 169.230],
-    ["M9", 7.496, 173.230],
-    ["M9", 7.496, 177.230],
-    ["M9", 7.496, 181.230],
-    ["M9", 2.296, 169.230],
-    ["M9", 2.296, 173.230],
-    ["M9", 2.296, 177.230],
-    ["M9", 2.296, 181.230],
-    ["M9", 116.696, 169.230],
-    ["M9", 116.696, 173.230],
-    ["M9", 116.696, 177.230],
-    ["M9", 116.696, 181.230],
-    ["M9", 111.496, 169.230],
-    ["M9", 111.496, 173.230],
-    ["M9", 111.496, 177.230],
-    ["M9", 111.496, 181.230],
-    ["M9", 106.296, 169.230],
-    ["M9", 106.296, 173.230],
-    ["M9", 106.296, 177.230],
-    ["M9", 106.296, 181.230],
-    ["M9", 215.496, 169.230],
-    ["M9", 215.496, 173.230],
-    ["M9", 215.496, 177.230],
-    ["M9", 215.496, 181.230],
-    ["M9", 210.296, 169.230],
-    ["M9", 210.296, 173.230],
-    ["M9", 210.296, 177.230],
-    ["M9", 210.296, 181.230],
-    ["M9", 205.096, 169.230],
-    ["M9", 205.096, 173.230],
-    ["M9", 205.096, 177.230],
-    ["M9", 205.096, 181.230],
-    ["M9", 314.296, 169.230],
-    ["M9", 314.296, 173.230],
-    ["M9", 314.296, 177.230],
-    ["M9", 314.296, 181.230],
-    ["M9", 309.096, 169.230],
-    ["M9", 309.096, 173.230],
-    ["M9", 309.096, 177.230],
-    ["M9", 309.096, 181.230],
-    ["M9", 303.896, 169.230],
-    ["M9", 303.896, 173.230],
-    ["M9", 303.896, 177.230],
-    ["M9", 303.896, 181.230],
-    ["M9", 413.096, 169.230],
-    ["M9", 413.096, 173.230],
-    ["M9", 413.096, 177.230],
-    ["M9", 413.096, 181.230],
-    ["M9", 407.896, 169.230],
-    ["M9", 407.896, 173.230],
-    ["M9", 407.896, 177.230],
-    ["M9", 407.896, 181.230],
-    ["M9", 402.696, 169.230],
-    ["M9", 402.696, 173.230],
-    ["M9", 402.696, 177.230],
-    ["M9", 402.696, 181.230],
-    ["M9", 64.696, 219.230],
-    ["M9", 64.696, 223.230],
-    ["M9", 64.696, 227.230],
-    ["M9", 64.696, 231.230],
-    ["M9", 59.496, 219.230],
-    ["M9", 59.496, 223.230],
-    ["M9", 59.496, 227.230],
-    ["M9", 59.496, 231.230],
-    ["M9", 54.296, 219.230],
-    ["M9", 54.296, 223.230],
-    ["M9", 54.296, 227.230],
-    ["M9", 54.296, 231.230],
-    ["M9", 163.496, 219.230],
-    ["M9", 163.496, 223.230],
-    ["M9", 163.496, 227.230],
-    ["M9", 163.496, 231.230],
-    ["M9", 158.296, 219.230],
-    ["M9", 158.296, 223.230],
-    ["M9", 158.296, 227.230],
-    ["M9", 158.296, 231.230],
-    ["M9", 153.096, 219.230],
-    ["M9", 153.096, 223.230],
-    ["M9", 153.096, 227.230],
-    ["M9", 153.096, 231.230],
-    ["M9", 262.296, 219.230],
-    ["M9", 262.296, 223.230],
-    ["M9", 262.296, 227.230],
-    ["M9", 262.296, 231.230],
-    ["M9", 257.096, 219.230],
-    ["M9", 257.096, 223.230],
-    ["M9", 257.096, 227.230],
-    ["M9", 257.096, 231.230],
-    ["M9", 251.896, 219.230],
-    ["M9", 251.896, 223.230],
-    ["M9", 251.896, 227.230],
-    ["M9", 251.896, 231.230],
-    ["M9", 366.296, 219.230],
-    ["M9", 366.296, 223.230],
-    ["M9", 366.296, 227.230],
-    ["M9", 366.296, 231.230],
-    ["M9", 361.096, 219.230],
-    ["M9", 361.096, 223.230],
-    ["M9", 361.096, 227.230],
-    ["M9", 361.096, 231.230],
-    ["M9", 355.896, 219.230],
-    ["M9", 355.896, 223.230],
-    ["M9", 355.896, 227.230],
-    ["M9", 355.896, 231.230],
-    ["M9", 12.696, 269.230],
-    ["M9", 12.696, 273.230],
-    ["M9", 12.696, 277.230],
-    ["M9", 12.696, 281.230],
-    ["M9", 7.496, 269.230],
-    ["M9", 7.496, 273.230],
-    ["M9", 7.496, 277.230],
-    ["M9", 7.496, 281.230],
-    ["M9", 2.296, 269.230],
-    ["M9", 2.296, 273.230],
-    ["M9", 2.296, 277.230],
-    ["M9", 2.296, 281.230],
-    ["M9", 116.696, 269.230],
-    ["M9", 116.696, 273.230],
-    ["M9", 116.696, 277.230],
-    ["M9", 116.696, 281.230],
-    ["M9", 111.496, 269.230],
-    ["M9", 111.496, 273.230],
-    ["M9", 111.496, 277.230],
-    ["M9", 111.496, 281.230],
-    ["M9", 106.296, 269.230],
-    ["M9", 106.296, 273.230],
-    ["M9", 106.296, 277.230],
-    ["M9", 106.296, 281.230],
-    ["M9", 215.496, 269.230],
-    ["M9", 215.496, 273.230],
-    ["M9", 215.496, 277.230],
-    ["M9", 215.496, 281.230],
-    ["M9", 210.296, 269.230],
-    ["M9", 210.296, 273.230],
-    ["M9", 210.296, 277.230],
-    ["M9", 210.296, 281.230],
-    ["M9", 205.096, 269.230],
-    ["M9", 205.096, 273.230],
-    ["M9", 205.096, 277.230],
-    ["M9", 205.096, 281.230],
-    ["M9", 314.296, 269.230],
-    ["M9", 314.296, 273.230],
-    ["M9", 314.296, 277.230],
-    ["M9", 314.296, 281.230],
-    ["M9", 309.096, 269.230],
-    ["M9", 309.096, 273.230],
-    ["M9", 309.096, 277.230],
-    ["M9", 309.096, 281.230],
-    ["M9", 303.896, 269.230],
-    ["M9", 303.896, 273.230],
-    ["M9", 303.896, 277.230],
-    ["M9", 303.896, 281.230],
-    ["M9", 413.096, 269.230],
-    ["M9", 413.096, 273.230],
-    ["M9", 413.096, 277.230],
-    ["M9", 413.096, 281.230],
-    ["M9", 407.896, 269.230],
-    ["M9", 407.896, 273.230],
-    ["M9", 407.896, 277.230],
-    ["M9", 407.896, 281.230],
-    ["M9", 402.696, 269.230],
-    ["M9", 402.696, 273.230],
-    ["M9", 402.696, 277.230],
-    ["M9", 402.696, 281.230],
-    ["M9", 64.696, 319.230],
-    ["M9", 64.696, 323.230],
-    ["M9", 64.696, 327.230],
-    ["M9", 64.696, 331.230],
-    ["M9", 59.496, 319.230],
-    ["M9", 59.496, 323.230],
-    ["M9", 59.496, 327.230],
-    ["M9", 59.496, 331.230],
-    ["M9", 54.296, 319.230],
-    ["M9", 54.296, 323.230],
-    ["M9", 54.296, 327.230],
-    ["M9", 54.296, 331.230],
-    ["M9", 163.496, 319.230],
-    ["M9", 163.496, 323.230],
-    ["M9", 163.496, 327.230],
-    ["M9", 163.496, 331.230],
-    ["M9", 158.296, 319.230],
-    ["M9", 158.296, 323.230],
-    ["M9", 158.296, 327.230],
-    ["M9", 158.296, 331.230],
-    ["M9", 153.096, 319.230],
-    ["M9", 153.096, 323.230],
-    ["M9", 153.096, 327.230],
-    ["M9", 153.096, 331.230],
-    ["M9", 262.296, 319.230],
-    ["M9", 262.296, 323.230],
-    ["M9", 262.296, 327.230],
-    ["M9", 262.296, 331.230],
-    ["M9", 257.096, 319.230],
-    ["M9", 257.096, 323.230],
-    ["M9", 257.096, 327.230],
-    ["M9", 257.096, 331.230],
-    ["M9", 251.896, 319.230],
-    ["M9", 251.896, 323.230],
-    ["M9", 251.896, 327.230],
-    ["M9", 251.896, 331.230],
-    ["M9", 366.296, 319.230],
-    ["M9", 366.296, 323.230],
-    ["M9", 366.296, 327.230],
-    ["M9", 366.296, 331.230],
-    ["M9", 361.096, 319.230],
-    ["M9", 361.096, 323.230],
-    ["M9", 361.096, 327.230],
-    ["M9", 361.096, 331.230],
-    ["M9", 355.896, 319.230],
-    ["M9", 355.896, 323.230],
-    ["M9", 355.896, 327.230],
-    ["M9", 355.896, 331.230],
+    ["M9", 64.696, 21.390],
+    ["M9", 64.696, 25.390],
+    ["M9", 64.696, 29.390],
+    ["M9", 64.696, 33.390],
+    ["M9", 59.496, 21.390],
+    ["M9", 59.496, 25.390],
+    ["M9", 59.496, 29.390],
+    ["M9", 59.496, 33.390],
+    ["M9", 54.296, 21.390],
+    ["M9", 54.296, 25.390],
+    ["M9", 54.296, 29.390],
+    ["M9", 54.296, 33.390],
+    ["M9", 163.496, 21.390],
+    ["M9", 163.496, 25.390],
+    ["M9", 163.496, 29.390],
+    ["M9", 163.496, 33.390],
+    ["M9", 158.296, 21.390],
+    ["M9", 158.296, 25.390],
+    ["M9", 158.296, 29.390],
+    ["M9", 158.296, 33.390],
+    ["M9", 153.096, 21.390],
+    ["M9", 153.096, 25.390],
+    ["M9", 153.096, 29.390],
+    ["M9", 153.096, 33.390],
+    ["M9", 262.296, 21.390],
+    ["M9", 262.296, 25.390],
+    ["M9", 262.296, 29.390],
+    ["M9", 262.296, 33.390],
+    ["M9", 257.096, 21.390],
+    ["M9", 257.096, 25.390],
+    ["M9", 257.096, 29.390],
+    ["M9", 257.096, 33.390],
+    ["M9", 251.896, 21.390],
+    ["M9", 251.896, 25.390],
+    ["M9", 251.896, 29.390],
+    ["M9", 251.896, 33.390],
+    ["M9", 366.296, 21.390],
+    ["M9", 366.296, 25.390],
+    ["M9", 366.296, 29.390],
+    ["M9", 366.296, 33.390],
+    ["M9", 361.096, 21.390],
+    ["M9", 361.096, 25.390],
+    ["M9", 361.096, 29.390],
+    ["M9", 361.096, 33.390],
+    ["M9", 355.896, 21.390],
+    ["M9", 355.896, 25.390],
+    ["M9", 355.896, 29.390],
+    ["M9", 355.896, 33.390],
+    ["M9", 12.696, 71.390],
+    ["M9", 12.696, 75.390],
+    ["M9", 12.696, 79.390],
+    ["M9", 12.696, 83.390],
+    ["M9", 7.496, 71.390],
+    ["M9", 7.496, 75.390],
+    ["M9", 7.496, 79.390],
+    ["M9", 7.496, 83.390],
+    ["M9", 2.296, 71.390],
+    ["M9", 2.296, 75.390],
+    ["M9", 2.296, 79.390],
+    ["M9", 2.296, 83.390],
+    ["M9", 116.696, 71.390],
+    ["M9", 116.696, 75.390],
+    ["M9", 116.696, 79.390],
+    ["M9", 116.696, 83.390],
+    ["M9", 111.496, 71.390],
+    ["M9", 111.496, 75.390],
+    ["M9", 111.496, 79.390],
+    ["M9", 111.496, 83.390],
+    ["M9", 106.296, 71.390],
+    ["M9", 106.296, 75.390],
+    ["M9", 106.296, 79.390],
+    ["M9", 106.296, 83.390],
+    ["M9", 215.496, 71.390],
+    ["M9", 215.496, 75.390],
+    ["M9", 215.496, 79.390],
+    ["M9", 215.496, 83.390],
+    ["M9", 210.296, 71.390],
+    ["M9", 210.296, 75.390],
+    ["M9", 210.296, 79.390],
+    ["M9", 210.296, 83.390],
+    ["M9", 205.096, 71.390],
+    ["M9", 205.096, 75.390],
+    ["M9", 205.096, 79.390],
+    ["M9", 205.096, 83.390],
+    ["M9", 314.296, 71.390],
+    ["M9", 314.296, 75.390],
+    ["M9", 314.296, 79.390],
+    ["M9", 314.296, 83.390],
+    ["M9", 309.096, 71.390],
+    ["M9", 309.096, 75.390],
+    ["M9", 309.096, 79.390],
+    ["M9", 309.096, 83.390],
+    ["M9", 303.896, 71.390],
+    ["M9", 303.896, 75.390],
+    ["M9", 303.896, 79.390],
+    ["M9", 303.896, 83.390],
+    ["M9", 413.096, 71.390],
+    ["M9", 413.096, 75.390],
+    ["M9", 413.096, 79.390],
+    ["M9", 413.096, 83.390],
+    ["M9", 407.896, 71.390],
+    ["M9", 407.896, 75.390],
+    ["M9", 407.896, 79.390],
+    ["M9", 407.896, 83.390],
+    ["M9", 402.696, 71.390],
+    ["M9", 402.696, 75.390],
+    ["M9", 402.696, 79.390],
+    ["M9", 402.696, 83.390],
+    ["M9", 64.696, 121.390],
+    ["M9", 64.696, 125.390],
+    ["M9", 64.696, 129.390],
+    ["M9", 64.696, 133.390],
+    ["M9", 59.496, 121.390],
+    ["M9", 59.496, 125.390],
+    ["M9", 59.496, 129.390],
+    ["M9", 59.496, 133.390],
+    ["M9", 54.296, 121.390],
+    ["M9", 54.296, 125.390],
+    ["M9", 54.296, 129.390],
+    ["M9", 54.296, 133.390],
+    ["M9", 163.496, 121.390],
+    ["M9", 163.496, 125.390],
+    ["M9", 163.496, 129.390],
+    ["M9", 163.496, 133.390],
+    ["M9", 158.296, 121.390],
+    ["M9", 158.296, 125.390],
+    ["M9", 158.296, 129.390],
+    ["M9", 158.296, 133.390],
+    ["M9", 153.096, 121.390],
+    ["M9", 153.096, 125.390],
+    ["M9", 153.096, 129.390],
+    ["M9", 153.096, 133.390],
+    ["M9", 262.296, 121.390],
+    ["M9", 262.296, 125.390],
+    ["M9", 262.296, 129.390],
+    ["M9", 262.296, 133.390],
+    ["M9", 257.096, 121.390],
+    ["M9", 257.096, 125.390],
+    ["M9", 257.096, 129.390],
+    ["M9", 257.096, 133.390],
+    ["M9", 251.896, 121.390],
+    ["M9", 251.896, 125.390],
+    ["M9", 251.896, 129.390],
+    ["M9", 251.896, 133.390],
+    ["M9", 366.296, 121.390],
+    ["M9", 366.296, 125.390],
+    ["M9", 366.296, 129.390],
+    ["M9", 366.296, 133.390],
+    ["M9", 361.096, 121.390],
+    ["M9", 361.096, 125.390],
+    ["M9", 361.096, 129.390],
+    ["M9", 361.096, 133.390],
+    ["M9", 355.896, 121.390],
+    ["M9", 355.896, 125.390],
+    ["M9", 355.896, 129.390],
+    ["M9", 355.896, 133.390],
+    ["M9", 12.696, 171.390],
+    ["M9", 12.696, 175.390],
+    ["M9", 12.696, 179.390],
+    ["M9", 12.696, 183.390],
+    ["M9", 7.496, 171.390],
+    ["M9", 7.496, 175.390],
+    ["M9", 7.496, 179.390],
+    ["M9", 7.496, 183.390],
+    ["M9", 2.296, 171.390],
+    ["M9", 2.296, 175.390],
+    ["M9", 2.296, 179.390],
+    ["M9", 2.296, 183.390],
+    ["M9", 116.696, 171.390],
+    ["M9", 116.696, 175.390],
+    ["M9", 116.696, 179.390],
+    ["M9", 116.696, 183.390],
+    ["M9", 111.496, 171.390],
+    ["M9", 111.496, 175.390],
+    ["M9", 111.496, 179.390],
+    ["M9", 111.496, 183.390],
+    ["M9", 106.296, 171.390],
+    ["M9", 106.296, 175.390],
+    ["M9", 106.296, 179.390],
+    ["M9", 106.296, 183.390],
+    ["M9", 215.496, 171.390],
+    ["M9", 215.496, 175.390],
+    ["M9", 215.496, 179.390],
+    ["M9", 215.496, 183.390],
+    ["M9", 210.296, 171.390],
+    ["M9", 210.296, 175.390],
+    ["M9", 210.296, 179.390],
+    ["M9", 210.296, 183.390],
+    ["M9", 205.096, 171.390],
+    ["M9", 205.096, 175.390],
+    ["M9", 205.096, 179.390],
+    ["M9", 205.096, 183.390],
+    ["M9", 314.296, 171.390],
+    ["M9", 314.296, 175.390],
+    ["M9", 314.296, 179.390],
+    ["M9", 314.296, 183.390],
+    ["M9", 309.096, 171.390],
+    ["M9", 309.096, 175.390],
+    ["M9", 309.096, 179.390],
+    ["M9", 309.096, 183.390],
+    ["M9", 303.896, 171.390],
+    ["M9", 303.896, 175.390],
+    ["M9", 303.896, 179.390],
+    ["M9", 303.896, 183.390],
+    ["M9", 413.096, 171.390],
+    ["M9", 413.096, 175.390],
+    ["M9", 413.096, 179.390],
+    ["M9", 413.096, 183.390],
+    ["M9", 407.896, 171.390],
+    ["M9", 407.896, 175.390],
+    ["M9", 407.896, 179.390],
+    ["M9", 407.896, 183.390],
+    ["M9", 402.696, 171.390],
+    ["M9", 402.696, 175.390],
+    ["M9", 402.696, 179.390],
+    ["M9", 402.696, 183.390],
+    ["M9", 64.696, 221.390],
+    ["M9", 64.696, 225.390],
+    ["M9", 64.696, 229.390],
+    ["M9", 64.696, 233.390],
+    ["M9", 59.496, 221.390],
+    ["M9", 59.496, 225.390],
+    ["M9", 59.496, 229.390],
+    ["M9", 59.496, 233.390],
+    ["M9", 54.296, 221.390],
+    ["M9", 54.296, 225.390],
+    ["M9", 54.296, 229.390],
+    ["M9", 54.296, 233.390],
+    ["M9", 163.496, 221.390],
+    ["M9", 163.496, 225.390],
+    ["M9", 163.496, 229.390],
+    ["M9", 163.496, 233.390],
+    ["M9", 158.296, 221.390],
+    ["M9", 158.296, 225.390],
+    ["M9", 158.296, 229.390],
+    ["M9", 158.296, 233.390],
+    ["M9", 153.096, 221.390],
+    ["M9", 153.096, 225.390],
+    ["M9", 153.096, 229.390],
+    ["M9", 153.096, 233.390],
+    ["M9", 262.296, 221.390],
+    ["M9", 262.296, 225.390],
+    ["M9", 262.296, 229.390],
+    ["M9", 262.296, 233.390],
+    ["M9", 257.096, 221.390],
+    ["M9", 257.096, 225.390],
+    ["M9", 257.096, 229.390],
+    ["M9", 257.096, 233.390],
+    ["M9", 251.896, 221.390],
+    ["M9", 251.896, 225.390],
+    ["M9", 251.896, 229.390],
+    ["M9", 251.896, 233.390],
+    ["M9", 366.296, 221.390],
+    ["M9", 366.296, 225.390],
+    ["M9", 366.296, 229.390],
+    ["M9", 366.296, 233.390],
+    ["M9", 361.096, 221.390],
+    ["M9", 361.096, 225.390],
+    ["M9", 361.096, 229.390],
+    ["M9", 361.096, 233.390],
+    ["M9", 355.896, 221.390],
+    ["M9", 355.896, 225.390],
+    ["M9", 355.896, 229.390],
+    ["M9", 355.896, 233.390],
+    ["M9", 12.696, 271.390],
+    ["M9", 12.696, 275.390],
+    ["M9", 12.696, 279.390],
+    ["M9", 12.696, 283.390],
+    ["M9", 7.496, 271.390],
+    ["M9", 7.496, 275.390],
+    ["M9", 7.496, 279.390],
+    ["M9", 7.496, 283.390],
+    ["M9", 2.296, 271.390],
+    ["M9", 2.296, 275.390],
+    ["M9", 2.296, 279.390],
+    ["M9", 2.296, 283.390],
+    ["M9", 116.696, 271.390],
+    ["M9", 116.696, 275.390],
+    ["M9", 116.696, 279.390],
+    ["M9", 116.696, 283.390],
+    ["M9", 111.496, 271.390],
+    ["M9", 111.496, 275.390],
+    ["M9", 111.496, 279.390],
+    ["M9", 111.496, 283.390],
+    ["M9", 106.296, 271.390],
+    ["M9", 106.296, 275.390],
+    ["M9", 106.296, 279.390],
+    ["M9", 106.296, 283.390],
+    ["M9", 215.496, 271.390],
+    ["M9", 215.496, 275.390],
+    ["M9", 215.496, 279.390],
+    ["M9", 215.496, 283.390],
+    ["M9", 210.296, 271.390],
+    ["M9", 210.296, 275.390],
+    ["M9", 210.296, 279.390],
+    ["M9", 210.296, 283.390],
+    ["M9", 205.096, 271.390],
+    ["M9", 205.096, 275.390],
+    ["M9", 205.096, 279.390],
+    ["M9", 205.096, 283.390],
+    ["M9", 314.296, 271.390],
+    ["M9", 314.296, 275.390],
+    ["M9", 314.296, 279.390],
+    ["M9", 314.296, 283.390],
+    ["M9", 309.096, 271.390],
+    ["M9", 309.096, 275.390],
+    ["M9", 309.096, 279.390],
+    ["M9", 309.096, 283.390],
+    ["M9", 303.896, 271.390],
+    ["M9", 303.896, 275.390],
+    ["M9", 303.896, 279.390],
+    ["M9", 303.896, 283.390],
+    ["M9", 413.096, 271.390],
+    ["M9", 413.096, 275.390],
+    ["M9", 413.096, 279.390],
+    ["M9", 413.096, 283.390],
+    ["M9", 407.896, 271.390],
+    ["M9", 407.896, 275.390],
+    ["M9", 407.896, 279.390],
+    ["M9", 407.896, 283.390],
+    ["M9", 402.696, 271.390],
+    ["M9", 402.696, 275.390],
+    ["M9", 402.696, 279.390],
+    ["M9", 402.696, 283.390],
+    ["M9", 64.696, 321.390],
+    ["M9", 64.696, 325.390],
+    ["M9", 64.696, 329.390],
+    ["M9", 64.696, 333.390],
+    ["M9", 59.496, 321.390],
+    ["M9", 59.496, 325.390],
+    ["M9", 59.496, 329.390],
+    ["M9", 59.496, 333.390],
+    ["M9", 54.296, 321.390],
+    ["M9", 54.296, 325.390],
+    ["M9", 54.296, 329.390],
+    ["M9", 54.296, 333.390],
+    ["M9", 163.496, 321.390],
+    ["M9", 163.496, 325.390],
+    ["M9", 163.496, 329.390],
+    ["M9", 163.496, 333.390],
+    ["M9", 158.296, 321.390],
+    ["M9", 158.296, 325.390],
+    ["M9", 158.296, 329.390],
+    ["M9", 158.296, 333.390],
+    ["M9", 153.096, 321.390],
+    ["M9", 153.096, 325.390],
+    ["M9", 153.096, 329.390],
+    ["M9", 153.096, 333.390],
+    ["M9", 262.296, 321.390],
+    ["M9", 262.296, 325.390],
+    ["M9", 262.296, 329.390],
+    ["M9", 262.296, 333.390],
+    ["M9", 257.096, 321.390],
+    ["M9", 257.096, 325.390],
+    ["M9", 257.096, 329.390],
+    ["M9", 257.096, 333.390],
+    ["M9", 251.896, 321.390],
+    ["M9", 251.896, 325.390],
+    ["M9", 251.896, 329.390],
+    ["M9", 251.896, 333.390],
+    ["M9", 366.296, 321.390],
+    ["M9", 366.296, 325.390],
+    ["M9", 366.296, 329.390],
+    ["M9", 366.296, 333.390],
+    ["M9", 361.096, 321.390],
+    ["M9", 361.096, 325.390],
+    ["M9", 361.096, 329.390],
+    ["M9", 361.096, 333.390],
+    ["M9", 355.896, 321.390],
+    ["M9", 355.896, 325.390],
+    ["M9", 355.896, 329.390],
+    ["M9", 355.896, 333.390],
 ]
 
