@@ -38,6 +38,9 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+if {[info exists partition_module]} {
+    source $flow_dir/top_clock_balance.tcl
+}
 report_clock_skew > $build_dir/reports/6_cts_skew.txt
 
 # ---------------------------------------------------------------------------

@@ -4,6 +4,12 @@
 
 set top_module          ilb_port_group
 
+# Lane budget outside the partition that synthesis and layout time against.
+# The layout of run 15 was closed at 360 ps, before the top's lane buffers moved
+# the split to 390 ps, which sign-off reads from the constraints; that layout
+# meets 390 ps with 28.8 ps to spare at SS, so it is kept.
+set ::lane_budget       360
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------

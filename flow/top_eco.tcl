@@ -39,46 +39,30 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
-# Partition clock pins
+# Hold constraints against the FF reference registers
 # ---------------------------------------------------------------------------
 
-# The lane ports reach the partitions' pins with no cell between, so hold
-# there rests on when each partition's clock pin sees the edge, and no repair
-# can pad it. The buffers that drive the listed partitions' clock pins take
-# another threshold voltage, a cell of the same outline and pins, before the
-# repair, which then mends the paths that the moved edges touch.
-proc vt_variant {cell vt} {
-    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $cell -> base]} {
-        error "eco: $cell has no threshold voltage variants"
-    }
-    return $base$vt
-}
+# Every -min delay of the functional constraints is set again against the
+# register that sign-off's FF session takes as reference (written by
+# top_eco_reference.tcl), so that this session reads hold at FF as sign-off
+# does. The pipe inputs are also launched as the flat cluster's mean clock
+# arrival sees them, flat_reference_lead earlier.
+source $build_dir/7_eco_reference.tcl
+set core_reference [list -clock clk_core -reference_pin [get_pins $hold_reference(clk_core)]]
+set cfg_reference  [list -clock clk_cfg -reference_pin [get_pins $hold_reference(clk_cfg)]]
 
-proc clock_driver {pin} {
-    set net [get_nets -of_objects $pin]
-    get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]
-}
-
-foreach {name vts} $partition_clock_vt {
-    set buffer [clock_driver [get_pins $name/clk_core]]
-    foreach vt $vts {
-        set cell [get_property $buffer ref_name]
-        set next [vt_variant $cell $vt]
-        if {$next ne $cell} {
-            replace_cell $buffer $next
-        }
-        puts "eco: [get_full_name $buffer] above $name's clock pin $cell, now $next"
-        set buffer [clock_driver [get_pins [get_full_name $buffer]/A]]
-    }
-}
+set_input_delay  {*}$core_reference -min 0 [get_ports {lane_valid* lane_descriptor* lane_key*}]
+set_output_delay {*}$core_reference -min 0 [get_ports lane_ready*]
+set_input_delay  {*}$core_reference -min [expr {-$flat_reference_lead}] [get_ports {pipe_ready* pipe_occupancy*}]
+set_output_delay {*}$core_reference -min 0 [get_ports {pipe_valid* pipe_bus*}]
+set_input_delay  {*}$core_reference -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$cfg_reference  -min 0 [get_ports {cfg_req cfg_write cfg_address* cfg_write_data* scan_in[7]}]
+set_output_delay {*}$cfg_reference  -min 0 [get_ports {cfg_ack cfg_read_data* scan_out[7]}]
 
 # ---------------------------------------------------------------------------
 # Repair rounds
 # ---------------------------------------------------------------------------
-
-# pipe inputs launched as the flat cluster's mean clock arrival sees them
-set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$flat_reference_lead}] \
-    [get_ports {pipe_ready* pipe_occupancy*}]
 
 if {![info exists ::env(LAYOUT_ECO_HOOK)] || $::env(LAYOUT_ECO_HOOK) eq ""} {
     error "eco: the routed repair needs LAYOUT_ECO_HOOK"
@@ -87,44 +71,9 @@ source $::env(LAYOUT_ECO_HOOK)
 routed_repair $eco_rounds $eco_setup_margin $eco_hold_margin $rcx_rules $build_dir/reports/7_eco_drc.rpt
 
 # ---------------------------------------------------------------------------
-# Extracted timing
+# Checkpoint
 # ---------------------------------------------------------------------------
 
-# The reference register of the port budgets moves as the repair loads the
-# tree, and the pipe inputs' padding can overshoot, so one more round repairs
-# setup alone on the committed constraints, chosen again on the new wires.
-read_extracted $build_dir/7_eco_start.spef
-read_constraints
-set_propagated_clock [all_clocks]
-routed_repair 1 $eco_setup_margin $eco_hold_margin $rcx_rules $build_dir/reports/7_eco_drc.rpt 1
-
-# Shorts and opens that routing left are kept in the extraction, so that the
-# reports come out; the router's report and sign-off count them.
-read_extracted $build_dir/7_route.spef
-read_constraints
-set_propagated_clock [all_clocks]
-
-proc worst_slack {pins kind} {
-    set worst 1e6
-    foreach pin $pins {
-        set slack [get_property $pin $kind]
-        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
-    }
-    return $worst
-}
-
-foreach inst [get_cells -filter "ref_name == $partition_module"] {
-    set name   [get_full_name $inst]
-    set inputs [get_pins -of_objects $inst -filter "direction == input"]
-    puts [format "eco: %s clock pin %.1f ps, inputs hold %.1f ps, setup %.1f ps" $name \
-        [get_property [get_pins $name/clk_core] arrival_max_rise] \
-        [worst_slack $inputs slack_min] [worst_slack $inputs slack_max]]
-}
-
-# cells that the repair put in or changed join the supply nets
+# The last setup rounds follow at SS alone (top_eco_setup.tcl).
 global_connect
-
-write_db  $build_dir/7_route.odb
-write_def $build_dir/7_route.def
-set stage 7_route
-source $flow_dir/reports.tcl
+write_db $build_dir/7_2_eco.odb

@@ -5,14 +5,16 @@
 include = "signoff/ilb_port_group.limits.toml"
 design = "designs/ilb_port_group.json"
 
-# -D layout=7_route judges an earlier stage of the flow
+# -D layout=7_route judges an earlier stage of the flow, and -D build=DIR a
+# trial's build folder
 [vars]
 layout = "8_final"
+build  = "build/ilb_port_group"
 
 [files]
-synth = "build/ilb_port_group/1_synth.v"
-def   = "build/ilb_port_group/$layout.def"
-gds   = "build/ilb_port_group/$layout.gds"
+synth = "$build/1_synth.v"
+def   = "$build/$layout.def"
+gds   = "$build/$layout.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -30,11 +32,12 @@ sdc  = ["constraints/ilb_port_group.shift.sdc"]
 # Port budgets, from the cluster floorplan
 # ---------------------------------------------------------------------------
 
-# lanes: the cluster's 330 ps outside plus 30 ps of top wire
+# lanes: the cluster's 330 ps outside, the top's lane buffer and wire, and the
+# partition's early clock (constraints/ilb_port_group.func.sdc)
 [[timing.port]]
 name      = "lane_*"
-input_ns  = [0.0, 0.36]
-output_ns = [0.0, 0.36]
+input_ns  = [0.0, 0.39]
+output_ns = [0.0, 0.39]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 
