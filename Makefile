@@ -32,6 +32,7 @@ ifneq ($(wildcard tools/ilb_cluster.mk),)
 include tools/ilb_cluster.mk
 endif
 include tools/equivalence_top.mk
+include tools/handoff.mk
 
 FLOW_COMMON  := flow/kit.tcl flow/load.tcl flow/reports.tcl $(CONFIG) $(FUNC_SDC)
 
@@ -159,16 +160,19 @@ TOP_CHECK_STAGE ?= 8_final
 
 check-top-floorplan: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb
 	python3 scripts/check_top_floorplan.py --def $(TOP_BUILD)/$(TOP_CHECK_STAGE).def \
-	    --config $(TOP_CONFIG) --lef-dir $(PARTITION_VIEWS)
+	    --config $(TOP_CONFIG) --lef-dir $(PARTITION_VIEWS) --lef-dir $(PLATFORM_DIR)/lef
 
-# The check must report partitions out of order, off the edge, turned or too
-# far apart, a pipe pin on the south edge, a pin on M8 and a wire on M8.
+# The check must report partitions out of order, off the strip, turned or too
+# far apart, a pipe pin on the south edge, a pin on M8, a wire on M8, a row in
+# the partitions' halo, a lane buffer away from its pin and a lane port wired
+# straight to its partition pin.
 check-top-floorplan-bad: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb
 	python3 tests/cases/make_bad_top_def.py --def $(TOP_BUILD)/$(TOP_CHECK_STAGE).def \
 	    --out $(TOP_BUILD)/bad_floorplan.def
 	! python3 scripts/check_top_floorplan.py --def $(TOP_BUILD)/bad_floorplan.def --config $(TOP_CONFIG) \
-	    --lef-dir $(PARTITION_VIEWS) > $(TOP_BUILD)/bad_floorplan.txt
-	for rule in orientation order 'south edge' channels 'pipe pins' 'lane pins' 'pin layers' 'routing layers'; do \
+	    --lef-dir $(PARTITION_VIEWS) --lef-dir $(PLATFORM_DIR)/lef > $(TOP_BUILD)/bad_floorplan.txt
+	for rule in orientation order 'south edge' strip channels 'pipe pins' 'lane pins' 'pin layers' \
+	    'lane buffers' 'routing layers'; do \
 	    grep -q "^FAIL $$rule:" $(TOP_BUILD)/bad_floorplan.txt || { echo "not reported: $$rule"; exit 1; }; \
 	done
 
@@ -183,7 +187,7 @@ slvt-share: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb build/ilb_port_group/8_final.odb
 # Flat timing across the levels, one session a mode and corner
 # ---------------------------------------------------------------------------
 
-FLAT_DIR  := build/flat
+FLAT_DIR  ?= build/flat
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 
 .PHONY: flat-timing flat-timing-bad
@@ -193,18 +197,18 @@ flat_mode   = $(word 1,$(subst -, ,$(1)))
 flat_corner = $(word 2,$(subst -, ,$(1)))
 flat_env    = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(call flat_mode,$(1)) FLAT_CORNER=$(call flat_corner,$(1)) \
               FLAT_REPORTS=$(FLAT_DIR)/$(1) FLAT_TOP_CONFIG=$(TOP_CONFIG) FLAT_CLOCK_REPORT=1 \
-              FLAT_TOP_NETLIST=$(TOP_BUILD)/8_final.v FLAT_PARTITION_NETLIST=build/ilb_port_group/8_final.v \
+              FLAT_TOP_NETLIST=$(TOP_BUILD)/8_final.v FLAT_PARTITION_NETLIST=$(PARTITION_BUILD)/8_final.v \
               FLAT_TOP_SPEF=$(TOP_BUILD)/8_final_$(call flat_corner,$(1)).spef \
-              FLAT_PARTITION_SPEF=build/ilb_port_group/8_final_$(call flat_corner,$(1)).spef \
+              FLAT_PARTITION_SPEF=$(PARTITION_BUILD)/8_final_$(call flat_corner,$(1)).spef \
               FLAT_SDC=constraints/ilb_cluster.$(call flat_mode,$(1)).sdc
 
-$(FLAT_DIR)/%.log: $(TOP_BUILD)/8_final.odb build/ilb_port_group/8_final.odb scripts/flat_timing.tcl scripts/clock_report.tcl
+$(FLAT_DIR)/%.log: $(TOP_BUILD)/8_final.odb $(PARTITION_BUILD)/8_final.odb scripts/flat_timing.tcl scripts/clock_report.tcl
 	mkdir -p $(FLAT_DIR)
 	$(call flat_env,$*) $(TOP_PIN) sta -no_init -exit scripts/flat_timing.tcl > $@.tmp 2>&1; \
 	    status=$$?; mv $@.tmp $@; grep "^FLAT\|^FAIL" $@; test $$status -eq 0 || { mv $@ $@.failed; exit 1; }
 
 # the partition's SPEF left out: the run must fail on the missing input
-flat-timing-bad: $(TOP_BUILD)/8_final.odb build/ilb_port_group/8_final.odb
+flat-timing-bad: $(TOP_BUILD)/8_final.odb $(PARTITION_BUILD)/8_final.odb
 	mkdir -p $(FLAT_DIR)
 	! $(call flat_env,func-slow) FLAT_PARTITION_SPEF=$(FLAT_DIR)/missing.spef FLAT_REPORTS=$(FLAT_DIR)/bad \
 	    $(TOP_PIN) sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/bad.log 2>&1
@@ -238,35 +242,37 @@ ir-maps-bad:
 	@echo "IR MAP BAD INPUT FAILED AS EXPECTED"
 
 # ---------------------------------------------------------------------------
-# Port buffers of the lane ports, inside the partitions
+# Port buffers of the top
 # ---------------------------------------------------------------------------
 
-# The lane ports land on partition pins one micron inside the die, with no
-# rows between, and sign-off counts them as unbuffered. This check stands in:
-# each such port reaches one partition pin alone, and inside the partition
-# that pin meets exactly one buffer.
-PORT_BUFFERS          := build/port_buffers
-PORT_BUFFERS_BAD_PORT := lane_key[0]
+# Every port of the top meets exactly one buffer or inverter of the top. A
+# lane port's is its lane buffer in the strip below the partitions, and the
+# buffer's other pin reaches the lane's partition pin alone.
+PORT_BUFFERS           ?= build/port_buffers
+PORT_BUFFERS_TOP       ?= $(TOP_BUILD)/8_final.v
+PORT_BUFFERS_PARTITION ?= $(PARTITION_BUILD)/8_final.v
+PORT_BUFFERS_BAD_PORT  := lane_key[0]
 
 .PHONY: port-buffers port-buffers-bad
 
 port-buffers:
 	mkdir -p $(PORT_BUFFERS)
-	python3 scripts/check_port_buffers.py --top build/ilb_cluster/8_final.v \
-	    --partition build/ilb_port_group/8_final.v | tee $(PORT_BUFFERS)/port_buffers.txt
+	python3 scripts/check_port_buffers.py --top $(PORT_BUFFERS_TOP) --partition $(PORT_BUFFERS_PARTITION) \
+	    --config $(TOP_CONFIG) | tee $(PORT_BUFFERS)/port_buffers.txt
 
-# a partition whose $(PORT_BUFFERS_BAD_PORT) buffer is bypassed must fail in
-# all eight instances, and nothing else may
+# a top whose $(PORT_BUFFERS_BAD_PORT) is wired past its lane buffer to the
+# partition pin must fail on that port, and on nothing else
 port-buffers-bad:
 	mkdir -p $(PORT_BUFFERS)
-	python3 tests/cases/make_unbuffered_partition.py --netlist build/ilb_port_group/8_final.v \
-	    --port '$(PORT_BUFFERS_BAD_PORT)' --out $(PORT_BUFFERS)/unbuffered_partition.v
-	! python3 scripts/check_port_buffers.py --top build/ilb_cluster/8_final.v \
-	    --partition $(PORT_BUFFERS)/unbuffered_partition.v > $(PORT_BUFFERS)/bad.txt
+	python3 tests/cases/make_bypassed_lane_buffer.py --netlist $(PORT_BUFFERS_TOP) \
+	    --port '$(PORT_BUFFERS_BAD_PORT)' --out $(PORT_BUFFERS)/bypassed_lane_buffer.v
+	! python3 scripts/check_port_buffers.py --top $(PORT_BUFFERS)/bypassed_lane_buffer.v \
+	    --partition $(PORT_BUFFERS_PARTITION) --config $(TOP_CONFIG) > $(PORT_BUFFERS)/bad.txt
 	cat $(PORT_BUFFERS)/bad.txt
-	grep -q '^PORT BUFFERS FAIL: 8 top port bits reach a partition input without its own buffer$$' $(PORT_BUFFERS)/bad.txt
-	grep -qF -- '/$(PORT_BUFFERS_BAD_PORT): ' $(PORT_BUFFERS)/bad.txt
+	grep -q '^PORT BUFFERS FAIL: 1 of [0-9]* top port bits meet no buffer or inverter of their own$$' $(PORT_BUFFERS)/bad.txt
+	grep -qF -- '  $(PORT_BUFFERS_BAD_PORT): ' $(PORT_BUFFERS)/bad.txt
 	test $$(grep -c '^PORT BUFFERS FAIL:' $(PORT_BUFFERS)/bad.txt) = 1
+	test $$(grep -c '^  ' $(PORT_BUFFERS)/bad.txt) = 1
 	@echo "PORT BUFFERS BAD INPUT FAILED AS EXPECTED"
 
 # ---------------------------------------------------------------------------
@@ -283,28 +289,58 @@ routed-checks: $(BUILD)/7_route.odb
 	signoff run signoff/$(LEVEL).toml --only $(ROUTED_CHECKS) -D layout=7_route -j 4 \
 	    --out build/signoff/$(LEVEL).route
 
+# Sign-off runs record their figures in runs/signoff.csv; SIGNOFF_ARGS adds
+# --release for a release.
+SIGNOFF_ARGS ?= --record
+SIGNOFF_JOBS ?= 6
+export SIGNOFF_ARGS SIGNOFF_JOBS
+
 # one level rebuilt to GDS, its equivalence check, then its whole sign-off
 signoff-level: final equivalence
-	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL)
+	$(TOP_PIN) signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)
 
-# Every level from the sources to GDS and its whole sign-off, the partition
-# first, then the project's own checks of what sign-off does not measure.
-# Each step runs even if an earlier one failed; the target fails if any did.
-SIGNOFF_STEPS := partition top ir-maps port-buffers scan-partition scan-cluster reset flat floorplans slvt power
+# Every level from the sources to GDS and its whole sign-off, then the
+# project's own checks of what sign-off does not measure. The partition's
+# layout comes first; then its sign-off runs beside the top's layout, and the
+# top's sign-off beside the own checks that read only the layouts, each side
+# on its own cores. The IR maps, which read both sign-off runs, come last.
+# Every step runs even if an earlier one failed, its log is
+# build/signoff_steps/STEP.log, and the target fails if any step did.
+SIGNOFF_STEP_LOGS := build/signoff_steps
+SIGNOFF_CORES_A   ?= 0-7
+SIGNOFF_CORES_B   ?= 8-14
+SIGNOFF_OWN_STEPS := port-buffers slack scan-partition scan-cluster reset flat floorplans slvt power handoff
+SIGNOFF_STEPS     := partition-layout partition top-layout top $(SIGNOFF_OWN_STEPS) ir-maps
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "== signoff step $$step"; \
-	    $(MAKE) --no-print-directory signoff-step-$$step || failed="$$failed $$step"; \
-	done; \
-	echo "signoff: failed steps:$${failed:- none}"; test -z "$$failed"
+	@mkdir -p $(SIGNOFF_STEP_LOGS); rm -f $(SIGNOFF_STEP_LOGS)/*.failed; \
+	run() { \
+	    cores=$$1; step=$$2; start=$$(date +%s); \
+	    echo "== signoff step $$step on cores $$cores from $$(date -u +%H:%M:%S)"; \
+	    if TOP_CPUS=$$cores taskset -c $$cores $(MAKE) --no-print-directory signoff-step-$$step \
+	        > $(SIGNOFF_STEP_LOGS)/$$step.log 2>&1; then result=pass; \
+	    else result=FAIL; touch $(SIGNOFF_STEP_LOGS)/$$step.failed; fi; \
+	    echo "== signoff step $$step: $$result in $$(( $$(date +%s) - start )) s"; \
+	}; \
+	run $(SIGNOFF_CORES_A) partition-layout; \
+	run $(SIGNOFF_CORES_B) partition & run $(SIGNOFF_CORES_A) top-layout & wait; \
+	run $(SIGNOFF_CORES_A) top & \
+	( for step in $(SIGNOFF_OWN_STEPS); do run $(SIGNOFF_CORES_B) $$step; done ) & wait; \
+	run $(SIGNOFF_CORES_B) ir-maps; \
+	grep -h "^SIGNOFF " $(SIGNOFF_STEP_LOGS)/partition.log $(SIGNOFF_STEP_LOGS)/top.log; \
+	failed=$$(cd $(SIGNOFF_STEP_LOGS) && ls *.failed 2>/dev/null | sed 's/[.]failed$$//' | tr '\n' ' '); \
+	echo "signoff: failed steps: $${failed:-none}"; test -z "$$failed"
 
 .PHONY: signoff signoff-level $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+signoff-step-partition-layout:
+	$(MAKE) --no-print-directory LEVEL=ilb_port_group final equivalence
 signoff-step-partition:
-	$(MAKE) --no-print-directory LEVEL=ilb_port_group signoff-level
+	signoff run signoff/ilb_port_group.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/ilb_port_group
+signoff-step-top-layout:
+	$(MAKE) --no-print-directory -o $(PARTITION_BUILD)/8_final.odb -o $(PARTITION_BUILD)/8_final.gds \
+	    top-gds top-picture top-equivalence
 signoff-step-top:
-	$(MAKE) --no-print-directory top-signoff
+	signoff run signoff/$(TOP_LEVEL).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP_LEVEL)
 signoff-step-scan-partition:
 	$(MAKE) --no-print-directory LEVEL=ilb_port_group scan-shift scan-shift-bad
 signoff-step-scan-cluster:
@@ -319,7 +355,11 @@ signoff-step-floorplans:
 signoff-step-slvt:
 	$(MAKE) --no-print-directory slvt-share
 signoff-step-power:
-	$(MAKE) --no-print-directory power power-bad power-bad-activity power-enables
+	$(MAKE) --no-print-directory power power-bad power-bad-activity power-bad-switching power-enables
+signoff-step-slack:
+	$(MAKE) --no-print-directory top-slack
+signoff-step-handoff:
+	$(MAKE) --no-print-directory handoff handoff-check handoff-check-bad
 signoff-step-ir-maps:
 	$(MAKE) --no-print-directory ir-maps ir-maps-bad
 signoff-step-port-buffers:
