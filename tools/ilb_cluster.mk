@@ -6,13 +6,14 @@
 # whatever LEVEL says, so the environment of each command is set in full.
 
 TOP_LEVEL       := ilb_cluster
-TOP_BUILD       := build/$(TOP_LEVEL)
+TOP_BUILD       ?= build/$(TOP_LEVEL)
 TOP_CONFIG      := flow/$(TOP_LEVEL).cfg.tcl
 TOP_FUNC_SDC    := constraints/$(TOP_LEVEL).func.sdc
 TOP_SHIFT_SDC   := constraints/$(TOP_LEVEL).shift.sdc
 
 # partition database that the top's views are written from
-PARTITION_DB    ?= build/ilb_port_group/8_final.odb
+PARTITION_BUILD ?= build/ilb_port_group
+PARTITION_DB    ?= $(PARTITION_BUILD)/8_final.odb
 PARTITION_VIEWS := $(TOP_BUILD)/partition
 PARTITION_LIBS  := $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/ilb_port_group_$(corner).lib)
 
@@ -47,12 +48,13 @@ top_inputs_pdn       = $(TOP_BUILD)/2_floorplan.odb flow/top_pdn.tcl $(TOP_COMMO
 top_inputs_bumps     = $(TOP_BUILD)/3_pdn.odb scripts/ir_bumps.tcl $(TOP_CONFIG)
 top_inputs_scan      = $(TOP_BUILD)/3_pdn.odb flow/scan.tcl $(TOP_COMMON)
 top_inputs_place     = $(TOP_BUILD)/4_scan.odb flow/top_place.tcl flow/top_stitch.tcl flow/reports.tcl $(TOP_COMMON) $(TOP_SHIFT_SDC)
-top_inputs_cts       = $(TOP_BUILD)/5_place.odb flow/cts.tcl flow/reports.tcl tools/tools.mk $(TOP_COMMON)
+top_inputs_cts       = $(TOP_BUILD)/5_place.odb flow/cts.tcl flow/top_clock_balance.tcl flow/reports.tcl tools/tools.mk $(TOP_COMMON)
 top_inputs_groute    = $(TOP_BUILD)/6_cts.odb flow/top_global_route.tcl $(TOP_COMMON)
 top_inputs_route     = $(TOP_BUILD)/7_1_global.odb flow/top_route.tcl $(TOP_COMMON)
-top_inputs_eco       = $(TOP_BUILD)/7_1_routed.odb flow/top_eco.tcl flow/reports.tcl $(LAYOUT_ECO_HOOK) $(TOP_COMMON)
+top_inputs_eco       = $(TOP_BUILD)/7_1_routed.odb flow/top_eco_reference.tcl flow/top_eco.tcl flow/top_eco_setup.tcl \
+                       flow/reports.tcl $(LAYOUT_ECO_HOOK) $(TOP_COMMON)
 top_inputs_final     = $(TOP_BUILD)/7_route.odb flow/top_final.tcl flow/reports.tcl $(TOP_COMMON)
-top_inputs_gds       = $(TOP_BUILD)/8_final.def build/ilb_port_group/8_final.gds scripts/gds_merge.py
+top_inputs_gds       = $(TOP_BUILD)/8_final.def $(PARTITION_BUILD)/8_final.gds scripts/gds_merge.py
 top_inputs_ir        = $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/bumps/VDD.vsrc flow/top_ir.tcl $(TOP_COMMON)
 top_inputs_views     = $(PARTITION_DB) flow/abstract.tcl constraints/ilb_port_group.func.sdc
 
@@ -136,9 +138,12 @@ $(TOP_BUILD)/7_1_routed.odb: $(TOP_STAMPS)/route.sha256
 # laypnr's own repair command from a hook
 export LAYOUT_ECO_HOOK := tools/routed_repair.tcl
 
-# repair on extracted parasitics, as an ECO on the routed database
+# repair on extracted parasitics, as an ECO on the routed database: the FF
+# reference registers, rounds at both corners, then setup at SS alone
 $(TOP_BUILD)/7_route.odb: $(TOP_STAMPS)/eco.sha256
+	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_eco_reference.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_eco_reference.log
 	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_eco.log
+	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_eco_setup.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_eco_setup.log
 
 $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def &: $(TOP_STAMPS)/final.sha256
 	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_final.tcl 2>&1 | tee $(TOP_BUILD)/logs/8_final.log
@@ -148,8 +153,23 @@ $(TOP_BUILD)/8_final.gds: $(TOP_STAMPS)/gds.sha256
 	$(GDS_RUN) scripts/gds_merge.py --def $(TOP_BUILD)/8_final.def --top $(TOP_LEVEL) \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(foreach lef,$(KIT_LEFS) $(PARTITION_VIEWS)/ilb_port_group.lef,--lef $(lef)) \
-	    $(foreach gds,$(KIT_GDS) build/ilb_port_group/8_final.gds,--gds $(gds)) \
+	    $(foreach gds,$(KIT_GDS) $(PARTITION_BUILD)/8_final.gds,--gds $(gds)) \
 	    --empty 'fakeregfile_.*' --out $@ 2>&1 | tee $(TOP_BUILD)/logs/8_gds.log
+
+# ---------------------------------------------------------------------------
+# Final slack as sign-off times it, one mode and corner a session
+# ---------------------------------------------------------------------------
+
+SLACK_RUNS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+
+.PHONY: top-slack
+top-slack: $(foreach run,$(SLACK_RUNS),$(TOP_BUILD)/reports/8_final_slack_$(run).txt)
+	@grep -h "^flow slack" $^
+
+$(TOP_BUILD)/reports/8_final_slack_%.txt: $(TOP_BUILD)/8_final.odb flow/top_slack.tcl
+	$(TOP_ENV) SLACK_MODE=$(word 1,$(subst _, ,$*)) SLACK_CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(TOP_PIN) $(LAYOUT_RUN) flow/top_slack.tcl > $(TOP_BUILD)/logs/8_slack_$*.log 2>&1 \
+	    || { tail -5 $(TOP_BUILD)/logs/8_slack_$*.log; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Static IR drop from the bumps, estimated power
@@ -185,4 +205,4 @@ top-routed-checks: $(TOP_BUILD)/7_route.odb
 
 # the whole sign-off of the top, the partition's first
 top-signoff: top-gds
-	$(TOP_PIN) signoff run signoff/$(TOP_LEVEL).toml -j 8 --out build/signoff/$(TOP_LEVEL)
+	$(TOP_PIN) signoff run signoff/$(TOP_LEVEL).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP_LEVEL)
