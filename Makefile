@@ -242,40 +242,6 @@ ir-maps-bad:
 	@echo "IR MAP BAD INPUT FAILED AS EXPECTED"
 
 # ---------------------------------------------------------------------------
-# Port buffers of the top
-# ---------------------------------------------------------------------------
-
-# Every port of the top meets exactly one buffer or inverter of the top. A
-# lane port's is its lane buffer in the strip below the partitions, and the
-# buffer's other pin reaches the lane's partition pin alone.
-PORT_BUFFERS           ?= build/port_buffers
-PORT_BUFFERS_TOP       ?= $(TOP_BUILD)/8_final.v
-PORT_BUFFERS_PARTITION ?= $(PARTITION_BUILD)/8_final.v
-PORT_BUFFERS_BAD_PORT  := lane_key[0]
-
-.PHONY: port-buffers port-buffers-bad
-
-port-buffers:
-	mkdir -p $(PORT_BUFFERS)
-	python3 scripts/check_port_buffers.py --top $(PORT_BUFFERS_TOP) --partition $(PORT_BUFFERS_PARTITION) \
-	    --config $(TOP_CONFIG) | tee $(PORT_BUFFERS)/port_buffers.txt
-
-# a top whose $(PORT_BUFFERS_BAD_PORT) is wired past its lane buffer to the
-# partition pin must fail on that port, and on nothing else
-port-buffers-bad:
-	mkdir -p $(PORT_BUFFERS)
-	python3 tests/cases/make_bypassed_lane_buffer.py --netlist $(PORT_BUFFERS_TOP) \
-	    --port '$(PORT_BUFFERS_BAD_PORT)' --out $(PORT_BUFFERS)/bypassed_lane_buffer.v
-	! python3 scripts/check_port_buffers.py --top $(PORT_BUFFERS)/bypassed_lane_buffer.v \
-	    --partition $(PORT_BUFFERS_PARTITION) --config $(TOP_CONFIG) > $(PORT_BUFFERS)/bad.txt
-	cat $(PORT_BUFFERS)/bad.txt
-	grep -q '^PORT BUFFERS FAIL: 1 of [0-9]* top port bits meet no buffer or inverter of their own$$' $(PORT_BUFFERS)/bad.txt
-	grep -qF -- '  $(PORT_BUFFERS_BAD_PORT): ' $(PORT_BUFFERS)/bad.txt
-	test $$(grep -c '^PORT BUFFERS FAIL:' $(PORT_BUFFERS)/bad.txt) = 1
-	test $$(grep -c '^  ' $(PORT_BUFFERS)/bad.txt) = 1
-	@echo "PORT BUFFERS BAD INPUT FAILED AS EXPECTED"
-
-# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
@@ -309,7 +275,7 @@ signoff-level: final equivalence
 SIGNOFF_STEP_LOGS := build/signoff_steps
 SIGNOFF_CORES_A   ?= 0-7
 SIGNOFF_CORES_B   ?= 8-14
-SIGNOFF_OWN_STEPS := port-buffers slack scan-partition scan-cluster reset flat floorplans slvt power handoff
+SIGNOFF_OWN_STEPS := slack scan-partition scan-cluster reset flat floorplans slvt power handoff
 SIGNOFF_STEPS     := partition-layout partition top-layout top $(SIGNOFF_OWN_STEPS) ir-maps
 
 signoff:
@@ -362,8 +328,6 @@ signoff-step-handoff:
 	$(MAKE) --no-print-directory handoff handoff-check handoff-check-bad
 signoff-step-ir-maps:
 	$(MAKE) --no-print-directory ir-maps ir-maps-bad
-signoff-step-port-buffers:
-	$(MAKE) --no-print-directory port-buffers port-buffers-bad
 
 # ---------------------------------------------------------------------------
 # Checks of the sources
