@@ -178,3 +178,65 @@ below.
        them in turn; the loop holds small differences and counts only.
      - selector unit bench (reference model of the rule); placed timing of
        the top at the slow corner; sign-off slack of run top-10
+
+3. Lane strip
+=============
+
+The lane strip of the floorplan (specification, section 9) was read against
+the requirements before it was built, with the cases below worked through
+it. Each finding names the run that checks its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 19
+     - About 28 ps of buffer and wire at SS, and the 10 to 25 ps by which a
+       partition's flip-flops saw the clock before the top's mean, did not fit
+       the 30 ps that the partition's lane budget kept for the top.
+     - high
+     - The split is derived again: 390 ps outside the partition and 418 ps
+       inside (specification, section 8). The tree step sets each
+       partition's clock against the top's mean.
+     - partition sign-off slack at 390 ps (+14.8 ps, lane paths +28.8 ps);
+       top lane setup at SS (run top-11)
+   * - 20
+     - Rails fed only in the channels drop about 2.5% across a partition's
+       width, and the die grid's M5 straps would take a sixth of the lane
+       nets' columns, with a phase that steps 0.432 um between partitions.
+     - high
+     - The strip has its own grid: M5 straps out, a column of one M3 track
+       every 2.16 um on tracks that no lane pin uses, with V2 to the rails and
+       a stack to M6 and M7.
+     - sign-off IR maps of the top, the strip included (run top-11)
+   * - 21
+     - Every lane net drops to its buffer and climbs to its partition pin,
+       about 20 pin ends a micron of edge; one layer change under the
+       partitions had left about 1,400 violations (run top-05).
+     - high
+     - The buffers stand under their pins in a fixed pattern, placed and
+       fixed before timing-driven placement, and each port pin takes its
+       partition pin's layer.
+     - strip routed alone: 8,256 nets, 0 violations (trial for run top-11);
+       router report of run top-11: 0 violations
+   * - 22
+     - At the band's 13.4% utilization the strip would need 5.4 um and break
+       the die goal, and the floorplan check and the port buffer stand-in
+       still expected partitions flush with the core edge.
+     - medium
+     - The strip is 16 rows (4.32 um), sized by pin access; the floorplan
+       check and the stand-in test the strip, and the stand-in is retired
+       once sign-off's own check passes.
+     - ``make check-top-floorplan`` and its bad case; sign-off
+       ``electrical`` (run top-11); die 148,495 um2 against 148,500
+   * - 23
+     - The buffer adds about 12 ps to the lane inputs' hold at FF, where flat
+       timing missed by 1.7 ps (run top-10).
+     - medium
+     - None beyond the strip; flat timing is run again.
+     - ``make flat-timing`` (run top-11)

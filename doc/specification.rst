@@ -340,10 +340,31 @@ pipe              540 ps        268 ps        flip-flop beside every pipe pin
 register port     2,000 ps      1,975 ps      ``clk_cfg`` flip-flops at the west pins
 ================  ============  ============  ===========================================
 
-The partition's lane ports keep the top's budget less the top wire, which runs
-straight north from the lane pins at the die's south edge to the partition's
-south edge and takes about 30 ps. The partition's lane ports therefore have
-360 ps outside and 448 ps inside.
+Each lane port meets one buffer of the top in the lane strip (section 9),
+which drives about 5 um of wire up to the partition's pin. The budget split
+between the top and the partition is derived below for the slow corner.
+
+==============================================  ========
+part of a lane input's path                     SS
+==============================================  ========
+outside the cluster, to the top's lane pin      330 ps
+lane buffer and wire to the partition pin       28 ps
+partition clock ahead of the top's mean         up to 30 ps
+outside the partition, rounded up               390 ps
+inside the partition (808 ps less 390 ps)       418 ps
+==============================================  ========
+
+The SLVT buffer and its wire took 22 ps at SS in run top-11, where the lane
+inputs met setup by 13.1 ps at SS. With RVT buffers they took 32 ps, and the
+inputs of the two partitions whose flip-flops saw the clock 17 to 18 ps
+before the top's mean missed by 7 ps (trial for run top-11). The
+``lane_ready`` outputs have BUFx3 buffers, which drive the 4 fF port load. The partition keeps the earlier split's 360 ps in the settings of its
+synthesis and layout, since its layout of run 15 was closed at that budget,
+and sign-off times the committed 390 ps. At 390 ps that layout meets setup by
+14.8 ps at SS, its lane paths by 28.8 ps, so it was not laid out again. A
+partition laid out again at 390 ps gave a clock tree 36 ps deeper (236
+against 200 ps at SS), and the top built on it missed setup by 110 ps after
+routing (trial for run top-11).
 
 Every other partition port is flip-flop to flip-flop across the top. The
 longest such path runs from the east partition to the middle of the die, about
@@ -353,21 +374,50 @@ and its flip-flop. A first split of 650 and 158 ps left the partition's input
 registers no window between setup and hold once the clock tree's variation was
 counted (runs/02_port_register_hold.rst).
 
-The lane ports reach the partitions' pins with no cell between, so their hold
-at a partition rests on when its clock pin sees the edge, not on delay cells.
-The routed top's ECO sets the threshold voltage of the buffers above the
-listed partitions' clock pins, cells of the same outline, before its repair
-rounds. ``u_group0``, ``u_group3``, ``u_group4`` and ``u_group7`` take SLVT
-buffers, and the buffer shared by ``u_group3`` and ``u_group4`` one level up
-as well, because their lane hold was shortest (3.4 ps at FF in run top-09).
-``u_group1`` takes an RVT buffer, because its flip-flops saw the clock 31.9 ps
-before the top's mean, against the 30 ps that the clock report allows.
+The tree builder takes each partition's insertion delay from its timing view,
+yet the partitions' flip-flops saw the clock up to 80 ps before the top's mean
+arrival on one partition layout and within 20 ps on another (trials for run
+top-11). After the tree is built, the flow therefore measures each
+partition's lead, the top's mean arrival at SS less the clock pin's arrival
+and the view's insertion delay at the pin's slew, and puts BUFx4 buffers at
+the clock pin, one at a time, while the lead exceeds 25 ps. Each buffer adds
+about 43 ps. In a trial for run top-11 two partitions took one buffer each.
+In run top-11 none needed one, and the leads lay between -4.7 and 20.8 ps at
+SS.
 
-Port budgets count from the mean clock arrival of the registers that a timing
-run sees. By level these are the top's own flip-flops, while flat timing of
-the whole cluster also counts the partitions', whose mean lay 10 ps (FF) to
-21 ps (SS) earlier in run top-09. The ECO therefore repairs the pipe inputs'
-hold for a launch 18 ps earlier than the committed constraints give, and then
+Port budgets count from the register whose clock arrival is nearest the mean,
+which the constraints choose in each timing session. Sign-off times one
+corner a session, so it chooses that register at each corner alone, after
+the parasitics are read. The flow's repair on the routed top loads SS and FF
+together, where one register would serve both. A session of its own
+therefore first chooses the FF register, and the repair sets every hold
+constraint against it. The last setup rounds then time SS alone on the
+committed constraints. The table below compares the flow's final slack, timed
+one mode and corner a session (``make top-slack``), with sign-off's, both for
+run top-11.
+
+========  ======  ===============  ===============
+mode      corner  setup (ps)       hold (ps)
+========  ======  ===============  ===============
+func      SS      6.4 / 8.4        21.8 / 21.9
+func      TT      87.8 / 87.7      15.8 / 15.0
+func      FF      134.0 / 133.3    9.4 / 8.1
+shift     SS      277.0 / 282.1    21.8 / 21.9
+shift     TT      424.8 / 426.6    15.8 / 15.0
+shift     FF      506.9 / 506.4    9.4 / 8.1
+========  ======  ===============  ===============
+
+Each pair gives the flow's figure, then sign-off's. Where slack is tight
+(setup at SS, hold at TT and FF), the flow reads within 2.0 ps of sign-off.
+The repair's margins follow from that: 3 ps of setup covers the difference
+and the fill that the final stage adds after the repair, and 5 ps of hold at
+FF covers it and TT, where the flow does not repair.
+
+By level the port budgets count from the top's own flip-flops, while flat
+timing of the whole cluster also counts the partitions'. With the pipe inputs
+padded for a launch 6 ps earlier than the committed constraints give, flat
+timing read their hold at FF 9.5 ps below sign-off by level (run top-11a), so
+the repair pads them for a launch 18 ps earlier, with 2.5 ps in hand, and then
 repairs setup alone on the committed constraints.
 
 Three one-cycle loops set the clock: the lane's decision and forwarding loop,
@@ -398,10 +448,23 @@ partition's grant register), against the limit of 6.
 9. Floorplan
 ============
 
-The die is a rectangle. The eight partitions stand in a row along the south
-edge, ``u_group0`` at the west, each flush with the south core edge, with
-plain channels under 12 um between them. The lane pins stand on the south edge
-under their partitions in port-group order. The top's logic fills the band
+The die is a rectangle. The eight partitions stand in a row near the south
+edge, ``u_group0`` at the west, with plain channels under 12 um between them.
+The lane pins stand on the south edge under their partitions' lane pins, in
+port-group order and on the same layer (M3 or M5). Between the south core
+edge and the partition row lies the lane strip, 16 rows (4.32 um) of the
+top's standard cells. Its 14 lower rows hold one buffer for every lane port
+(4,096 descriptor and key inputs, 16 ``lane_valid`` inputs and 16
+``lane_ready`` outputs) under its pin, and its top two rows are the
+partitions' halo. A partition's buffers take the 14 rows in turn in the order
+of their pins, so that buffers of one row stand 14 pins apart, and each is
+centred on its pin's column or moved east past a tap cell. The buffers are
+placed and fixed by the floorplan script, before timing-driven placement,
+which would take them out, and no repair touches them or their nets. The
+strip was sized by pin access: about 20 pin ends lie in a micron of a
+partition's edge, and 14 rows leave each row about 1.5 of them. Routed alone
+before the die changed, the strip's 8,256 lane nets took 22,741 um of wire
+and left no violation (trial for run top-11). The top's logic fills the band
 north of the row: the scheduler and the selector at the middle, the gather
 along the band, and the pin flip-flops along the north edge beside the pipe
 pins, pipe 0 in the west quarter. The band carries the gather's east-west
@@ -443,13 +506,16 @@ change                 reason
 lockup latches in the  sign-off of run top-08 found 28 partition scan inputs
 top RTL (section 6)    that differed from the RTL and from the synthesized
                        netlist, because layout added the latches
+lane strip (layout     sign-off's port buffer check wants a buffer at every
+only, die 4.32 um      port of the level, and the lane ports met the
+taller)                partitions' pins with no row of the top between
 =====================  ==========================================================
 
 ===========  ======================  ============  ==============================
 level        width x height          area          run
 ===========  ======================  ============  ==============================
 partition    50.058 x 197.100 um     9,866 um2     17 (61.6% placed, 62.9% routed)
-top (die)    418.554 x 350.460 um    146,687 um2   top-08 (band 151.2 um)
+top (die)    418.554 x 354.780 um    148,495 um2   top-11 (band 151.2 um, strip 4.32 um)
 ===========  ======================  ============  ==============================
 
 10. Power grid and IR drop
@@ -457,7 +523,19 @@ top (die)    418.554 x 350.460 um    146,687 um2   top-08 (band 151.2 um)
 
 A partition's grid runs from the M1 rails to M6 straps, which are its supply
 pins. The top adds M7 straps over the whole die, joined to the partitions' M6
-straps by a macro grid, and an M8 and M9 mesh. Bumps stand on a 50 um array
+straps by a macro grid, and an M8 and M9 mesh.
+
+The lane strip has a grid of its own. The die grid's M5 straps would take a
+sixth of the M3 and M5 columns that the lane nets use under the partitions,
+and their phase steps 0.432 um from one partition to the next, so their parts
+in the strip under the partitions are taken out with the vias that they
+carry. The strip's M1 and M2 rails are fed instead by a column every 2.16 um
+under each partition, VDD and VSS in turn, each placed by a query of the
+lane pins on an M3 track and beside it an M5 track that no lane pin uses. A
+column is one M3 track over the strip's height, with V2 to every rail of its
+net and a via stack to the strip's M6 straps of its net, which meet the M7
+straps. Rails fed only in the channels would drop about 2.5% across a
+partition's width at full load. Bumps stand on a 50 um array
 with VDD and VSS alternating. Each bump is modelled as its landing pad, with
 source points on every M9 strap under the pad.
 
