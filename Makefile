@@ -184,6 +184,23 @@ slvt-share: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb build/ilb_port_group/8_final.odb
 	    --partition-def build/ilb_port_group/8_final.def
 
 # ---------------------------------------------------------------------------
+# Standard cells by unit, synthesized and final, of both levels
+# ---------------------------------------------------------------------------
+
+CELLS_BY_UNIT_NETLISTS = $(PARTITION_BUILD)/1_synth.v $(PARTITION_BUILD)/8_final.v \
+                         $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/8_final.v
+
+.PHONY: cells-by-unit cells-by-unit-bad
+cells-by-unit:
+	python3 scripts/cells_by_unit.py $(CELLS_BY_UNIT_NETLISTS) | tee $(TOP_BUILD)/cells_by_unit.txt
+
+# The count must reject a net with two drivers, and the self-test holds the
+# unit rules to a small netlist and rejects seven bad inputs.
+cells-by-unit-bad:
+	python3 scripts/cells_by_unit.py --self-test
+	! python3 scripts/cells_by_unit.py tests/cases/bad_unit_netlist.v
+
+# ---------------------------------------------------------------------------
 # Flat timing across the levels, one session a mode and corner
 # ---------------------------------------------------------------------------
 

@@ -31,6 +31,61 @@ The sizing parameter ``LANES`` is the number of lanes in a partition. It is 2,
 the planned and highest value, which gives 16 descriptors a cycle and 96
 memories.
 
+The requirements planned about 290,000 cells for the cluster, from estimates
+of 32,000 cells a partition and 35,000 in the top. Synthesis at ``LANES`` = 2,
+the highest value, gives 16,907 standard cells a partition (run 15) and 49,800
+in the top (run top-11). The planned size is therefore about 17,000 cells a
+partition and 50,000 in the top as synthesized, about 186,000 for the cluster
+(185,056 from runs 15 and top-11). As placed it is 21,249 cells a partition
+(run 15) and 76,867 in the top (run top-11, 4,128 lane buffers included),
+246,859 for the cluster. The partition comes to about half its estimate. Its
+flowlet tables and descriptor entries are held in its 12 register files, which
+are macros and not cells, so a lane is about 6,600 cells. The top exceeds its
+estimate by 14,800 cells, and the gather alone, an AND-OR of 16 lane bits for
+each of the 2,048 pipe-bus bits, comes to 28,246.
+
+The cells of each unit are listed below against the estimates, as synthesized
+and as placed (the final netlist, with scan, clock tree, repair and hold
+buffers). Figures for the partition are from run 15 and for the top from run
+top-11. Registers, clock gates and register files take the unit of their
+hierarchical name, and every other cell takes the unit of the nearest register
+that it feeds. Cells that feed only ports or partition pins, and the clock
+tree, are counted apart. Register files and partitions are not counted.
+
+=============================  =============  ===========  =======  ====================================================
+unit                                estimate  synthesized   placed  reason
+=============================  =============  ===========  =======  ====================================================
+``lanes[*].u_lane.u_lookup``                        5,667    7,243  599 flip-flops a lane (key and descriptor input
+                                                                    registers, in-flight set words), CRC-32 and compare
+``lanes[*].u_lane.u_buffer``                        7,346    8,495  1,057 flip-flops a lane (next-entry and
+                                                                    recycled-entry arrays, queue pointers, egress
+                                                                    register); the entries are in two register files
+``lanes[*].u_lane``, other                            267    1,085  lane clock gate, transfer stage and memory
+                                                                    wrappers; tie cells at the register files' mask pins
+``u_registers``                                     1,969    2,098  six 64-bit lane counters, snapshot and read data
+``u_bist``                                          1,099    1,150  March sequencer and status of the 12 register files
+``u_tick``                                            171      189  tick prescaler and counter
+partition top level                                    86      178  reset stages, register bus, pop input registers
+partition clock tree                                    0      206  clock tree buffers
+partition ports only                                  302      604  inverters after QN outputs, output port buffers
+partition, no load                                      0        1  scan-out tie cell
+**partition, run 15**                 32,000       16,907   21,249  tables and entries in 12 register files, not cells
+``u_gather``                                       28,246   46,506  AND-OR of 16 lane bits for each of 2,048 bits, with
+                                                                    a middle and a pin flip-flop for each bit
+``u_scheduler``                                     9,566   10,157  64 queue counts (16 lanes by 4 pipes), pop choice
+``u_selector``                                      5,638    6,946  load, fill and charge of the offers
+``u_regs``                                          3,258    4,197  register file, stages to and from each partition
+``u_cfg_port``                                        589      663  register port handshake, held address and data
+``u_reset``                                            39       53  synchronizers and reset pipeline
+top level                                              28       71  28 lockup latches
+top clock tree                                          0      858  clock tree buffers
+top ports and partitions only                       2,436    7,416  inverters after QN outputs; the 4,128 lane buffers
+**top, run top-11**                   35,000       49,800   76,867  the gather alone is 81% of the estimate
+**cluster**                    about 290,000      185,056  246,859  eight partitions of run 15 and the top of top-11
+=============================  =============  ===========  =======  ====================================================
+
+The table comes from ``make cells-by-unit`` on the netlists of both runs.
+
 2. Lane
 =======
 

@@ -42,3 +42,8 @@ top-10b,RTL of a1eb5e9,final,0.0,0,+4.4,0,0,,,,ilb_cluster top-10a with a last s
 top-10c,RTL of a1eb5e9,final,0.0,0,+4.4,0,0,,,,ilb_cluster top-10b with 3 ps setup margin and a 14 ps lead: flat setup met; flat hold -0.7 ps at pipe_occupancy[43] at FF; not kept
 top-10,RTL of a1eb5e9,final,0.0,0,+7.9,0,0,,,74540,ilb_cluster top-10c with an 18 ps lead: pipe inputs meet flat hold; flat hold -1.7 ps at 12 lane pins at FF; clock levels met; flow slack of the final stage
 19,RTL of a1eb5e9,final,+14.8,0,+7.5,0,0,,,21249,sign-off of run 15's layout again with the testbench of commit 0badae8 (BIST with lone lanes and the register port's write read data): SIGNOFF PASS ilb_port_group (27 passed; record written)
+top-11s,RTL of a1eb5e9,detailed route,,,,0,0,,,,ilb_cluster lane strip routed alone on the new floorplan: 8256 lane nets and 22741 um of wire; trial before the die changed
+top-11p,RTL of a1eb5e9,final,-113.4,-26419,+7.0,0,0,,,,ilb_cluster lane strip on a partition laid out again at 390 ps with a clock tree of 236 ps against 200: 110 ps short after routing; not kept
+top-11r,RTL of a1eb5e9,final,-7.4,-15,+5.9,0,0,,,,ilb_cluster lane strip on run 15's partition with RVT lane input buffers: lane inputs of u_group2 and u_group7 7 ps short at SS; not kept
+top-11a,RTL of a1eb5e9,final,+4.1,0,+6.9,0,0,,,,ilb_cluster SLVT lane input buffers and a flat reference lead of 6 ps: sign-off slack +6.2/+7.0 ps; flat hold -2.5 ps at FF at pipe_occupancy[25]; not kept
+top-11,RTL of a1eb5e9,final,+6.4,0,+9.4,0,0,,,76867,ilb_cluster flat reference lead 18 ps: sign-off slack +8.4/+8.1 ps; flat timing met at SS and FF in both modes; port_buffers met; flow slack one corner a session
