@@ -67,10 +67,10 @@ source += f" (sha256 {sha256(args.database)})"
 helper_source = re.compile(r"^\s*source\s+\S*/opt/signoff/\S+\s*$")
 any_source = re.compile(r"^\s*source\b")
 reference = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
-# set_input_delay {*}$VAR [flags] VALUE OBJECTS
+# set_input_delay {*}$VAR [flags] VALUE OBJECTS, VALUE a number or a variable
 delay = re.compile(r"^(\s*)(set_input_delay|set_output_delay)(\s+)\{\*\}\$(\w+)"
                    r"((?:\s+-(?:max|min|rise|fall|add_delay))*)"
-                   r"\s+(-?\d+(?:\.\d+)?)(\s+\S.*)$")
+                   r"\s+(-?\d+(?:\.\d+)?|\$(?:::)?\w+)(\s+\S.*)$")
 title = re.compile(r"^# (\S+\.sdc): (.+)$")
 
 with open(args.sdc) as handle:
