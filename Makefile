@@ -172,7 +172,7 @@ check-top-floorplan-bad: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb
 	! python3 scripts/check_top_floorplan.py --def $(TOP_BUILD)/bad_floorplan.def --config $(TOP_CONFIG) \
 	    --lef-dir $(PARTITION_VIEWS) --lef-dir $(PLATFORM_DIR)/lef > $(TOP_BUILD)/bad_floorplan.txt
 	for rule in orientation order 'south edge' strip channels 'pipe pins' 'lane pins' 'pin layers' \
-	    'lane buffers' 'routing layers'; do \
+	    'lane buffers' 'partition rows' 'routing layers'; do \
 	    grep -q "^FAIL $$rule:" $(TOP_BUILD)/bad_floorplan.txt || { echo "not reported: $$rule"; exit 1; }; \
 	done
 

@@ -41,6 +41,36 @@ if {$unplaced || $open_supply} {
 }
 
 # ---------------------------------------------------------------------------
+# Rows under the partitions
+# ---------------------------------------------------------------------------
+
+# Rows under each partition and its halos fill the gap between the strip and
+# the band, and hold no cell. With the gap, sign-off's placement check stopped
+# without a verdict (run top-11), since it indexes rows by their height above
+# the core's south edge.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set site_step [expr {round($site_width * $dbu)}]
+set pitch     [expr {round($row_height * $dbu)}]
+set row_ys    [lsort -integer -unique [lmap row [$block getRows] { [$row getBBox] yMin }]]
+set core_south [lindex $row_ys 0]
+set partition_rows 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set strip_top  [lindex [lsort -integer [lmap y $row_ys { if {$y >= [$box yMin]} continue; set y }]] end]
+    set band_floor [lindex [lsort -integer [lmap y $row_ys { if {$y <= [$box yMax]} continue; set y }]] 0]
+    set sites [expr {([$box xMax] - [$box xMin]) / $site_step}]
+    for {set y [expr {$strip_top + $pitch}]} {$y < $band_floor} {incr y $pitch} {
+        set orient [expr {(($y - $core_south) / $pitch) % 2 ? "MX" : "R0"}]
+        odb::dbRow_create $block partition_row_[$inst getName]_[expr {($y - $core_south) / $pitch}] \
+            [[lindex [$block getRows] 0] getSite] [$box xMin] $y $orient HORIZONTAL $sites $site_step
+        incr partition_rows
+    }
+}
+puts "final: $partition_rows rows under the partitions"
+
+# ---------------------------------------------------------------------------
 # Database, DEF and netlist
 # ---------------------------------------------------------------------------
 

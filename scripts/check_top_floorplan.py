@@ -26,6 +26,7 @@ DETAIL_LINES       = 6
 # lane bus bits a partition, as the floorplan's lane_pin maps them
 LANE_BUSES         = {"lane_descriptor": 256, "lane_key": 256, "lane_valid": 2, "lane_ready": 2}
 LANE_BUFFER_PREFIX = "lane_buffer"
+PARTITION_ROW_PREFIX = "partition_row"
 STRIP_FILL         = ("TAPCELL", "FILLER", "DECAP")
 
 # A buffer stands centred on its pin's column unless a tap is in the way,
@@ -141,7 +142,7 @@ def via_top_layer(name, vias):
 
 
 def read_def(path):
-    design = {"units": None, "die": None, "name": None, "rows": [], "components": {},
+    design = {"units": None, "die": None, "name": None, "rows": [], "partition_rows": [], "components": {},
               "pins": {}, "vias": {}, "wire_layers": {}, "via_layers": {}, "wired_nets": 0,
               "connections": {}, "declared": {}, "sections": set()}
     section = None
@@ -150,7 +151,7 @@ def read_def(path):
     net = None
     pending = ""
     point = r"\(\s*(-?\d+)\s+(-?\d+)\s*\)"
-    row_line = re.compile(r"ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)"
+    row_line = re.compile(r"ROW\s+(\S+)\s+\S+\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)"
                           r"\s+STEP\s+(\d+)\s+(\d+)")
 
     def connect(text):
@@ -183,11 +184,16 @@ def read_def(path):
                 match = row_line.match(line.strip())
                 if not match:
                     raise InputError(f"unreadable row: {line.strip()}")
-                x, y, orient, count, rows, step, _ = match.groups()
+                name, x, y, orient, count, rows, step, _ = match.groups()
                 if int(rows) != 1:
                     raise InputError(f"row of {rows} rows: {line.strip()}")
-                design["rows"].append({"x": int(x), "y": int(y), "orient": orient,
-                                       "count": int(count), "step": int(step)})
+                entry = {"name": name, "x": int(x), "y": int(y), "orient": orient,
+                         "count": int(count), "step": int(step)}
+                # rows that the final stage adds under the partitions
+                if name.startswith(PARTITION_ROW_PREFIX):
+                    design["partition_rows"].append(entry)
+                else:
+                    design["rows"].append(entry)
             continue
         if words[0] == "END" and len(words) >= 2 and words[1] == section:
             section = None
@@ -459,6 +465,24 @@ def check(design, settings, sizes, partition_pins):
            f"{band:.3f} um north of the row (at least {band_height}), rows from "
            + (f"{um(floor - band_bottom):.3f} um above it" if floor is not None else "nowhere")
            + f" (band_clearance {settings['band_clearance']})")
+
+    # Rows under the partitions and their halos, added by the final stage,
+    # lie under one partition each, between the strip and the band, and hold
+    # no cell.
+    wrong = []
+    for extra in design["partition_rows"]:
+        x2 = extra["x"] + extra["count"] * extra["step"]
+        under = any(part["x"] <= extra["x"] and x2 <= part["x"] + part["width"] for part in row)
+        between = strip_rows and floor is not None and strip_rows[-1]["y"] < extra["y"] < floor
+        if not under or not between:
+            wrong.append(f"{extra['name']} at ({um(extra['x']):.3f}, {um(extra['y']):.3f}) um lies beside the "
+                         "partitions or outside the gap between the strip and the band")
+    occupied = [name for name, comp in design["components"].items()
+                if comp["master"] != settings["partition_module"] and comp["y"] is not None
+                and strip_rows and floor is not None and strip_rows[-1]["y"] < comp["y"] < floor]
+    wrong += [f"{name} stands between the strip and the band" for name in sorted(occupied)[:20]]
+    report("partition rows", not wrong,
+           f"{len(design['partition_rows'])} rows under the partitions, none holding a cell", wrong)
 
     check_pins(design, settings, core, row, band_bottom, partition_pins)
     check_lane_buffers(design, settings, sizes, strip_rows)

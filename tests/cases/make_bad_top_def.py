@@ -41,6 +41,10 @@ FAULTS = [
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
+# a row under a partition moved this far west (dbu) lies in the channel
+CHANNEL_SHIFT = 1000
+
+
 def clean(name):
     return name.replace("\\", "")
 
@@ -96,7 +100,8 @@ def main():
 
     # the top strip row, repeated one row higher in the halo
     rows = [(int(match.group(2)), match) for match in
-            (re.match(r"ROW\s+\S+\s+(\S+\s+-?\d+\s+)(-?\d+)\s+(\S+)(.*)$", line) for line in lines) if match]
+            (re.match(r"ROW\s+(?!partition_row)\S+\s+(\S+\s+-?\d+\s+)(-?\d+)\s+(\S+)(.*)$", line)
+             for line in lines) if match]
     strip = [(y, match) for y, match in rows if y < row_floor]
     if len(strip) < 2:
         print("make_bad_top_def: the DEF has no strip rows", file=sys.stderr)
@@ -144,9 +149,15 @@ def main():
         elif words[:1] == ["END"]:
             section = None
 
-        if words[:1] == ["ROW"] and int(words[4]) == top_y:
+        if words[:1] == ["ROW"] and int(words[4]) == top_y and not words[1].startswith("partition_row"):
             lines[index] = line + "\n" + halo_row
             injected.add("halo row")
+
+        # one row under a partition moved west into the channel beside it
+        if words[:1] == ["ROW"] and words[1].startswith("partition_row") and "partition row" not in injected:
+            words[3] = str(int(words[3]) - CHANNEL_SHIFT)
+            lines[index] = " ".join(words)
+            injected.add("partition row")
 
         if section == "COMPONENTS":
             if words[:2] == ["-", bypassed]:
@@ -193,7 +204,7 @@ def main():
                 f"\n      + ROUTED {HIGH_WIRE} ( 100000 250000 ) ( 120000 * ) ;"
             injected.add("wire")
 
-    expected = {"swap " + SWAPPED[0], "swap " + SWAPPED[1], "shift", "lift", "turn",
+    expected = {"swap " + SWAPPED[0], "swap " + SWAPPED[1], "shift", "lift", "turn", "partition row",
                 "south pin", "pin layer", "wire", "halo row", "move", "bypass"}
     if injected != expected:
         print(f"make_bad_top_def: could not inject {sorted(expected - injected)}", file=sys.stderr)
