@@ -392,7 +392,8 @@ pins' own wire (0.12 mW). The command and its result were:
    POWER BAD SWITCHING FAILED AS EXPECTED
 
 ``make power-bad`` and ``make power-bad-activity`` were not run again after
-the nets that blocks drive were counted.
+the nets that blocks drive were counted, until the clean rebuild of section 9,
+where all three bad inputs failed as they must.
 
 8. Not measured
 ===============
@@ -413,3 +414,27 @@ the nets that blocks drive were counted.
   from the dump.
 * The forced-open clock gate case. A missing window was used as the bad input
   instead.
+
+9. Run top-11
+=============
+
+The clean rebuild of commit ``a575182`` ran ``make power`` on the final
+netlists of partition run 15 and top run top-11, with the lane strip
+(``runs/signoff_clean_01.rst``). Its figures are given below against those of
+section 2 (run top-10).
+
+=========  ====================  ====================  ====================
+window     8 partitions          top                   both
+=========  ====================  ====================  ====================
+full       120.11 mW (120.10)    63.40 mW (61.34)      183.50 mW (181.45)
+partial    41.60 mW (41.60)      21.72 mW (19.46)      63.33 mW (61.06)
+idle       15.26 mW (15.25)      11.23 mW (8.82)       26.48 mW (24.07)
+=========  ====================  ====================  ====================
+
+The ratios are 14.43% idle and 34.51% partial, against limits of 15% and 40%.
+The top's idle power rose by 2.41 mW, which leaves the idle ratio 0.57% under
+its limit. The top gained the 4,128 SLVT lane buffers and its SLVT share rose
+from 17.6% to 29.0%; how much of the rise each gives was not measured. ``make power-bad``,
+``make power-bad-activity`` and ``make power-bad-switching`` each failed as
+they must, and ``make power-enables`` found no register file enabled in a
+cycle without an access.
