@@ -410,10 +410,13 @@ inside the partition (808 ps less 390 ps)       418 ps
 ==============================================  ========
 
 The SLVT buffer and its wire took 22 ps at SS in run top-11, where the lane
-inputs met setup by 13.1 ps at SS. With RVT buffers they took 32 ps, and the
-inputs of the two partitions whose flip-flops saw the clock 17 to 18 ps
-before the top's mean missed by 7 ps (trial for run top-11). The
-``lane_ready`` outputs have BUFx3 buffers, which drive the 4 fF port load. The partition keeps the earlier split's 360 ps in the settings of its
+inputs met setup by 16.8 ps at SS and hold by 8.1 ps at FF. With RVT buffers
+they took 32 ps, and the inputs of the two partitions whose flip-flops saw the
+clock 17 to 18 ps before the top's mean missed by 7 ps (trial for run
+top-11). The ``lane_ready`` outputs have BUFx3 buffers, which drive the 4 fF
+port load.
+
+The partition keeps the earlier split's 360 ps in the settings of its
 synthesis and layout, since its layout of run 15 was closed at that budget,
 and sign-off times the committed 390 ps. At 390 ps that layout meets setup by
 14.8 ps at SS, its lane paths by 28.8 ps, so it was not laid out again. A

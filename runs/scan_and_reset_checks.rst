@@ -110,3 +110,18 @@ together, and not each reset alone. The bad input removes a flip-flop's reset.
 Removing the reset term from a clock gate enable alone was not shown to fail,
 because in four states an unknown gated clock still gives the flip-flops
 behind it an edge. The shift runs check the shift path only, not capture.
+
+4. Run top-11
+=============
+
+The clean rebuild of commit ``a575182`` ran both checks again on the final
+netlists of partition run 15 and top run top-11, whose lane strip adds
+buffers and no flip-flop. Every chain shifted its pattern through, with the
+same lengths as before, and each bad input failed as it must. The summary
+lines are given below.
+
+.. code-block:: text
+
+   SCAN PASS 4 chains, 2034 shift cycles                  (ilb_port_group)
+   SCAN PASS 8 chains, 15824 shift cycles                 (ilb_cluster, 38,968 scan flip-flops)
+   RESET PASS core cycles 1475, register cycles 307

@@ -55,17 +55,17 @@ arrivals. ``flow/top_slack.tcl`` reads the parasitics first.
 3. Results
 ==========
 
-The figures below compare run top-10 with run top-11. Sign-off figures come
-from ``signoff run --only slack`` and ``--only electrical,ir,grid`` on each
-final database, lane slack from a session of the router at one corner with
-the committed constraints, and flat hold from ``make flat-timing``.
+The figures below compare run top-10 with run top-11. Slack by level comes
+from sign-off's timing of each final database, IR drop and port buffers from
+``signoff run --only electrical,ir,grid``, and flat hold from ``make
+flat-timing``.
 
 =====================================  ==================  ==================
 figure                                 top-10              top-11
 =====================================  ==================  ==================
 ports without a buffer (sign-off)      4,128               0
-lane input setup at SS (by level)      +27.8 ps            +13.1 ps
-lane input hold at FF (by level)       +2.3 ps (sign-off)  +11.6 ps (flow)
+lane input setup at SS (by level)      +27.8 ps (flow)     +16.8 ps
+lane input hold at FF (by level)       +2.3 ps             +8.1 ps
 lane hold at FF, flat                  -1.7 ps             +5.7 ps
 flat hold at FF, worst                 -1.7 ps             +5.2 ps
 die area                               146,687 um2         148,495 um2
@@ -101,6 +101,8 @@ shift     FF      506.9 / 506.4    9.4 / 8.1
 4. Not checked here
 ===================
 
-Lane hold at FF by level was read in the router's session, not in sign-off's
-report, whose 20 worst hold paths hold no lane pin. The whole sign-off run of
-run top-11 is recorded with the clean rebuild (``runs/signoff_clean_01.rst``).
+Lane setup of run top-10 was read in a session of the router at SS, since
+its sign-off run is gone; every other figure of run top-10 is sign-off's. The
+router read the lane inputs of run top-11 at +13.1 ps setup (SS) and +11.6 ps
+hold (FF), 3.7 ps above and 3.5 ps below sign-off. The whole sign-off runs of
+run top-11 are recorded with the clean rebuilds (``runs/signoff_clean_01.rst``).
