@@ -9,19 +9,19 @@ ilb_cluster,bench_partial_start_ns,1632.3
 ilb_cluster,bench_stall_ready_pipe_cycles,12
 ilb_cluster,bench_window_end_ns,3971.7
 ilb_cluster,bench_window_start_ns,559.8
-ilb_cluster,cell_area_um2,8303.57
-ilb_cluster,core_area_um2,61995
-ilb_cluster,die_area_um2,146686
+ilb_cluster,cell_area_um2,8535.04
+ilb_cluster,core_area_um2,146677
+ilb_cluster,die_area_um2,148495
 ilb_cluster,excepted_endpoints,328
 ilb_cluster,exceptions,18
-ilb_cluster,hold_slack_ns,0.002314
+ilb_cluster,hold_slack_ns,0.00806
 ilb_cluster,max_delays_ns,0.833
 ilb_cluster,period_ns,0.833
-ilb_cluster,power_mw,383.937
-ilb_cluster,setup_slack_ns,0
+ilb_cluster,power_mw,386.216
+ilb_cluster,setup_slack_ns,0.008435
 ilb_cluster,synth_cells,49800
 ilb_cluster,timed_endpoints,43012
-ilb_cluster,wire_length_um,1.43984e+06
+ilb_cluster,wire_length_um,1.43966e+06
 ilb_port_group,bench_descriptors_per_cycle,15.9692
 ilb_port_group,bench_idle_end_ns,3834.7
 ilb_port_group,bench_idle_start_ns,2585.2

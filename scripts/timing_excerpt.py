@@ -44,7 +44,7 @@ def main():
     args = parser.parse_args()
 
     lines = [f"Worst endpoints of sign-off's timing of {args.title} "
-             "(timing/MODE/CORNER/sta.tsv), slack in ns", ""]
+             "(timing/MODE/CORNER/sta.tsv), slack in ns, written by scripts/timing_excerpt.py", ""]
     for mode in MODES:
         for corner in CORNERS:
             path = Path(args.run) / "timing" / mode / corner / "sta.tsv"
