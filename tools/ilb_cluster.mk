@@ -196,11 +196,13 @@ top-early: $(TOP_BUILD)/5_place.odb
 
 # Sign-off's checks that a routed database without GDS allows. The timing
 # audit (clocks, sdc, constrained, exceptions) had not finished after an hour
-# at the top (run top-08), so the top's list leaves it out.
+# at the top (run top-08), so the top's list leaves it out. They read the
+# final stage's database: the rows under the partitions, without which the
+# placement check stops without a verdict, are only added there.
 TOP_ROUTED_CHECKS := placement,macros,grid,routing,size,structure,slack,electrical
 
-top-routed-checks: $(TOP_BUILD)/7_route.odb
-	$(TOP_PIN) signoff run signoff/$(TOP_LEVEL).toml --only $(TOP_ROUTED_CHECKS) -D layout=7_route -j 8 \
+top-routed-checks: $(TOP_BUILD)/8_final.odb
+	$(TOP_PIN) signoff run signoff/$(TOP_LEVEL).toml --only $(TOP_ROUTED_CHECKS) -D layout=8_final -j 8 \
 	    --out build/signoff/$(TOP_LEVEL).route
 
 # the whole sign-off of the top, the partition's first
