@@ -47,11 +47,11 @@ step() {
 step partition-final   partition  -                4      'make LEVEL=ilb_port_group final'
 step cluster-place     cluster    partition-final  4      'make -o $partition/8_final.odb top-place'
 step cluster-route     cluster    cluster-place    4      'make -o $partition/8_final.odb -o $top/5_place.odb top-route'
-step cluster-routed    cluster    cluster-route    4      'make -o $top/7_route.odb top-routed-checks'
+step cluster-final     cluster    cluster-route    4      'make -o $partition/8_final.odb -o $top/7_route.odb top-final'
+step cluster-routed    cluster    cluster-final    4      'make -o $partition/8_final.odb -o $top/8_final.odb top-routed-checks'
 
 # beside it, longest first
 step bench-cluster     sources    -                4      'signoff run signoff/ilb_cluster.toml --only $bench_checks -j $count --out build/signoff/ilb_cluster.ci'
-step cluster-final     cluster    cluster-route    2      'make -o $partition/8_final.odb -o $top/7_route.odb top-final'
 step cluster-early     cluster    cluster-place    2      'make -o $top/5_place.odb top-early'
 step partition-routed  partition  partition-final  2      'make LEVEL=ilb_port_group -o $partition/7_route.odb routed-checks'
 step bench-partition   sources    -                2      'signoff run signoff/ilb_port_group.toml --only $bench_checks -j $count --out build/signoff/ilb_port_group.ci'
