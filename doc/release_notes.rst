@@ -34,25 +34,37 @@ run records              ``runs/``
 ===========
 
 The sign-off command's verdicts on the release are listed below. The runs
-with ``--record`` are those of the clean rebuild (``runs/signoff_clean_01.rst``).
-The partition's release run compared its 24 figures with that record and
-passed (``runs/ilb_port_group_release_01.txt``). The top's release run, which
-takes about 80 minutes, was not run, so the top's release bars are not yet
-judged.
+with ``--record`` are those of the clean rebuild (``runs/signoff_clean_01.rst``),
+and both release runs read that rebuild's build folder. The partition's
+release run passed, its record check 24 of 24 items
+(``runs/ilb_port_group_release_01.txt``). The top's release run, on cores 0
+to 7 at ``-j 6``, took 4,538 s and passed, its record check 25 of 25 items
+(``runs/ilb_cluster_release_01.txt``). Its design rule check ran the deck on
+303 of the die's 1,512 windows, as sign-off draws them, and did not judge
+790,206 markers in 14 rules that stock blocks break too; the command's notes
+say so.
+
+A local run of the test command (``bash .ci/run``) on a fresh clone of commit
+``5479853``, with an empty build folder, rebuilt the final DEF, netlist and
+SPEF of both levels byte for byte equal to those of the clean rebuild of
+``9b6412a`` (SHA-256, first 16 digits: top ``ba218d4fe73f28c1``,
+``df34fba0ca981c9d``, ``9726a207ee71121b``; partition ``1f144b94e4d2d327``,
+``07f39a728a562fbc``, ``921339033bbe766b``), so the released layouts rebuild
+from the later commits too.
 
 ==================  =========================================  =========================================
 level               sign-off with ``--record``                 ``signoff run --release``
 ==================  =========================================  =========================================
 ``ilb_port_group``  ``SIGNOFF PASS``, 28 passed                ``SIGNOFF PASS``, 29 passed
-``ilb_cluster``     ``SIGNOFF PASS``, 29 passed                not run
+``ilb_cluster``     ``SIGNOFF PASS``, 29 passed                ``SIGNOFF PASS``, 30 passed
 ==================  =========================================  =========================================
 
 3. Open items and known limits
 ==============================
 
-Nothing stands in ``signoff/pending``. The top's ``signoff run --release``
-is still to be run. The items below are not failures of any check, but
-limits of what was measured or shown.
+Nothing stands in ``signoff/pending``, and both levels pass their release
+runs. The items below are not failures of any check, but limits of what was
+measured or shown.
 
 * Three mutants survive the testbench: cluster 31, partition 1 and 20. For
   each, ``runs/mutants_coverage.rst`` gives the argument that no port or
@@ -70,7 +82,12 @@ limits of what was measured or shown.
   partition's flip-flops can lie up to 25 ps before the top's mean (limit 30);
   in run top-11 they lay between -4.7 and 20.8 ps.
 * CI leaves out the top's timing audit, which takes about an hour; the whole
-  sign-off run judges it. CI's length with its steps side by side is
-  estimated at about 26 minutes and was not measured in full.
+  sign-off run judges it. CI with its steps side by side took 1,424 s on 15
+  cores for commit ``141cfa5`` and failed at the top's routed checks, which
+  then read the routing stage's database, where the rows under the
+  partitions are still missing (placement check without a verdict). They now
+  read the final stage's database; on this machine, the test command on a
+  fresh clone of ``5479853`` with an empty build folder passed all 18 steps
+  in 2,277 s on 7 cores.
 * 3,295 of the top's flip-flops are on the ungated clock and draw most of its
   idle power (``runs/power.rst``).
