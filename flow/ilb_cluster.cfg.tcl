@@ -186,9 +186,12 @@ set cts_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set clock_wire_layer    M5
 
 # Each partition's flip-flops are brought to within about this much before the
-# top's mean clock arrival at SS, by buffers at its clock pin that each add
-# about the step. The lane budget keeps 30 ps for this lead (specification,
-# section 8), and the lane inputs' hold at FF gains what the lead gives.
+# top's mean clock arrival at SS, by buffers at its clock pin. A buffer is
+# added while the lead exceeds the lead plus half the step, that is 25 ps; each
+# adds about 43 ps at SS (run top-11), more than the step, so leads end
+# between about -18 and 25 ps (-4.7 to 20.8 in run top-11). The lane budget
+# keeps 30 ps for this lead (specification, section 8), and the lane inputs'
+# hold at FF gains what the lead gives.
 set partition_clock_lead   15
 set partition_clock_step   20
 set partition_clock_buffer BUFx4_ASAP7_75t_L
