@@ -81,13 +81,15 @@ measured or shown.
 * The tree step at the partitions' clock pins adds about 43 ps a buffer, so a
   partition's flip-flops can lie up to 25 ps before the top's mean (limit 30);
   in run top-11 they lay between -4.7 and 20.8 ps.
-* CI leaves out the top's timing audit, which takes about an hour; the whole
-  sign-off run judges it. CI with its steps side by side took 1,424 s on 15
-  cores for commit ``141cfa5`` and failed at the top's routed checks, which
-  then read the routing stage's database, where the rows under the
-  partitions are still missing (placement check without a verdict). They now
-  read the final stage's database; on this machine, the test command on a
-  fresh clone of ``5479853`` with an empty build folder passed all 18 steps
-  in 2,277 s on 7 cores.
+* CI leaves out the top's timing audit (the checks clocks, sdc, constrained
+  and exceptions), which the whole sign-off run judges. Run alone on the
+  release layout (the same final DEF), on 7 cores at ``-j 4``, it passed in
+  3,165 s, more than CI's 30 minutes by itself. CI with its steps side by
+  side took 1,424 s on 15 cores for commit ``141cfa5`` and failed at the
+  top's routed checks, which then read the routing stage's database, where
+  the rows under the partitions are still missing (placement check without a
+  verdict). They now read the final stage's database; on this machine, the
+  test command on a fresh clone of ``5479853`` with an empty build folder
+  passed all 18 steps in 2,277 s on 7 cores.
 * 3,295 of the top's flip-flops are on the ungated clock and draw most of its
   idle power (``runs/power.rst``).
