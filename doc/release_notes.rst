@@ -89,7 +89,8 @@ measured or shown.
   top's routed checks, which then read the routing stage's database, where
   the rows under the partitions are still missing (placement check without a
   verdict). They now read the final stage's database; on this machine, the
-  test command on a fresh clone of ``5479853`` with an empty build folder
-  passed all 18 steps in 2,277 s on 7 cores.
+  test command on a fresh clone with an empty build folder passed all 18
+  steps in 2,277 s on 7 cores (commit ``5479853``) and in 1,332 s on 15
+  cores (commit ``3962eaf``).
 * 3,295 of the top's flip-flops are on the ungated clock and draw most of its
   idle power (``runs/power.rst``).
