@@ -219,17 +219,23 @@ flat_env    = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(call flat_mode,$(1)) FLAT
               FLAT_PARTITION_SPEF=$(PARTITION_BUILD)/8_final_$(call flat_corner,$(1)).spef \
               FLAT_SDC=constraints/ilb_cluster.$(call flat_mode,$(1)).sdc
 
-$(FLAT_DIR)/%.log: $(TOP_BUILD)/8_final.odb $(PARTITION_BUILD)/8_final.odb scripts/flat_timing.tcl scripts/clock_report.tcl
+$(FLAT_DIR)/%.log: $(TOP_BUILD)/8_final.odb $(PARTITION_BUILD)/8_final.odb scripts/flat_timing.tcl scripts/clock_report.tcl \
+                   scripts/scan_enable.tcl constraints/ilb_cluster.func.sdc constraints/ilb_cluster.shift.sdc
 	mkdir -p $(FLAT_DIR)
 	$(call flat_env,$*) $(TOP_PIN) sta -no_init -exit scripts/flat_timing.tcl > $@.tmp 2>&1; \
 	    status=$$?; mv $@.tmp $@; grep "^FLAT\|^FAIL" $@; test $$status -eq 0 || { mv $@ $@.failed; exit 1; }
 
-# the partition's SPEF left out: the run must fail on the missing input
+# The partition's SPEF left out, and then scan_en held at 1 in the shift
+# mode: each run must fail, the second on the scan enable's missing paths.
 flat-timing-bad: $(TOP_BUILD)/8_final.odb $(PARTITION_BUILD)/8_final.odb
 	mkdir -p $(FLAT_DIR)
 	! $(call flat_env,func-slow) FLAT_PARTITION_SPEF=$(FLAT_DIR)/missing.spef FLAT_REPORTS=$(FLAT_DIR)/bad \
 	    $(TOP_PIN) sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/bad.log 2>&1
 	grep -q "^FAIL missing input partition_spef" $(FLAT_DIR)/bad.log
+	{ cat constraints/ilb_cluster.shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(FLAT_DIR)/bad_scan_en.sdc
+	! $(call flat_env,shift-slow) FLAT_SDC=$(FLAT_DIR)/bad_scan_en.sdc FLAT_REPORTS=$(FLAT_DIR)/bad_scan_en \
+	    $(TOP_PIN) sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/bad_scan_en.log 2>&1
+	grep -q "^FAIL scan_en: no timed path" $(FLAT_DIR)/bad_scan_en.log
 	@echo "FLAT BAD INPUT FAILED AS EXPECTED"
 
 # ---------------------------------------------------------------------------

@@ -84,8 +84,8 @@ set_input_delay  {*}$core_outside -max 400 [get_ports scan_en]
 set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
 
 # The functional mode holds scan_en low, as the partition's does, so scan
-# paths and the clock gates' test enables are off. scan_en switches only under
-# the tester's 100 MHz shift clock; the switch is timed in neither mode.
+# paths and the clock gates' test enables are off. scan_en switches only in
+# the shift mode, whose SDC times it.
 set_case_analysis 0 [get_ports scan_en]
 
 # ---------------------------------------------------------------------------

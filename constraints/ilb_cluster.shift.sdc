@@ -68,8 +68,17 @@ set_output_delay {*}$core_outside -min 0   $pipe_outputs
 # Test, west edge
 # ---------------------------------------------------------------------------
 
-# Shift mode: every scan flip-flop shifts and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the tester raises scan_en to shift and lowers it for a capture
+# cycle, so it is timed like the chains' inputs. It may change up to half the
+# shift period after the clock's mean arrival and holds until that arrival,
+# and its tree to every SE pin and clock gate test enable, in the top and
+# through the partitions' views, is timed at setup and hold. It reaches the
+# flip-flops of both clocks, so each clock has its own copy of the delay, and
+# the crossings below take the copy of one clock off the other's flip-flops.
+set_input_delay  {*}$core_outside -max 5000 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0    [get_ports scan_en]
+set_input_delay  {*}$cfg_outside  -max 5000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$cfg_outside  -min 0    -add_delay [get_ports scan_en]
 
 # Chains 0 to 6 hold clk_core flip-flops and chain 7 the clk_cfg ones; the
 # tester takes half the shift period.
@@ -146,3 +155,10 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # hold across the asynchronous crossing is met by the handshake, not by timing
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+
+# scan_en carries a delay on each clock (test section above). The copy on one
+# clock is no path into the other clock's flip-flops, which are timed against
+# their own copy, so the crossing bounds above do not apply to it.
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_cfg]
+# as above, for the copy on clk_cfg into the clk_core flip-flops
+set_false_path -from [get_clocks clk_cfg] -through [get_ports scan_en] -to [get_clocks clk_core]

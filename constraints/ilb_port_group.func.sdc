@@ -80,6 +80,6 @@ set_output_delay {*}$outside -max 600 $scan_outputs
 set_output_delay {*}$outside -min 0   $scan_outputs
 
 # The top ties scan_en low in the functional mode, so scan paths and the clock
-# gates' test enables are off. It switches only under the tester's 100 MHz
-# shift clock, and that switch is timed in neither mode.
+# gates' test enables are off. It switches only in the shift mode, whose SDC
+# times it.
 set_case_analysis 0 [get_ports scan_en]

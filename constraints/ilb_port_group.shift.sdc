@@ -71,11 +71,14 @@ set_output_delay {*}$outside -min 0   $north_outputs
 # Scan ports, north edge
 # ---------------------------------------------------------------------------
 
-# Shift mode: every scan flip-flop shifts and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the tester raises scan_en to shift and lowers it for a capture
+# cycle, so it is timed like the chains' inputs. It may change up to half the
+# shift period after the clock's mean arrival and holds until that arrival,
+# and its tree to every SE pin and clock gate test enable is timed at setup
+# and hold.
 
 # half the shift period for the chain wiring between partitions and the tester
-set scan_inputs  [get_ports scan_in*]
+set scan_inputs  [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
 
 set_input_delay  {*}$outside -max 5000 $scan_inputs

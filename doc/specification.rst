@@ -369,6 +369,15 @@ delays. The latches stand in the RTL (``gen_lockup_chain[c].gen_lockup_hop[h]``)
 and the layout only places them. The top's own ``clk_core`` flip-flops form
 chains 4 to 6 and its ``clk_cfg`` flip-flops chain 7. No chain crosses clocks.
 
+``scan_en`` selects shift in every scan flip-flop and opens every clock gate.
+The functional mode holds it at 0. In the shift mode it is a synchronous
+input of both clocks: the tester may change it from the rising edge of the
+shift clock until half the 100 MHz shift period (5 ns) later, as it drives
+``scan_in``, and every SE pin and test enable must have settled before the
+next rising edge. Both levels and the flat cluster time this path at SS and
+FF. The layout builds the enable's tree by fanout and slew repair and
+repairs its hold, and leaves its setup to the shift mode's timing.
+
 7. Memories
 ===========
 

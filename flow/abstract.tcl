@@ -67,3 +67,17 @@ write_abstract_lef -bloat_occupied_layers $view_dir/${level}.lef
 # toggle half the time; the register files are not in this figure.
 set_power_activity -input -activity 0.5 -duty 0.5
 report_power > $view_dir/${level}_$::env(ABSTRACT_CORNER).power.txt
+
+# ---------------------------------------------------------------------------
+# View with the scan enable's arcs
+# ---------------------------------------------------------------------------
+
+# The views above hold scan_en at 0, as the functional SDC does, and the
+# top's layout is built on them: with its arcs in the views, placement came
+# out otherwise and the top missed flat hold at FF by 3.2 ps. The top's
+# sign-off times scan_en's switch in the shift mode, so it reads this second
+# view, written with scan_en free.
+unset_case_analysis [get_ports scan_en]
+file mkdir $::env(ABSTRACT_FULL_DIR)
+write_timing_model -corner $::env(ABSTRACT_CORNER) -library_name ${level}_$::env(ABSTRACT_CORNER) \
+    $::env(ABSTRACT_FULL_DIR)/${level}_$::env(ABSTRACT_CORNER).lib

@@ -34,6 +34,11 @@ close $sdc_out
 # parasitics before the constraints, so the budgets count from routed arrivals
 set ::clock_tree_built 1
 read_sdc $model_sdc
+
+# The functional SDC holds scan_en at 0. The model serves the shift mode too,
+# which times scan_en's switch, so it is freed here and the model carries its
+# setup and hold arcs; the functional mode holds it at the model's pin.
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------

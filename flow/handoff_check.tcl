@@ -107,8 +107,7 @@ finish
 # Timing as read
 # ---------------------------------------------------------------------------
 
-# For the record only: OpenSTA with the kit's clock gates drops the gated
-# clocks under scan_en held at 1, so the shift mode leaves endpoints open.
+# slack for the record only
 set_propagated_clock [all_clocks]
 # The timer runs a captured command outside this scope: it goes as a string.
 foreach side {max min} {

@@ -56,26 +56,8 @@ if {![regexp -line {^\s*set\s+partition_count\s+(\d+)} $config_text -> partition
 # Libraries, netlists and parasitics
 # ---------------------------------------------------------------------------
 
-# The kit's clock gates time CLK to GCLK only "when (ENA) + (!ENA * SE)", and
-# the timer drops that arc once scan_en is held at 1: in the shift mode the
-# gated flip-flops lost their clock (3,263 of 3,937 in each partition, run
-# top-09). The sequential libraries are read from copies without the
-# condition, so the arc is timed whenever the gate passes the clock.
 source [file dirname [info script]]/../flow/kit.tcl
 foreach lib [concat [kit_cell_libs $corner] $macro_libs] {
-    if {[string match *_SEQ_* [file tail $lib]]} {
-        set handle [open $lib]
-        set text [read $handle]
-        close $handle
-        set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
-        if {!$count} {
-            fail "no clock gate condition in $lib"
-        }
-        set lib $reports/[file tail $lib]
-        set handle [open $lib w]
-        puts -nonewline $handle $text
-        close $handle
-    }
     read_liberty $lib
 }
 
@@ -201,6 +183,27 @@ foreach {check side} {setup max hold min} {
     report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
         -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
         > $reports/flat_${mode}_${corner}_${check}.txt
+}
+
+# ---------------------------------------------------------------------------
+# Scan enable, shift mode
+# ---------------------------------------------------------------------------
+
+# pin to every SE pin and test enable of the die
+if {$mode eq "shift"} {
+    source [file dirname [info script]]/scan_enable.tcl
+    if {[catch { scan_enable_report $reports/flat_${mode}_${corner}_scan_en.txt } enable]} {
+        fail $enable
+    } else {
+        lassign $enable enable_setup enable_hold enable_settle enable_ends enable_last
+        set line [format "%-6s %-5s scan_en setup %9.1f ps  hold %9.1f ps  settle %7.1f ps to %s (%d endpoints)" \
+            $mode $corner $enable_setup $enable_hold $enable_settle $enable_last $enable_ends]
+        puts "FLAT $line"
+        lappend summary $line
+        if {$enable_setup < 0 || $enable_hold < 0} {
+            fail "scan_en slack in $mode at $corner"
+        }
+    }
 }
 
 # ---------------------------------------------------------------------------

@@ -57,6 +57,15 @@ def main():
                 lines.append(f"{mode} {corner} {name}")
                 for slack, end, start in sorted(slacks[kind])[:args.count]:
                     lines.append(f"  {slack:10.6f}  {end}  from {start}")
+            # the shift mode times scan_en's switch, so its paths must be there
+            if mode == "shift":
+                for kind, name in (("max", "setup"), ("min", "hold")):
+                    enable = sorted(entry for entry in slacks[kind] if entry[2] == "scan_en")
+                    if not enable:
+                        fail(f"{path}: no {name} slack from scan_en")
+                    lines.append(f"{mode} {corner} {name} from scan_en, {len(enable)} endpoints")
+                    for slack, end, start in enable[:args.count]:
+                        lines.append(f"  {slack:10.6f}  {end}  from {start}")
             for clock, pin, arrival in references:
                 lines.append(f"{mode} {corner} reference {clock}: {pin} at {arrival:.6f}")
     print("\n".join(lines))

@@ -93,11 +93,12 @@ output_ns = [0.0, 5.0]
 # Partition, hardened once and placed eight times
 # ---------------------------------------------------------------------------
 
+# the views with scan_en's arcs; the layout is built on those that hold it at 0
 [[macro]]
 name = "ilb_port_group"
 lef  = "$build/partition/ilb_port_group.lef"
 gds  = "$partition/8_final.gds"
-lib  = { slow = "$build/partition/ilb_port_group_slow.lib", typical = "$build/partition/ilb_port_group_typical.lib", fast = "$build/partition/ilb_port_group_fast.lib" }
+lib  = { slow = "$build/partition_full/ilb_port_group_slow.lib", typical = "$build/partition_full/ilb_port_group_typical.lib", fast = "$build/partition_full/ilb_port_group_fast.lib" }
 
 # ---------------------------------------------------------------------------
 # Register files inside the partitions, typical view only
@@ -149,7 +150,7 @@ reason = "in shift the synchronizers' later stages are on the scan chains and th
 [[crossing]]
 scheme = "static"
 from   = ["scan_en"]
-reason = "scan enable is held low in functional operation and changes only while the clocks are stopped"
+reason = "scan enable, held low in the functional mode; in shift each clock's flip-flops are timed against that clock's copy of its input delay, and the other copy is cut from them"
 
 [[crossing]]
 scheme = "synchroniser"
