@@ -52,13 +52,18 @@ HANDOFF_BLOCKS_ilb_cluster    := $(HANDOFF)/ilb_port_group/ilb_port_group.lef \
 HANDOFF_STAMPS_ilb_port_group := build/ilb_port_group/stamps
 HANDOFF_STAMPS_ilb_cluster    := build/ilb_cluster/top_stamps
 
-# The final stage must have read the functional constraints as they stand,
-# and the cluster's final stage the partition views that its hand-off loads.
+# The final stage must have read the functional constraints as they stand.
+# The cluster's final stage must have read the partition views as they stand,
+# and those must come from the partition database whose hand-off views the
+# cluster's sessions load. The hand-off views carry scan_en's arcs and the
+# layout's do not, so the two are tied by the database, not compared.
 handoff_same = --same build/$(1)/8_final.odb $(HANDOFF_STAMPS_$(1))/final.sha256 \
                    constraints/$(1).func.sdc constraints/$(1).func.sdc \
                $(if $(HANDOFF_BLOCKS_$(1)),$(foreach corner,$(HANDOFF_CORNERS),\
                    --same build/$(1)/8_final.odb $(HANDOFF_STAMPS_$(1))/final.sha256 \
-                   build/$(1)/partition/ilb_port_group_$(corner).lib $(HANDOFF)/ilb_port_group/ilb_port_group_$(corner).lib))
+                   build/$(1)/partition/ilb_port_group_$(corner).lib build/$(1)/partition/ilb_port_group_$(corner).lib) \
+                   --same build/$(1)/partition $(HANDOFF_STAMPS_$(1))/views.sha256 \
+                   build/ilb_port_group/8_final.odb build/ilb_port_group/8_final.odb)
 
 # The stamp names the databases in its recipe alone, so that make never
 # starts a level's own stages from here.

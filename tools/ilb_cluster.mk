@@ -17,6 +17,10 @@ PARTITION_DB    ?= $(PARTITION_BUILD)/8_final.odb
 PARTITION_VIEWS := $(TOP_BUILD)/partition
 PARTITION_LIBS  := $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/ilb_port_group_$(corner).lib)
 
+# the same views with scan_en's arcs, for the top's sign-off
+PARTITION_FULL      := $(TOP_BUILD)/partition_full
+PARTITION_FULL_LIBS := $(foreach corner,slow typical fast,$(PARTITION_FULL)/ilb_port_group_$(corner).lib)
+
 # each run pinned to its own cores
 TOP_CPUS        ?= 0-7
 TOP_PIN          = taskset -c $(TOP_CPUS)
@@ -68,13 +72,16 @@ $(TOP_STAMPS)/%.sha256: FORCE
 # Partition views, one session a corner
 # ---------------------------------------------------------------------------
 
-top-views: $(PARTITION_LIBS) $(PARTITION_VIEWS)/ilb_port_group.lef
+top-views: $(PARTITION_LIBS) $(PARTITION_FULL_LIBS) $(PARTITION_VIEWS)/ilb_port_group.lef
 
 $(PARTITION_VIEWS)/ilb_port_group_%.lib: $(TOP_STAMPS)/views.sha256
 	mkdir -p $(TOP_BUILD)/logs
 	LEVEL=ilb_port_group FLOW_DIR=flow SDC=constraints/ilb_port_group.func.sdc THREADS=$(THREADS) \
-	ABSTRACT_SOURCE=$(PARTITION_DB) ABSTRACT_DIR=$(PARTITION_VIEWS) ABSTRACT_CORNER=$* \
-	    $(TOP_PIN) $(LAYOUT_RUN) flow/abstract.tcl 2>&1 | tee $(TOP_BUILD)/logs/0_views_$*.log
+	ABSTRACT_SOURCE=$(PARTITION_DB) ABSTRACT_DIR=$(PARTITION_VIEWS) ABSTRACT_FULL_DIR=$(PARTITION_FULL) \
+	ABSTRACT_CORNER=$* $(TOP_PIN) $(LAYOUT_RUN) flow/abstract.tcl 2>&1 | tee $(TOP_BUILD)/logs/0_views_$*.log
+
+# each corner's session writes both views
+$(PARTITION_FULL)/ilb_port_group_%.lib: $(PARTITION_VIEWS)/ilb_port_group_%.lib ;
 
 # every corner's session writes the same LEF; the slow one stands for it
 $(PARTITION_VIEWS)/ilb_port_group.lef: $(PARTITION_VIEWS)/ilb_port_group_slow.lib
@@ -166,7 +173,7 @@ SLACK_RUNS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mod
 top-slack: $(foreach run,$(SLACK_RUNS),$(TOP_BUILD)/reports/8_final_slack_$(run).txt)
 	@grep -h "^flow slack" $^
 
-$(TOP_BUILD)/reports/8_final_slack_%.txt: $(TOP_BUILD)/8_final.odb flow/top_slack.tcl
+$(TOP_BUILD)/reports/8_final_slack_%.txt: $(TOP_BUILD)/8_final.odb flow/top_slack.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
 	$(TOP_ENV) SLACK_MODE=$(word 1,$(subst _, ,$*)) SLACK_CORNER=$(word 2,$(subst _, ,$*)) \
 	    $(TOP_PIN) $(LAYOUT_RUN) flow/top_slack.tcl > $(TOP_BUILD)/logs/8_slack_$*.log 2>&1 \
 	    || { tail -5 $(TOP_BUILD)/logs/8_slack_$*.log; exit 1; }
@@ -201,10 +208,10 @@ top-early: $(TOP_BUILD)/5_place.odb
 # placement check stops without a verdict, are only added there.
 TOP_ROUTED_CHECKS := placement,macros,grid,routing,size,structure,slack,electrical
 
-top-routed-checks: $(TOP_BUILD)/8_final.odb
+top-routed-checks: $(TOP_BUILD)/8_final.odb $(PARTITION_FULL_LIBS)
 	$(TOP_PIN) signoff run signoff/$(TOP_LEVEL).toml --only $(TOP_ROUTED_CHECKS) -D layout=8_final -j 8 \
 	    --out build/signoff/$(TOP_LEVEL).route
 
 # the whole sign-off of the top, the partition's first
-top-signoff: top-gds
+top-signoff: top-gds $(PARTITION_FULL_LIBS)
 	$(TOP_PIN) signoff run signoff/$(TOP_LEVEL).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP_LEVEL)
