@@ -397,10 +397,11 @@ register port out      +1,688.0     +72.4
 ---------------
 
 The block has eight scan chains, listed below from the scan shift run on the
-final netlists of runs top-11 and 15 (``runs/scan_and_reset_checks.rst``).
-Every flip-flop is on a chain except the first stage of each synchronizer.
-The scan report of run top-11 gives the same lengths for chains 4 to 7. The
-scan shift run has not been repeated on top-11.
+final netlists of runs top-11 and 15. Both clean rebuilds, of commits
+``a575182`` and ``9b6412a``, ran it, and every chain passed in each
+(``runs/scan_and_reset_checks.rst``, section 4, and
+``runs/signoff_clean_01.rst``). Every flip-flop is on a chain except the
+first stage of each synchronizer.
 
 =====  ============  =======  ===========  ==============  ==========================================
 chain  clock         length   polarity     lockup latches  content
@@ -537,10 +538,10 @@ files as empty cells of their own names, so the chip must merge in the
 register files' layouts.
 
 The sizes of the views are listed below in bytes, from the manifest of the
-clean run of ``make signoff``, whose final DEF, netlist and SPEF files are
-identical to those of runs top-11 and 15. Its hand-off step first stopped on
-the partition's functional SDC and wrote the views when it was run again with
-the corrected ``scripts/handoff_sdc.py``.
+clean rebuild of commit ``9b6412a``, whose final DEF, netlist and SPEF files
+are identical to those of runs top-11 and 15. Its hand-off step passed. In
+the earlier rebuild of commit ``a575182`` the step stopped on the partition's
+functional SDC, which the corrected ``scripts/handoff_sdc.py`` now rewrites.
 
 ===============================  ==============================  ==============================
 view                             ``ilb_port_group``              ``ilb_cluster``

@@ -77,10 +77,14 @@ measured or shown.
   ``clk_core`` and ``clk_cfg``.
 * The partition's synthesis and layout time the lane ports at the earlier
   budget of 360 ps, against which its layout was closed, while sign-off times
-  the committed 390 ps, which that layout meets by 14.8 ps at SS.
-* The tree step at the partitions' clock pins adds about 43 ps a buffer, so a
-  partition's flip-flops can lie up to 25 ps before the top's mean (limit 30);
-  in run top-11 they lay between -4.7 and 20.8 ps.
+  the committed 390 ps, which its lane inputs meet by 28.8 ps at SS (sign-off
+  of the clean rebuild, layout of run 15).
+* After the clock tree, the top's flow adds a ``BUFx4_ASAP7_75t_L`` at a
+  partition's clock pin while the partition's flip-flops lead the top's mean
+  by more than 25 ps at SS, and each buffer adds about 43 ps. In run top-11
+  the leads after the tree were -4.7 to 20.8 ps and no buffer was added.
+  Routing and repair then took them to 10.7 to 28.9 ps (flat timing, run
+  top-11), 1.1 ps inside the limit of 30 ps.
 * CI leaves out the top's timing audit (the checks clocks, sdc, constrained
   and exceptions), which the whole sign-off run judges. Run alone on the
   release layout (the same final DEF), on 7 cores at ``-j 4``, it passed in
