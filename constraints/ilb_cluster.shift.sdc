@@ -70,15 +70,12 @@ set_output_delay {*}$core_outside -min 0   $pipe_outputs
 
 # Shift mode: the tester raises scan_en to shift and lowers it for a capture
 # cycle, so it is timed like the chains' inputs. It may change up to half the
-# shift period after the clock's mean arrival and holds until that arrival,
+# shift period after clk_core's mean arrival and holds until that arrival,
 # and its tree to every SE pin and clock gate test enable, in the top and
-# through the partitions' views, is timed at setup and hold. It reaches the
-# flip-flops of both clocks, so each clock has its own copy of the delay, and
-# the crossings below take the copy of one clock off the other's flip-flops.
+# through the partitions' views, is timed at setup and hold. Its paths into
+# the clk_cfg flip-flops are bounded with the crossings below.
 set_input_delay  {*}$core_outside -max 5000 [get_ports scan_en]
 set_input_delay  {*}$core_outside -min 0    [get_ports scan_en]
-set_input_delay  {*}$cfg_outside  -max 5000 -add_delay [get_ports scan_en]
-set_input_delay  {*}$cfg_outside  -min 0    -add_delay [get_ports scan_en]
 
 # Chains 0 to 6 hold clk_core flip-flops and chain 7 the clk_cfg ones; the
 # tester takes half the shift period.
@@ -156,9 +153,8 @@ set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 # hold across the asynchronous crossing is met by the handshake, not by timing
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
-# scan_en carries a delay on each clock (test section above). The copy on one
-# clock is no path into the other clock's flip-flops, which are timed against
-# their own copy, so the crossing bounds above do not apply to it.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_cfg]
-# as above, for the copy on clk_cfg into the clk_core flip-flops
-set_false_path -from [get_clocks clk_cfg] -through [get_ports scan_en] -to [get_clocks clk_core]
+# scan_en counts from clk_core, and the clk_cfg flip-flops of chain 7 take it
+# across clocks. The tester's 5 ns and the tree must end within one shift
+# period, which replaces the core cycle's bound above on these paths. Their
+# hold falls under the crossing's.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_cfg]

@@ -150,7 +150,7 @@ reason = "in shift the synchronizers' later stages are on the scan chains and th
 [[crossing]]
 scheme = "static"
 from   = ["scan_en"]
-reason = "scan enable, held low in the functional mode; in shift each clock's flip-flops are timed against that clock's copy of its input delay, and the other copy is cut from them"
+reason = "scan enable, held low in the functional mode; in shift it is timed against clk_core, and its paths into the clk_cfg flip-flops are bounded by one shift period"
 
 [[crossing]]
 scheme = "synchroniser"
