@@ -12,15 +12,15 @@ ilb_cluster,bench_window_start_ns,559.8
 ilb_cluster,cell_area_um2,8535.04
 ilb_cluster,core_area_um2,146677
 ilb_cluster,die_area_um2,148495
-ilb_cluster,excepted_endpoints,328
+ilb_cluster,excepted_endpoints,580
 ilb_cluster,exceptions,18
 ilb_cluster,hold_slack_ns,0.00806
-ilb_cluster,max_delays_ns,0.833
+ilb_cluster,max_delays_ns,10.833
 ilb_cluster,period_ns,0.833
 ilb_cluster,power_mw,386.216
 ilb_cluster,setup_slack_ns,0.008435
 ilb_cluster,synth_cells,49800
-ilb_cluster,timed_endpoints,43012
+ilb_cluster,timed_endpoints,50524
 ilb_cluster,wire_length_um,1.43966e+06
 ilb_port_group,bench_descriptors_per_cycle,15.9692
 ilb_port_group,bench_idle_end_ns,3834.7
@@ -36,11 +36,11 @@ ilb_port_group,cell_area_um2,2807.44
 ilb_port_group,core_area_um2,5906.47
 ilb_port_group,die_area_um2,9866.43
 ilb_port_group,excepted_endpoints,0
-ilb_port_group,exceptions,2
+ilb_port_group,exceptions,1
 ilb_port_group,hold_slack_ns,0.00745
 ilb_port_group,period_ns,0.833
 ilb_port_group,power_mw,44.2175
 ilb_port_group,setup_slack_ns,0.014819
 ilb_port_group,synth_cells,16907
-ilb_port_group,timed_endpoints,18304
+ilb_port_group,timed_endpoints,22256
 ilb_port_group,wire_length_um,182170
