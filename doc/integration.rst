@@ -19,11 +19,13 @@ standard cells placed (76,867 in the top, 4,128 of them lane buffers, and
 specified in the interface datasheet (``doc/interface.rst``).
 
 Every figure below names the run that made it. The top's figures come from
-run top-11 and the partition's from the layout of run 15. Both levels are
-signed off: a clean rebuild of commit ``9b6412a`` gave ``SIGNOFF PASS`` at
-each level, with setup met by 8.4 ps and hold by 8.1 ps at the top and by
-14.8 and 7.5 ps in the partition, at the committed lane budget of 390 ps
-(``runs/signoff_clean_01.rst``). No item is pending.
+run top-11 and the partition's from the layout of run 15, which release 1.0.1
+keeps. Both levels are signed off: a clean rebuild of commit ``ff63ded``
+(release 1.0.1) gave ``SIGNOFF PASS`` at each level, with setup met by
+8.4 ps and hold by 8.1 ps at the top and by 14.8 and 7.5 ps in the partition,
+at the committed lane budget of 390 ps, as the clean rebuild of ``9b6412a``
+did for release 1.0 (``runs/signoff_clean_01.rst``,
+``runs/top_05_scan_enable.rst``). No item is pending.
 
 2. Outline and pins
 ===================
@@ -359,7 +361,8 @@ ports                                clock         func         shift        not
 ``cfg_*`` in and out                 ``clk_cfg``   2,000        2,000        1,975 ps inside
 ``scan_in[6:0]``, ``scan_out[6:0]``  ``clk_core``  100          5,000
 ``scan_in[7]``, ``scan_out[7]``      ``clk_cfg``   2,000        5,000
-``scan_en``                          none          held at 0    held at 1    not timed (section 7.1)
+``scan_en``                          ``clk_core``  held at 0    5,000        settles in 2,721 ps at SS
+                                                                             (section 7.1)
 ``rst_core_n``, ``rst_cfg_n``        own clock     833 to the   833 to the   asynchronous (section 5)
                                                    first stage  first stage
 ===================================  ============  ===========  ===========  ================================
@@ -424,9 +427,30 @@ partition captures half a cycle later whatever the two partitions' insertion
 delays. No chain crosses clocks.
 
 ``scan_en`` high selects shift in every scan flip-flop and opens every clock
-gate. It reaches every scan flip-flop and clock gate of the die and is timed
-in neither mode, so the tester must change it only while both clocks are
-stopped. The time that it needs to settle was not measured.
+gate, and the functional mode holds it at 0. In the shift mode it is timed
+like ``scan_in[6:0]``, against ``clk_core``, and its paths into the
+``clk_cfg`` flip-flops of chain 7 must end within one shift period. The
+tester may change it from the reference edge of ``clk_core`` (section 4.3)
+until 5 ns after it, and must hold it at every other time of the shift
+period, with both shift clocks in phase. The clocks need not stop to switch between
+shift and capture. From the pin, the last of its 39,120 endpoints (the SE
+pins and the clock gates' test enables) switches 2,720.6 ps later at SS and
+1,302.0 ps later at FF, so a change at the end of the window has settled
+2.1 ns before the next rising edge. The slack of its paths in the shift mode
+is listed below in ps (release 1.0.1, ``runs/top_05_scan_enable.rst``). By
+level it comes from sign-off, flat from ``make flat-timing``.
+
+=========  ===============  ==============  ==============  ==============
+level      setup (SS)       hold (SS)       setup (FF)      hold (FF)
+=========  ===============  ==============  ==============  ==============
+partition  +3,617.1         +89.6           +4,310.9        +44.3
+top        +2,155.8         +105.5          +3,607.6        +52.5
+flat       +2,115.9         +88.7           +3,592.7        +46.8
+=========  ===============  ==============  ==============  ==============
+
+The hand-off SDC of the shift mode holds the same budget, and the hand-off
+Liberty models of both levels carry ``scan_en``'s setup and hold arcs, so the
+chip times these paths with the views of section 9.
 
 7.2 Memory BIST
 ---------------
@@ -538,10 +562,10 @@ files as empty cells of their own names, so the chip must merge in the
 register files' layouts.
 
 The sizes of the views are listed below in bytes, from the manifest of the
-clean rebuild of commit ``9b6412a``, whose final DEF, netlist and SPEF files
-are identical to those of runs top-11 and 15. Its hand-off step passed. In
-the earlier rebuild of commit ``a575182`` the step stopped on the partition's
-functional SDC, which the corrected ``scripts/handoff_sdc.py`` now rewrites.
+clean rebuild of release 1.0.1 (commit ``ff63ded``), whose final DEF, netlist
+and SPEF files are identical to those of runs top-11 and 15. Its hand-off step
+passed. The Liberty models of release 1.0.1 carry the setup and hold arcs of
+``scan_en``, and the shift SDC its budget (section 7.1).
 
 ===============================  ==============================  ==============================
 view                             ``ilb_port_group``              ``ilb_cluster``
@@ -549,13 +573,13 @@ view                             ``ilb_port_group``              ``ilb_cluster``
 GDS                              31,673,098                      202,049,404
 LEF                              148,603                         1,058,865
 netlist                          2,653,160                       9,069,898
-Liberty, SS / TT / FF            2,214,043 / 2,173,701 /         16,823,993 / 17,276,685 /
-                                 2,272,967                       17,000,515
+Liberty, SS / TT / FF            2,216,597 / 2,176,104 /         16,829,316 / 17,281,917 /
+                                 2,275,393                       17,005,772
 SPEF, each corner                32,383,175                      192,899,141
-SDC, each of six                 5,016 to 5,104                  8,944 to 9,429
+SDC, each of six                 5,035 to 5,259                  9,374 to 9,836
 ===============================  ==============================  ==============================
 
-The manifest lists 30 files of 980,347,362 bytes in all.
+The manifest lists 30 files of 980,373,590 bytes in all.
 
 10. Estimates and open items
 ============================

@@ -1,12 +1,108 @@
 .. ===========================================================================
-.. release_notes.rst: release 1.0 of the cluster
+.. release_notes.rst: releases of the cluster
 .. ===========================================================================
 
 ==========================
 Longspur-ILB release notes
 ==========================
 
-1. Release 1.0
+1. Release 1.0.1
+================
+
+Release 1.0.1 times the scan enable in the shift mode and corrects the
+documents against the release runs. Its RTL and both layouts are those of
+release 1.0 (partition run 15, top run top-11). It is built from commit
+``3276bc0``, which adds the sign-off record to ``ff63ded``. The rebuild of
+``ff63ded`` from an empty build folder gave the same final DEF,
+netlist and SPEF files as release 1.0 (SHA-256, first 16 digits: top
+``ba218d4fe73f28c1``, ``df34fba0ca981c9d``, ``9726a207ee71121b``; partition
+``1f144b94e4d2d327``, ``07f39a728a562fbc``, ``921339033bbe766b``). Release
+1.0 still builds from commit ``9b6412a``.
+
+1.1 Changes
+-----------
+
+The changes and their reasons are listed below. The run record is
+``runs/top_05_scan_enable.rst``.
+
+===========================================  =============================================
+change                                       reason
+===========================================  =============================================
+both shift SDCs give ``scan_en`` the scan    no run timed the enable's tree to the SE pins
+inputs' 5 ns budget instead of holding it    and test enables, so the tester had to stop
+at 1                                         the clocks to switch it
+the top bounds ``scan_en``'s paths into the  they cross from ``clk_core``, and sign-off's
+``clk_cfg`` flip-flops at one shift period   crossing audit wants a bound on every crossing
+the top's sign-off reads partition views     the top's shift mode times ``scan_en`` into
+with ``scan_en``'s arcs, and both levels'    the partitions, and the chip times it through
+hand-off Liberty models carry them           the hand-off views
+the layout keeps the functional views        a top built on the new views placed otherwise
+                                             and missed flat hold at FF by 3.2 ps (trial
+                                             top-12a)
+flat timing reports the ``scan_en`` paths    the settle time is measured flat, and a shift
+and their settle time, and fails where the   SDC that holds ``scan_en`` again must fail
+shift mode does not time them
+integration notes, section 7.1               the tester's rule and the settle time
+documents against the release runs           figures that named older runs or stages
+===========================================  =============================================
+
+1.2 Verdicts
+------------
+
+The verdicts of release 1.0.1 are listed below. The runs with ``--record`` are
+those of one ``make signoff`` from a fresh clone of commit ``ff63ded`` with an
+empty build folder and an empty ``HOME``, and both release runs read that
+rebuild's build folder.
+
+==================  =========================================  =========================================
+level               sign-off with ``--record``                 ``signoff run --release``
+==================  =========================================  =========================================
+``ilb_port_group``  ``SIGNOFF PASS``, 28 passed                ``SIGNOFF PASS``, 29 passed, record 24
+                                                               of 24, 619 s on cores 0 to 7
+``ilb_cluster``     ``SIGNOFF PASS``, 29 passed                in progress
+==================  =========================================  =========================================
+
+The own steps of ``make signoff`` all passed: the flow's slack, scan shift
+through every chain, the four-state reset run, flat timing with its bad
+inputs, the floorplan checks, the SLVT share, power (idle 14.43%, partial
+34.51% of 183.50 mW, as in release 1.0), the hand-off views and their checks,
+and the IR maps. The run took 1 h 16 min on 15 cores
+(``runs/ilb_port_group_signoff_21.txt``, ``runs/ilb_cluster_signoff_05.txt``,
+``runs/ilb_port_group_release_02.txt``).
+
+1.3 Figures before and after
+----------------------------
+
+The figures that changed are listed below, in ps, at SS unless named. Every
+other figure of the layouts is that of release 1.0. Slack by level is
+sign-off's, flat slack comes from ``make flat-timing``.
+
+====================================  ===================  ===================
+figure                                1.0                  1.0.1
+====================================  ===================  ===================
+``scan_en`` paths, setup / hold       not timed            partition +3,617.1
+                                                           / +89.6, top
+                                                           +2,155.8 / +105.5,
+                                                           flat +2,115.9 /
+                                                           +88.7
+``scan_en`` paths at FF               not timed            partition +4,310.9
+                                                           / +44.3, top
+                                                           +3,607.6 / +52.5,
+                                                           flat +3,592.7 /
+                                                           +46.8
+``scan_en`` settle, pin to last SE    not measured         2,720.6 (flat), FF
+pin                                                        1,302.0
+partition shift setup, worst          +4,785.0             +3,617.1
+                                      (``scan_in[1]``)     (``scan_en``)
+top shift setup, SS / TT / FF         +282.1 / +426.6 /    unchanged, at the
+                                      +506.4               ``rst_core_n``
+                                                           bound
+flat shift setup / hold, SS and FF    +290.3 / +21.9,      unchanged
+                                      +511.6 / +5.2
+timed endpoints, partition sign-off   18,304               22,256
+====================================  ===================  ===================
+
+2. Release 1.0
 ==============
 
 Release 1.0 hands over the cluster ``ilb_cluster`` with its partition
@@ -30,8 +126,8 @@ documents                ``doc/``: specification, interface, integration notes
 run records              ``runs/``
 =======================  =====================================================
 
-2. Verdicts
-===========
+2.1 Verdicts
+------------
 
 The sign-off command's verdicts on the release are listed below. The runs
 with ``--record`` are those of the clean rebuild (``runs/signoff_clean_01.rst``),
@@ -97,4 +193,14 @@ measured or shown.
   steps in 2,277 s on 7 cores (commit ``5479853``) and in 1,332 s on 15
   cores (commit ``3962eaf``).
 * 3,295 of the top's flip-flops are on the ungated clock and draw most of its
-  idle power (``runs/power.rst``).
+  idle power (``runs/power.rst``). The idle ratio of 14.43% is 0.57% under
+  its limit; release 1.1 is to recover it.
+* The top's layout is built on partition views that hold ``scan_en`` at 0,
+  so the top's flow does not repair the hold of ``scan_en`` at the
+  partitions' pins. Sign-off times it with the views that carry the arcs,
+  and the release layout meets it by 52.5 ps at FF. A new top layout must be
+  signed off for it again.
+* The ``scan_en`` paths into the ``clk_cfg`` flip-flops of chain 7 are held
+  to one shift period from the ``clk_core`` reference, which assumes both
+  shift clocks in phase; their hold is not timed. The settle time is
+  measured flat alone. No capture cycle was simulated.

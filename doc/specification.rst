@@ -371,11 +371,11 @@ chains 4 to 6 and its ``clk_cfg`` flip-flops chain 7. No chain crosses clocks.
 
 ``scan_en`` selects shift in every scan flip-flop and opens every clock gate.
 The functional mode holds it at 0. In the shift mode it is a synchronous
-input of both clocks: the tester may change it from the rising edge of the
+input of ``clk_core``. The tester may change it from the rising edge of the
 shift clock until half the 100 MHz shift period (5 ns) later, as it drives
 ``scan_in``, and every SE pin and test enable must have settled before the
-next rising edge. Both levels and the flat cluster time this path at SS and
-FF. The layout builds the enable's tree by fanout and slew repair and
+next rising edge, on ``clk_cfg`` too, whose shift clock runs in phase. Both
+levels and the flat cluster time this path at SS and FF. The layout builds the enable's tree by fanout and slew repair and
 repairs its hold, and leaves its setup to the shift mode's timing.
 
 7. Memories
@@ -450,7 +450,8 @@ and the view's insertion delay at the pin's slew, and puts BUFx4 buffers at
 the clock pin, one at a time, while the lead exceeds 25 ps. Each buffer adds
 about 43 ps. In a trial for run top-11 two partitions took one buffer each.
 In run top-11 none needed one, and the leads lay between -4.7 and 20.8 ps at
-SS.
+SS after the tree. Routing and repair took them to 10.7 to 28.9 ps on the
+final layout (flat timing), inside the 30 ps that flat timing allows.
 
 Port budgets count from the register whose clock arrival is nearest the mean,
 which the constraints choose in each timing session. Sign-off times one

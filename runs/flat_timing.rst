@@ -168,8 +168,11 @@ The script first read the kit's sequential libraries as they are. In the
 shift mode the timer then dropped the clock arcs of the clock gates, whose
 condition ``(ENA) + (!ENA * SE)`` it does not take as true with ``scan_en``
 held at 1, and 3,263 of the 3,937 flip-flops of each partition had no clock.
-The script now reads copies of those libraries without the condition, and
-every flip-flop is clocked in both modes.
+For run top-11 the script read copies of those libraries without the
+condition, and every flip-flop was clocked in both modes. From release 1.0.1
+the shift mode times ``scan_en`` instead of holding it, so the condition is
+no longer constant, and the script reads the libraries as they are
+(``runs/top_05_scan_enable.rst``).
 
 Each session of run top-11 reports 1,399 drivers without parasitics. They are
 outputs that drive nothing, and the extraction writes no net for them, so no
