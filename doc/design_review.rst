@@ -240,3 +240,129 @@ it. Each finding names the run that checks its fix.
      - medium
      - None beyond the strip; flat timing is run again.
      - ``make flat-timing`` (run top-11)
+
+4. Clock gating of release 1.1
+==============================
+
+The clock gating of release 1.1 (specification, section 5) was read against
+the requirements and the specification, with the cases below worked through
+it. Each finding names the test or run that covers its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 24
+     - A lane idle since its transfer in cycle *a* is popped in *a*\ +7. The
+       plan's root and lane enables named no pop, so the buffer read in
+       *a*\ +8 and the egress register in *a*\ +9 would see no edge, and
+       neither would the 128 cycles of table initialization after a core
+       reset.
+     - high
+     - None in the RTL, whose enables of release 1.0 hold both.
+       ``pop_valid`` opens the root and lane gates in the cycle of the read
+       and, through ``lane_work``, in the next. ``init_done`` low is a term
+       of ``lane_work``, and the initialization counter is on the ungated
+       clock. The specification now lists each term of the partition's
+       enables.
+     - port group unit bench (pops at random times after traffic stops,
+       egress words checked, tables zero and lanes ready after each reset);
+       ``pipe_stall``; ``reset_core``
+   * - 25
+     - Lane 0 streams charged new flowlets and stops with the pipes not
+       ready. Its last charged offers are refunded after ``report_used`` has
+       fallen. The plan did not say what makes a lane charged, so its settle
+       window of *t* to *t*\ −5 could not be shown to cover the refunds.
+     - high
+     - A lane is charged only for the offer after a used report, and each
+       charge is refunded and settled by *t*\ +5 from the record of the
+       report in *t* that made it, which the window covered. The settle
+       enable is now the record itself (``charged_reg``, ``offer_charged``,
+       ``delayed_charged``, ``settle_*``) with ``report_used`` and the sent
+       counts. It holds while a charged offer is in flight, whatever the
+       settle delay, and the gate's five history flip-flops go. The stopped
+       lane is worked cycle by cycle in the specification.
+     - selector unit bench, new case (a charged lane stops, pipes ready and
+       not ready) under the gating checker, whose copy without the record
+       terms must fail
+   * - 26
+     - The input gates change the partition's RTL after the freeze, and the
+       plan's timing rested on run 15 and run top-11, whose trees hold no
+       such branch. The one earlier partition layout with a deeper tree cost
+       the top 110 ps of setup.
+     - medium
+     - Both levels are synthesized and laid out again, and the freeze table
+       lists the changes with their reasons. Each lane's input registers see
+       the clock at most 3 ps after the partition's mean at FF and at most
+       8 ps before it at SS, and the partition's insertion delay stays within
+       the 200 ps of run 15 at SS.
+     - clock report of the first 1.1 layouts with a group for the input
+       registers of each lane (to be added to ``make flat-timing``); sign-off
+       of both levels; ``make flat-timing``
+   * - 27
+     - The worst setup path of flat timing in run top-11 (+7.2 ps at SS) runs
+       from ``share_entry``, which the plan put behind the settle gate, to the
+       ungated ``eligible_reg``. The scheduler's non-empty flags sat behind
+       the queue gates while ``request`` and ``own_match`` stayed ungated, and
+       no skew between the branches was given.
+     - medium
+     - The registers of both loops stay on one ungated branch
+       (``share_entry``, ``recent_difference`` and ``count_nonzero`` leave
+       the gates, 156 flip-flops or 0.31 mW). Each other gated branch lies
+       within 3 ps of its unit's ungated flip-flops at SS and FF, which keeps
+       the paths between them above the repair's margins.
+     - clock report of the first 1.1 top layout with a group for each gate
+       (to be added to ``make flat-timing``); top sign-off slack at SS and
+       FF; ``make flat-timing``
+   * - 28
+     - The checker asserted that a gated register's next value equals its
+       present value while the enable is low, which a closed gate makes true
+       in any case. Nothing compared the gated design with the ungated one.
+     - medium
+     - The checker compares each gated register's D input with its output
+       while the enable is low, and a copy of it without one enable term must
+       fail. The equivalence check compares the 1.0 RTL of each level with
+       the 1.1 netlist from reset, reading each clock gate as a load enable,
+       and the check of that netlist against the 1.1 RTL closes the chain.
+     - gating checker in the RTL benches and its bad case (to be written);
+       equivalence of the 1.0 RTL with each 1.1 netlist (to be added as a
+       make target); ``make equivalence``, ``make top-equivalence``
+   * - 29
+     - The plan gave the lane pins' hold at FF in run top-11 as +5.7 ps, where
+       the specification gives 8.1 ps for the same run.
+     - low
+     - Both are right for their method, at the same pin (``lane_key[2007]``
+       into ``u_group7``). Sign-off by level gives 8.1 ps, the top's worst
+       hold at FF, and flat timing 5.7 ps, since its mean clock arrival is
+       about 5 ps earlier. The specification gives each with its source.
+     - sign-off of run top-11 and ``make flat-timing`` on it; both again on
+       the 1.1 layouts
+   * - 30
+     - The plan set idle power at 10% of full load where the requirements set
+       15%, did not say whether 26.48 and 183.50 mW were the cluster's or the
+       top's, and gave no partial-load figure.
+     - low
+     - The limits stay 15% idle and 40% partial for the cluster, and 10% is
+       the idle target of release 1.1. Both figures are the cluster's (eight
+       partitions and the top). The idle estimates are 8.86 mW for the
+       partitions, 6.20 mW for the top and 15.06 mW (8.2%) for the cluster,
+       and at partial load 36.80, 19.71 and 56.51 mW (30.8%).
+     - ``make power`` on the 1.1 layouts, with the limits unchanged
+   * - 31
+     - The plan gave the input gates the partition's first reset stage
+       (``reset_early_n``), a cycle ahead of their registers, and gave the
+       command gate "the reset" although it holds registers of two resets.
+     - low
+     - The input gates have no reset term, since their registers have no
+       reset and no transfer is taken in reset. Each enable of the top
+       includes the reset of its own registers in the same cycle, the command
+       gate both ``regs_reset_n`` and ``handshake_reset_n``, and the held gate
+       ``cfg_reset_n``. The partition's registered enables keep the first
+       stage one cycle ahead.
+     - ``make reset-x``; ``reset_core``, ``reset_cfg`` and ``reset_both`` at
+       the minimum lengths with the gating checker bound

@@ -333,28 +333,344 @@ reset             effect
 
 Port groups are often idle, so clock gating follows the hierarchy: one gate at
 each partition's root, one for each lane, and gates for the pipeline stages by
-their valid bits. Every gate is an integrated clock gate (``ICGx1_ASAP7_75t_R``)
-behind the wrapper ``ilb_clock_gate``, with its test enable on ``scan_en``.
-Every enable comes from a flip-flop on the clock above its gate. Every enable
-also includes the reset, taken one stage ahead of the flip-flops that it
-resets, so that gated state is reset with no traffic. The root and lane enables
-also include BIST, a register access to the partition and the aging sweep.
+their valid bits. In the top the gather's middle and pin registers are gated by
+the valid bits of their word. Release 1.1 adds a gate for the input registers
+of each lane, and gates for the scheduler, selector and register state by unit.
+Every gate is an ``ICGx1_ASAP7_75t_R`` behind the wrapper ``ilb_clock_gate``,
+with its test enable on ``scan_en``. The memories are enabled only on access.
 
-The tick counter, the reset stages, the gate enables and the lane input
-registers stay on the ungated clock. The input registers must load in the
-cycle of a transfer, and an enable for them would have to come from the port in
-that same cycle. They load only on a transfer, so their data does not toggle
-when idle.
+The root, lane, stage and gather gates hold data registers whose value is used
+only under a valid bit. The gates added in release 1.1 may be closed only in a
+cycle in which no register behind them would load a new value. Their registers
+then hold the values of the ungated clock, and nothing at the ports moves by a
+cycle.
 
-The memories are enabled only on access. In the top, the middle and pin
-registers of the gather are gated by the valid bits of the word that they
-hold.
+5.1 Partition
+-------------
 
-The power targets count standard cells alone, from simulation activity:
-power with every lane idle is at most 15% of full load, and with four of the
-sixteen lanes busy (lanes 0, 4, 8 and 12, the partial-load run) at most 40%.
-No memory is enabled in a cycle in which it neither reads nor writes. At most
-32% of the cells are SLVT cells.
+The gates of a partition are listed below with the enable seen in cycle *t*,
+whose closing edge the gate passes. All but the root gate stand in each lane
+(``lanes[*].u_lane``, the stage and input gates in ``u_lookup`` and the egress
+gate in ``u_buffer``). The root and input gates hang from ``clk_core``, the lane
+gates from the root gate, and the stage and egress gates from the lane gate.
+
+==========================  ============================================  ==============================================
+gate                        registers                                     enable in cycle *t*
+==========================  ============================================  ==============================================
+``u_root_gate``             ``u_registers``, ``u_bist`` and the lanes'    ``root_clock_enable``, ``access_valid`` or a
+                            gates (one a partition)                       ``pop_valid`` bit
+``u_lane_gate``             the lane's table banks, buffer state and      ``lane_clock_enable`` or the lane's
+                            stage gates                                   ``pop_valid``
+``u_stage2_gate``           ``stage2_set``, ``stage2_tag``,               ``input_valid`` or ``sweep_ready``
+                            ``stage2_entry``
+``u_stage3_gate``           ``stage3_set``, ``stage3_tag``,               ``stage2_valid``
+                            ``stage3_entry``
+``u_stage4_gate``           ``stage4_set``, ``stage4_tag``,               ``stage3_valid``
+                            ``stage4_entry``, ``stage4_word``,
+                            ``stage4_forward``
+``u_decide_gate``           ``decision_pipe_reg``,                        ``stage4_valid`` or ``reset_early_n`` low
+                            ``decision_entry_reg``, ``write_set``,
+                            ``write_word``
+``u_written_gate``          ``written_set``, ``written_word``             ``write_valid``
+``u_egress_gate``           ``egress_descriptor``,                        ``egress_enable``
+                            ``egress_new_flowlet``
+``u_input_gate`` (1.1)      ``input_key``, ``input_descriptor``           ``lane_valid`` and ``lane_ready_reg``
+==========================  ============================================  ==============================================
+
+``root_clock_enable``, ``lane_clock_enable`` and ``egress_enable`` are
+flip-flops on the ungated clock that hold the work of the next cycle.
+``root_clock_enable`` loads ``group_work`` or the ``lane_work`` of either lane,
+``lane_clock_enable`` loads its lane's ``lane_work``, and ``egress_enable``
+loads ``pop_valid`` or ``reset_early_n`` low. ``group_work`` is
+``access_valid``, ``bist_busy`` or the first reset stage (``reset_stage1``,
+named ``reset_early_n`` in the lanes) low. ``lane_work`` is any of the
+following:
+
+* ``group_work`` or ``reset_early_n`` low
+* a transfer at the pins, or one still in ``transfer_stage`` (four cycles)
+* the lookup busy (``input_valid``, ``sweep_ready``, ``sweep_due``, a stage
+  valid bit, ``write_valid`` or ``written_valid``)
+* ``init_done`` low
+* ``pop_valid``
+
+A pop command held in the pop input register in cycle *t* therefore opens the
+root and lane gates in *t* for the buffer read, the queue head and the free
+list, and through ``lane_work`` in *t*\ +1 for the egress register, whatever the
+lane did before. For a descriptor transferred in cycle *a* these are *a*\ +8 and
+*a*\ +9 (section 8). The initialization counter (``init_address``,
+``init_finished``) runs on the ungated clock, and ``init_done`` low holds the
+gates open through the 128 writes after each core reset (section 2.5). A sweep
+visit opens the lane gate a cycle ahead through ``sweep_due`` and
+``sweep_ready``.
+
+Of the 693 flip-flops of a partition (counted in the RTL) 181 stay on the
+ungated clock. They are the reset stages, ``standing_grant`` (section 12,
+rule 3), the pop and register bus input registers, ``root_clock_enable``, the
+tick counter (section 2.4), and 42 control flip-flops in each lane for ready,
+valid bits, initialization, sweep, transfer stages and enables.
+
+The input registers load at the end of the transfer cycle, so their gate takes
+its enable from the pins in that cycle. A registered enable would lose the first
+transfer of an idle lane, and ``lane_valid`` alone would load the registers
+while ``lane_ready`` is low, which changes the registers though not the ports.
+Each input gate hangs from the trunk beside ``u_root_gate``, because the root
+and lane gates open only in the cycle after a transfer, and stands by its lane's
+input registers. The registers keep their load condition in the RTL.
+
+5.2 Top
+-------
+
+The gates of the top are listed below with the enable seen in cycle *t*. Each
+enable is formed in that cycle from flip-flops of the top and includes the
+reset of its registers in the same cycle.
+
+================================  ========  ======================================  ========================================  ======================  =======
+gate (instances)                  flops     registers                               enable in cycle *t*                       reset, low opens        idle mW
+================================  ========  ======================================  ========================================  ======================  =======
+``u_scheduler.u_queue_gate`` (4)  144 each  ``u_queue`` of lanes 4\ *k* to          ``push_match`` or ``request`` of those    ``scheduler_reset_n``   1.15
+                                            4\ *k*\ +3, all but ``count_nonzero``   lanes in *t* or *t*\ −1
+``u_scheduler.u_pop_gate``        344       ``pop_*_reg``, ``first_count_reg``,     a ``request`` bit in *t* to *t*\ −4       ``scheduler_reset_n``   0.69
+                                            ``slot_*_delay``
+``u_selector.u_settle_gate``      332       ``pending``, ``charged_count_delay``,   ``report_used``, ``charged_reg``,         ``selector_reset_n``    0.66
+                                            ``residue_*``, ``charged_reg``,         ``offer_charged``, ``delayed_charged``,
+                                            ``offer_charged``,                      ``settle_charged_pipe`` or
+                                            ``delayed_charged``, ``settle_*``,      ``sent_new_delay`` nonzero, or
+                                            ``sent_new_delay[2]``                   ``settle_uncharged`` not all ones
+``u_regs.u_count_gate``           256       ``sent_total``                          ``sent_count_in`` nonzero                 ``regs_reset_n``        0.51
+``u_regs.u_access_gate``          333       ``gap``, ``tick_shift``, ``scratch``,   ``access_valid``, ``bus_waiting`` or      ``regs_reset_n``        0.67
+                                            ``snapshot``, bus stages 0 and 1,       ``reply_out``
+                                            return stages 2 and 3, ``expected``,
+                                            ``answered``, ``reply_data_out``
+``u_regs.u_stage_gate`` (8)       72 each   bus stage 2 and return stage 1 of one   ``access_valid`` or ``bus_waiting``       ``regs_reset_n``        1.15
+                                            partition (``*_stage2``,
+                                            ``return_*1``)
+``u_cfg_port.u_command_gate``     131       ``command_*``, ``issue_*``,             ``request_synced``, ``pending``,          ``regs_reset_n`` or     0.26
+                                            ``core_read_data``, ``wait_count``,     ``core_ack``, ``in_flight``,              ``handshake_reset_n``
+                                            ``issued``                              ``issue_valid`` or not ``core_ready``
+``u_cfg_port.u_held_gate``        77        ``held_*``, ``read_data_out``, on       ``request_in`` or ``request_held``        ``cfg_reset_n``         0.03
+                                            ``clk_cfg``
+================================  ========  ======================================  ========================================  ======================  =======
+
+Every load is covered. A pop is made only from a queue whose ``request`` bit is
+set, a request in *t* last moves ``slot_*_delay[3]`` at the end of *t*\ +4, and
+a partition answers two cycles after its select, inside ``bus_waiting``. The
+earlier cycles of the queue and pop enables come from 8 history flip-flops
+(``queue_active_before``, ``pop_history``).
+
+A lane is charged for the offer loaded at the end of cycle *t* when its report
+in *t*\ −1 was a use (``charged_reg`` loads ``report_used``), and nothing else
+makes it charged. The record of that offer runs through ``offer_charged``,
+``delayed_charged`` and ``settle_*``, and its charge through
+``charged_count_delay``. A used report in *t* is charged at the end of
+*t*\ +1, refunded at the end of *t*\ +4 and settled in *t*\ +5 against the
+offer's own report, when the record returns to its idle value. The report of an
+unused charged offer needs no edge of its own. The settle gate's registers
+change only with ``report_used``, the record and the sent counts, so the enable
+taken from them stays high while a charged offer is in flight, whatever the
+settle delay.
+
+A lane that stops is worked through below. Lane 0 streams new flowlets as a
+charged lane and makes its last transfer in cycle *a*, while the pipes are not
+ready, so no descriptor reaches a bus. Its last use reaches ``report_used`` in
+*u* = *a*\ +6. The offers charged by its earlier reports are refunded and
+settled in the cycles before, inside the same span.
+
+========  ================================================================  ==================================
+cycle     lane 0 in the selector                                            enable term high
+========  ================================================================  ==================================
+*u*       last use in ``report_used``                                       ``report_used``
+*u*\ +1   ``charged_reg``, so the offer loaded at the end of *u*\ +1 is     ``charged_reg``
+          charged and ``pending`` takes its charge
+*u*\ +2   ``offer_charged``, and the lane uses no more offers               ``offer_charged``
+*u*\ +3   ``delayed_charged[1]``                                            ``delayed_charged``
+*u*\ +4   ``delayed_charged[2]``, ``pending`` refunds the charge            ``delayed_charged``
+          (``charged_count_delay[3]``), ``settle_*`` loaded
+*u*\ +5   report of that offer with ``report_used`` low, so nothing is      ``settle_uncharged``,
+          charged again, and ``settle_uncharged`` returns to one            ``settle_charged_pipe``
+*u*\ +6   record idle, descriptors waiting for the pipes, ``pending``       none, gate closed
+          holding the used charges
+========  ================================================================  ==================================
+
+When the pipes take the descriptors, ``sent_new_delay`` opens the gate again
+for their retirement. With the pipes ready the lane's descriptors reach the
+buses one a cycle until *u*\ +6, so ``sent_new_delay`` keeps the gate open through
+*u*\ +8, when ``pending`` retires the last one.
+
+Of the 3,283 flip-flops of the four top units (counted in the RTL) 658 stay
+ungated. They are the synchronizers, the flip-flops that form the enables, and
+the registers that load a pin or a report in the cycle of the load, whose enable
+would arrive with the data after up to 600 ps of wire (``push_match``,
+``request``, ``own_match``, ``ready_edge``, ``occupancy_pin_reg``,
+``report_*``, ``sent_count_in``, ``sent_new_delay[1]``). The rotations and
+offers stay as well (``lane_after_start``, ``pipe_start``, ``rotation``,
+``offer_start``, ``offer_pipe``, ``delayed_pipe``), since gated they would
+resume after an idle spell at another phase and the next pipes chosen would
+differ. So do the registers of the top's two one-cycle loops (section 8):
+``eligible_reg``, ``load_difference``, ``recent_difference`` and
+``share_entry`` in the selector, and ``request``, ``own_match`` and the
+non-empty flags (``count_nonzero``) in the scheduler. Each loop then runs on one
+branch of the tree.
+
+Each of the top's gates heads its unit's branch of the tree, so that the whole
+branch stops. The queue, pop and settle gates stand in the middle of the band,
+the count, access and command gates at the west end, and each stage gate beside
+its partition.
+
+5.3 Timing
+----------
+
+A gate sees the clock before its flip-flops by the tree below it, 129 to 136 ps
+at SS and 78 ps at FF on the gates of run top-11 (flat timing). With 136 ps of
+lead, 25 ps of uncertainty and 65 ps of gate setup (the kit's SS Liberty), an
+enable must reach its gate 607 ps after the registers' mean arrival at SS. The
+lane inputs reach the partition's pins by 390 ps (section 8), which leaves
+217 ps for a path of about 70 ps (input buffer and AND). At FF the lane inputs
+may change at the mean arrival, 78 ps after the gate's edge, and the gate's hold
+is below zero, so hold has 70 ps of slack after the 8 ps uncertainty, before
+the path's own delay. A gate placed deeper has less lead, which adds setup
+margin and keeps hold positive. The top's enables are launched after the gate's
+edge, so the lead covers their hold. The longest runs from ``bus_waiting`` at
+the west end to the eastern stage gates, about 400 ps against the 607 ps.
+
+The input gates change the partition's RTL, so the partition is synthesized and
+laid out again, and the top is built on the new layout. The stage registers
+already sit under three gates, and a branch under one gate does not set the
+tree's depth. The partition's insertion delay must not exceed that of run 15
+(200 ps at SS), because the one earlier layout with a deeper tree (236 ps) cost
+the top 110 ps of setup (section 8). The top's tree step then sets each
+partition's lead again (25 ps, in BUFx4 steps of about 43 ps).
+
+The input registers capture the lane pins. In run top-11 the lane pins meet
+hold at FF by 8.1 ps in sign-off by level, the top's worst hold at FF, and by
+5.7 ps in flat timing, whose mean clock arrival is about 5 ps earlier
+(``runs/flat_timing.rst``). Both figures are at the same pin, ``lane_key[2007]``
+into ``u_group7``. The lane inputs meet setup at SS by 16.8 ps at the top and by
+28.8 ps in the partition (run 15). A later clock at the input registers takes
+hold at FF one for one, and an earlier clock takes setup at SS. The input
+registers of each lane must therefore see the clock at most 3 ps after the
+partition's mean arrival at FF and at most 8 ps before it at SS.
+
+In the top, one-cycle paths cross between a unit's gated branch and its ungated
+flip-flops, for example ``pending`` to ``load_difference``, ``request`` to
+``pop_rank_reg``, ``count_before`` to ``request``, and scan hops such as
+``slot_pipe_delay`` to ``push_match``. The worst setup path of flat timing in
+run top-11, ``share_entry`` to ``eligible_reg`` at +7.2 ps at SS, is a loop
+path and stays on one branch. In sign-off of the same run each endpoint of the
+top other than the three worst of each check, which are lane and pipe inputs,
+has at least 10.3 ps of setup at SS and 8.8 ps of hold at FF
+(``runs/ilb_cluster_timing_11.txt``). The mean arrival of each gated branch must
+therefore lie within 3 ps of that of its unit's ungated flip-flops, at SS and at
+FF. That leaves these paths above the repair's margins of 3 ps of setup and 5 ps
+of hold (section 8).
+
+5.4 Reset, BIST and scan
+------------------------
+
+The registered enables of a partition take the first reset stage, so the root,
+lane and egress gates open in the cycles in which the second stage resets the
+flip-flops below them. The decision gate takes the first stage in its own cycle
+and passes all but the last of those cycles, six or more with the minimum reset
+of 8 cycles (section 4). The input gates have no reset term, because their
+registers have no reset and ``lane_ready_reg`` is low through the reset, so no
+transfer loads them.
+
+The enables of the top are formed in the cycle that they gate, so each includes
+the reset of its registers in that same cycle (table of section 5.2). For the
+core units this is the final stage of the top's core reset pipeline. The command
+gate also includes the synchronized register port reset
+(``handshake_reset_n``) of ``issued`` and ``core_read_data``, and the held gate
+includes ``cfg_reset_n`` for ``read_data_out``. The history flip-flops are set
+to ones by the reset, so the pop gate stays open four cycles after it and the
+registers without a reset flush as on the ungated clock. ``settle_uncharged``
+resets to zero, which keeps the settle gate open until it loads its idle value
+of ones.
+
+The root and lane enables include BIST, a register access to the partition and
+the sweep (section 5.1). BIST holds ``lane_ready`` low, which keeps the input
+gates closed. ``scan_en`` high opens every gate for shift. In capture each gate
+follows its enable, which comes from scan flip-flops and ``lane_valid``. The
+history flip-flops join chains 4 to 6.
+
+5.5 Verification
+----------------
+
+A checker bound into every RTL bench asserts, for each register behind a gate of
+release 1.1, that its D input equals its output in each cycle in which the
+gate's enable is low. The D input is the value that the register would load on
+the ungated clock (``pending_next`` for ``pending``), not its next value, which a
+closed gate holds in any case. The checker's bad case drops one enable term at a
+time (a history, a record term of the settle gate, a reset term), and each copy
+must fail a bench run. The selector's unit bench adds the stopped lane of
+section 5.2, with its pipe ready and not ready.
+
+The equivalence check compares the 1.0 RTL of each level, as the reference, with
+the synthesized 1.1 netlist of that level, from a reset of 8 cycles, with
+``scan_en`` at 0 and each library clock gate read as the load enable of its
+flip-flops. The check of the 1.1 netlist against the 1.1 RTL (``make
+equivalence``, ``make top-equivalence``) then closes the chain. A pass shows
+that the gates of release 1.1 move nothing at the ports of either level.
+
+5.6 Power
+---------
+
+The power limits count standard cells alone, from simulation activity, over the
+cluster (the eight partitions and the top, as ``make power`` sums them). Power
+with every lane idle is at most 15% of full load, and with four of the sixteen
+lanes busy (lanes 0, 4, 8 and 12, the partial-load run) at most 40%. No memory
+is enabled in a cycle in which it neither reads nor writes. At most 32% of the
+cells are SLVT cells. The gating of release 1.1 aims at an idle figure of at
+most 10% of full load for the cluster, within the limit of 15%.
+
+The savings are estimates. A partition saves the 0.61 mW of its input registers
+and about 0.2 mW of its 0.48 mW of clock tree buffers, 0.40 mW a lane (run 15).
+In run top-10 the top's 3,295 ungated flip-flops drew 8.14 mW in the sequential
+and clock groups, 2.5 µW each, and run top-11 reports no split by group. Each
+flip-flop moved behind a gate is counted at 2.0 µW, as the trunk to the
+partitions stays, and one on ``clk_cfg`` at a fifth of that. The 34 gates and
+8 history flip-flops cost about 0.1 mW, counted at the top. Full-load power is
+taken as unchanged. At partial load each queue group holds a busy lane and each
+transfer is a new flowlet, so only the register gates (2.11 mW, with no register
+access in the window) and the input gates of idle lanes save.
+
+The estimates by level are given below in mW, with the share of the level's own
+full-load power in parentheses. The figures of release 1.0 are those of run
+top-11 and, for one partition, of run 15.
+
+======================  =========  ==========  ==============  ==============  ==============
+level                   full       idle, 1.0   idle, 1.1       partial, 1.0    partial, 1.1
+======================  =========  ==========  ==============  ==============  ==============
+partition, busy         15.0                                   8.63            8.23
+partition, idle                    1.91        1.11            1.78            0.98
+8 partitions            120.11     15.26       8.86 (7.4%)     41.60           36.80 (30.6%)
+top                     63.40      11.23       6.20 (9.8%)     21.72           19.71 (31.1%)
+cluster                 183.50     26.48       15.06 (8.2%)    63.33           56.51 (30.8%)
+======================  =========  ==========  ==============  ==============  ==============
+
+The idle target needs 8.1 mW of the 11.4 mW saved and rests on the input gates.
+Without them the cluster would draw about 21.5 mW idle (11.7%). If a moved
+flip-flop of the top saved only the 1.19 µW that an input register of a
+partition draws, the cluster would draw 17.1 mW idle (9.3%). The lane port
+buffers of the partitions and the top's lane buffers switch with the bench's
+idle pins, and gating leaves them.
+
+5.7 Changes planned after the freeze
+------------------------------------
+
+The gates of release 1.1 change the RTL of both levels after the freeze, so
+both levels are synthesized and laid out again. The changes enter the table
+of section 9 with the RTL, with the reasons below.
+
+=====================  ==========================================================
+change                 reason
+=====================  ==========================================================
+lane input gates       partition RTL, laid out again. In run 15 the 512 lane
+                       input registers draw 0.61 of the 1.86 mW of an idle
+                       partition (``runs/power.rst``), and the idle target of
+                       release 1.1 (section 5.6) needs them
+top unit gates         top RTL. In run top-10 3,295 of the top's flip-flops were
+                       on the ungated clock, and its sequential and clock groups
+                       drew 8.14 of its 8.82 mW idle (``runs/power.rst``)
+=====================  ==========================================================
 
 6. Test
 =======
