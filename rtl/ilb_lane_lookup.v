@@ -71,7 +71,19 @@ module ilb_lane_lookup (
     end
   end
 
-  always @(posedge clk) begin
+  // The gate takes its enable from the pins in the transfer cycle, since the
+  // root and lane gates open only a cycle later. The load condition stays
+  // for the equivalence check with the ungated design.
+  wire input_clk;
+
+  ilb_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always @(posedge input_clk) begin
     if (transfer) begin
       input_key <= lane_key;
       input_descriptor <= lane_descriptor;
