@@ -22,7 +22,10 @@ module ilb_cfg_port (
   output     [11:0] access_address,
   output     [31:0] access_write_data,
   input             reply_valid,
-  input      [31:0] reply_read_data
+  input      [31:0] reply_read_data,
+
+  // test
+  input             scan_en
 );
 
   // Cycles from the end of the core reset until the first access is issued.
@@ -46,6 +49,18 @@ module ilb_cfg_port (
   reg        core_ack;
   reg [31:0] core_read_data;
 
+  // held gate
+  // The held command and the read data move only while a request is open.
+  wire held_clock_enable = request_in || request_held || !cfg_reset_n;
+  wire held_clk;
+
+  ilb_clock_gate u_held_gate (
+    .clk         (clk_cfg),
+    .enable      (held_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
   // pin register
   always @(posedge clk_cfg) begin
     if (!cfg_reset_n) begin
@@ -68,7 +83,7 @@ module ilb_cfg_port (
 
   // The host holds the command while cfg_req is high, so it is taken from the
   // pins on the edge that raises the request.
-  always @(posedge clk_cfg) begin
+  always @(posedge held_clk) begin
     if (!request_held && !ack_out && request_in && !ack_synced) begin
       held_write      <= cfg_write;
       held_address    <= cfg_address;
@@ -88,7 +103,7 @@ module ilb_cfg_port (
   end
 
   // Read data crosses as held data, qualified by the acknowledge synchronizer.
-  always @(posedge clk_cfg) begin
+  always @(posedge held_clk) begin
     if (!cfg_reset_n) begin
       read_data_out <= 32'd0;
     end else if (request_held && ack_synced) begin
@@ -138,19 +153,39 @@ module ilb_cfg_port (
   wire issue  = pending && !issued && core_ready && !in_flight;
   wire finish = pending && issued && reply_valid;
 
+  // command gate
+  // Open from the synchronized request to the acknowledge, through the wait
+  // after a core reset, and in the reset of each of its registers.
+  wire command_clock_enable = request_synced || pending || core_ack || in_flight || issue_valid || !core_ready ||
+                              !core_reset_n || !handshake_reset_n;
+  wire command_clk;
+
+  ilb_clock_gate u_command_gate (
+    .clk         (clk_core),
+    .enable      (command_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
   // wait for the core reset and the table initialization
-  always @(posedge clk_core) begin
+  always @(posedge command_clk) begin
     if (!core_reset_n) begin
       wait_count <= 8'd0;
-      core_ready <= 1'b0;
     end else if (!core_ready) begin
       wait_count <= wait_count + 8'd1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      core_ready <= 1'b0;
+    end else if (!core_ready) begin
       core_ready <= (wait_count == INIT_WAIT - 8'd1);
     end
   end
 
   // The command crosses as held data, qualified by the request synchronizer.
-  always @(posedge clk_core) begin
+  always @(posedge command_clk) begin
     if (accept) begin
       command_write      <= held_write;
       command_address    <= held_address;
@@ -164,19 +199,20 @@ module ilb_cfg_port (
   always @(posedge clk_core) begin
     if (!handshake_reset_n) begin
       pending <= 1'b0;
-      issued  <= 1'b0;
-    end else begin
-      if (accept) begin
-        pending <= 1'b1;
-      end else if (finish) begin
-        pending <= 1'b0;
-      end
+    end else if (accept) begin
+      pending <= 1'b1;
+    end else if (finish) begin
+      pending <= 1'b0;
+    end
+  end
 
-      if (issue) begin
-        issued <= 1'b1;
-      end else if (finish || !core_ready) begin
-        issued <= 1'b0;
-      end
+  always @(posedge command_clk) begin
+    if (!handshake_reset_n) begin
+      issued <= 1'b0;
+    end else if (issue) begin
+      issued <= 1'b1;
+    end else if (finish || !core_ready) begin
+      issued <= 1'b0;
     end
   end
 
@@ -192,7 +228,7 @@ module ilb_cfg_port (
   end
 
   // held read data
-  always @(posedge clk_core) begin
+  always @(posedge command_clk) begin
     if (!handshake_reset_n) begin
       core_read_data <= 32'd0;
     end else if (finish) begin
@@ -218,7 +254,7 @@ module ilb_cfg_port (
   end
 
   // access to the register file
-  always @(posedge clk_core) begin
+  always @(posedge command_clk) begin
     if (issue) begin
       issue_write      <= command_write;
       issue_address    <= command_address;

@@ -345,6 +345,7 @@ module ilb_cluster (
   ilb_selector u_selector (
     .clk             (clk_core),
     .reset_n         (selector_reset_n),
+    .scan_en         (scan_en),
     .pipe_occupancy  (pipe_occupancy),
     .grant_used      (grant_used),
     .grant_used_pipe (grant_used_pipe),
@@ -355,6 +356,7 @@ module ilb_cluster (
   ilb_scheduler u_scheduler (
     .clk              (clk_core),
     .reset_n          (scheduler_reset_n),
+    .scan_en          (scan_en),
     .queue_push_valid (queue_push_valid),
     .queue_push_pipe  (queue_push_pipe),
     .pipe_ready       (pipe_ready),
@@ -409,12 +411,14 @@ module ilb_cluster (
     .access_address    (access_address),
     .access_write_data (access_write_data),
     .reply_valid       (reply_valid),
-    .reply_read_data   (reply_read_data)
+    .reply_read_data   (reply_read_data),
+    .scan_en           (scan_en)
   );
 
   ilb_regs u_regs (
     .clk               (clk_core),
     .reset_n           (regs_reset_n),
+    .scan_en           (scan_en),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_address    (access_address),

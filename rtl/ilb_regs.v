@@ -5,6 +5,7 @@
 module ilb_regs (
   input              clk,
   input              reset_n,
+  input              scan_en,
 
   // access from the register port
   input              access_valid,
@@ -55,6 +56,37 @@ module ilb_regs (
   wire       local_reply    = access_valid && !bus_start;
 
   // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  // An access moves the registers from its issue until the cycle after its
+  // reply, and a partition answers inside bus_waiting. The SENT totals move
+  // only with a count.
+  reg  bus_waiting;
+  reg  reply_out;
+  reg  [11:0] sent_count_in;
+  wire access_clock_enable = access_valid || bus_waiting || reply_out || !reset_n;
+  wire stage_clock_enable  = access_valid || bus_waiting || !reset_n;
+  wire count_clock_enable  = (sent_count_in != 12'd0) || !reset_n;
+  wire access_clk;
+  wire count_clk;
+  wire [7:0] stage_clk;
+
+  ilb_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  ilb_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  // ==========================================================================
   // Top registers
   // ==========================================================================
 
@@ -62,10 +94,9 @@ module ilb_regs (
   reg [3:0]  tick_shift;
   reg [31:0] scratch;
   reg [31:0] snapshot;
-  reg [11:0] sent_count_in;
   reg [255:0] sent_total;
 
-  always @(posedge clk) begin
+  always @(posedge access_clk) begin
     if (!reset_n) begin
       gap        <= GAP_RESET;
       tick_shift <= TICK_RESET;
@@ -95,7 +126,7 @@ module ilb_regs (
   genvar pipe;
   generate
     for (pipe = 0; pipe < 4; pipe = pipe + 1) begin : sent
-      always @(posedge clk) begin
+      always @(posedge count_clk) begin
         if (!reset_n) begin
           sent_total[64*pipe +: 64] <= 64'd0;
         end else begin
@@ -106,7 +137,7 @@ module ilb_regs (
   endgenerate
 
   // snapshot of the high half
-  always @(posedge clk) begin
+  always @(posedge access_clk) begin
     if (!reset_n) begin
       snapshot <= 32'd0;
     end else if (access_valid && !access_write && address_sent && !sent_high) begin
@@ -147,27 +178,21 @@ module ilb_regs (
   reg        write_stage1;
   reg [4:0]  address_stage1;
   reg [31:0] data_stage1;
-  reg [7:0]  select_stage2;
-  reg [7:0]   write_stage2;
-  reg [39:0]  address_stage2;
-  reg [255:0] data_stage2;
 
   wire [7:0] start_select = broadcast ? 8'hFF : (8'd1 << group_number);
 
-  always @(posedge clk) begin
+  always @(posedge access_clk) begin
     if (!reset_n) begin
       select_stage0 <= 8'd0;
       select_stage1 <= 8'd0;
-      select_stage2 <= 8'd0;
     end else begin
       select_stage0 <= bus_start ? start_select : 8'd0;
       select_stage1 <= select_stage0;
-      select_stage2 <= select_stage1;
     end
   end
 
   // stage 0 command
-  always @(posedge clk) begin
+  always @(posedge access_clk) begin
     if (bus_start) begin
       write_stage0 <= access_write;
       if (write_gap) begin
@@ -184,7 +209,7 @@ module ilb_regs (
   end
 
   // stage 1 command
-  always @(posedge clk) begin
+  always @(posedge access_clk) begin
     if (select_stage0 != 8'd0) begin
       write_stage1   <= write_stage0;
       address_stage1 <= address_stage0;
@@ -192,24 +217,45 @@ module ilb_regs (
     end
   end
 
-  // stage 2 command, one copy for each partition
+  // Stage 2 and return stage 1 stand beside each partition, each copy under
+  // a gate of its own.
   genvar group;
   generate
     for (group = 0; group < 8; group = group + 1) begin : bus_out
-      always @(posedge clk) begin
-        if (select_stage1[group]) begin
-          write_stage2[group]          <= write_stage1;
-          address_stage2[5*group +: 5] <= address_stage1;
-          data_stage2[32*group +: 32]  <= data_stage1;
+      ilb_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (stage_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk[group])
+      );
+
+      reg        select_stage2;
+      reg        write_stage2;
+      reg [4:0]  address_stage2;
+      reg [31:0] data_stage2;
+
+      always @(posedge stage_clk[group]) begin
+        if (!reset_n) begin
+          select_stage2 <= 1'b0;
+        end else begin
+          select_stage2 <= select_stage1[group];
         end
       end
+
+      always @(posedge stage_clk[group]) begin
+        if (select_stage1[group]) begin
+          write_stage2   <= write_stage1;
+          address_stage2 <= address_stage1;
+          data_stage2    <= data_stage1;
+        end
+      end
+
+      assign cfgbus_select[group]              = select_stage2;
+      assign cfgbus_write[group]               = write_stage2;
+      assign cfgbus_address[5*group +: 5]      = address_stage2;
+      assign cfgbus_write_data[32*group +: 32] = data_stage2;
     end
   endgenerate
-
-  assign cfgbus_select     = select_stage2;
-  assign cfgbus_write      = write_stage2;
-  assign cfgbus_address    = address_stage2;
-  assign cfgbus_write_data = data_stage2;
 
   // ==========================================================================
   // Register bus return
@@ -218,37 +264,49 @@ module ilb_regs (
   // Each partition's answer is registered beside it, then OR-ed in halves
   // and OR-ed again here. Read data is forced to zero without a valid, so
   // the OR needs no select.
-  reg [7:0]  return_valid1;
-  reg [255:0] return_data1;
+  wire [7:0]   answer_valid;
+  wire [255:0] answer_data;
   reg [7:0]  return_valid2;
   reg [31:0] return_data2_west;
   reg [31:0] return_data2_east;
   reg [7:0]  return_valid3;
   reg [31:0] return_data3;
 
-  always @(posedge clk) begin
+  always @(posedge access_clk) begin
     if (!reset_n) begin
-      return_valid1 <= 8'd0;
       return_valid2 <= 8'd0;
       return_valid3 <= 8'd0;
     end else begin
-      return_valid1 <= cfgbus_read_valid;
-      return_valid2 <= return_valid1;
+      return_valid2 <= answer_valid;
       return_valid3 <= return_valid2;
     end
   end
 
   generate
     for (group = 0; group < 8; group = group + 1) begin : bus_return
-      always @(posedge clk) begin
-        return_data1[32*group +: 32] <= cfgbus_read_valid[group] ? cfgbus_read_data[32*group +: 32] : 32'd0;
+      reg        return_valid1;
+      reg [31:0] return_data1;
+
+      always @(posedge stage_clk[group]) begin
+        if (!reset_n) begin
+          return_valid1 <= 1'b0;
+        end else begin
+          return_valid1 <= cfgbus_read_valid[group];
+        end
       end
+
+      always @(posedge stage_clk[group]) begin
+        return_data1 <= cfgbus_read_valid[group] ? cfgbus_read_data[32*group +: 32] : 32'd0;
+      end
+
+      assign answer_valid[group]         = return_valid1;
+      assign answer_data[32*group +: 32] = return_data1;
     end
   endgenerate
 
-  always @(posedge clk) begin
-    return_data2_west <= return_data1[31:0] | return_data1[63:32] | return_data1[95:64] | return_data1[127:96];
-    return_data2_east <= return_data1[159:128] | return_data1[191:160] | return_data1[223:192] | return_data1[255:224];
+  always @(posedge access_clk) begin
+    return_data2_west <= answer_data[31:0] | answer_data[63:32] | answer_data[95:64] | answer_data[127:96];
+    return_data2_east <= answer_data[159:128] | answer_data[191:160] | answer_data[223:192] | answer_data[255:224];
     return_data3      <= return_data2_west | return_data2_east;
   end
 
@@ -256,10 +314,8 @@ module ilb_regs (
   // Reply
   // ==========================================================================
 
-  reg        bus_waiting;
   reg [7:0]  expected;
   reg [7:0]  answered;
-  reg        reply_out;
   reg [31:0] reply_data_out;
 
   wire [7:0] answered_now = answered | return_valid3;
@@ -268,14 +324,21 @@ module ilb_regs (
   always @(posedge clk) begin
     if (!reset_n) begin
       bus_waiting <= 1'b0;
+    end else if (bus_start) begin
+      bus_waiting <= 1'b1;
+    end else if (bus_done) begin
+      bus_waiting <= 1'b0;
+    end
+  end
+
+  always @(posedge access_clk) begin
+    if (!reset_n) begin
       expected    <= 8'd0;
       answered    <= 8'd0;
     end else if (bus_start) begin
-      bus_waiting <= 1'b1;
       expected    <= start_select;
       answered    <= 8'd0;
     end else if (bus_done) begin
-      bus_waiting <= 1'b0;
       answered    <= 8'd0;
     end else if (bus_waiting) begin
       answered    <= answered_now;
@@ -284,10 +347,16 @@ module ilb_regs (
 
   always @(posedge clk) begin
     if (!reset_n) begin
-      reply_out      <= 1'b0;
-      reply_data_out <= 32'd0;
+      reply_out <= 1'b0;
     end else begin
       reply_out <= local_reply || bus_done;
+    end
+  end
+
+  always @(posedge access_clk) begin
+    if (!reset_n) begin
+      reply_data_out <= 32'd0;
+    end else begin
       if (local_reply) begin
         reply_data_out <= local_read_data;
       end else if (bus_done) begin

@@ -5,6 +5,7 @@
 module ilb_scheduler (
   input             clk,
   input             reset_n,
+  input             scan_en,
   input      [15:0] queue_push_valid,
   input      [31:0] queue_push_pipe,
   input      [3:0]  pipe_ready,
@@ -235,6 +236,61 @@ module ilb_scheduler (
   end
 
   // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  // A queue group's counts move only in the cycle of a push or request of
+  // its lanes and in the next. The pop registers and slot delay move for four
+  // cycles after a request. The history flip-flops reset to ones, so the pop
+  // registers, which have no reset, flush after a reset as on the ungated
+  // clock.
+  reg  [3:0] queue_active_before;
+  reg  [3:0] pop_history;
+  wire [3:0] queue_active;
+  wire [3:0] queue_clock_enable;
+  wire [3:0] queue_clk;
+  wire       request_any;
+  wire       pop_clock_enable;
+  wire       pop_clk;
+
+  assign request_any = |request;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      queue_active_before <= 4'b1111;
+      pop_history <= 4'b1111;
+    end else begin
+      queue_active_before <= queue_active;
+      pop_history <= {pop_history[2:0], request_any};
+    end
+  end
+
+  genvar group;
+
+  generate
+    for (group = 0; group < 4; group = group + 1) begin : queue_group
+      assign queue_active[group] = (|push_match[16 * group +: 16]) | (|request[16 * group +: 16]);
+      assign queue_clock_enable[group] = queue_active[group] | queue_active_before[group] | ~reset_n;
+
+      ilb_clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (queue_clock_enable[group]),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk[group])
+      );
+    end
+  endgenerate
+
+  assign pop_clock_enable = request_any | (|pop_history) | ~reset_n;
+
+  ilb_clock_gate u_pop_gate (
+    .clk         (clk),
+    .enable      (pop_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pop_clk)
+  );
+
+  // ==========================================================================
   // Queue counts
   // ==========================================================================
 
@@ -244,6 +300,7 @@ module ilb_scheduler (
     for (queue = 0; queue < 64; queue = queue + 1) begin : count
       ilb_scheduler_queue u_queue (
         .clk           (clk),
+        .queue_clk     (queue_clk[queue / 16]),
         .reset_n       (reset_n),
         .push          (push_match[queue]),
         .pop           (pop_match[queue]),
@@ -274,7 +331,7 @@ module ilb_scheduler (
   integer    step;
   integer    below;
 
-  always @(posedge clk) begin
+  always @(posedge pop_clk) begin
     if (!reset_n) begin
       pop_valid_reg <= 16'b0;
     end else begin
@@ -282,7 +339,7 @@ module ilb_scheduler (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge pop_clk) begin
     pop_pipe_reg <= pop_pipe;
     pop_first_reg <= first_take;
     pop_rank_reg <= pop_rank;
@@ -303,7 +360,7 @@ module ilb_scheduler (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge pop_clk) begin
     if (!reset_n) begin
       for (step = 1; step < 4; step = step + 1) begin
         slot_valid_delay[step] <= 16'b0;
@@ -316,7 +373,7 @@ module ilb_scheduler (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge pop_clk) begin
     slot_pipe_delay[1] <= pop_pipe_reg;
     slot_number_delay[1] <= pop_slot;
     for (step = 2; step < 4; step = step + 1) begin

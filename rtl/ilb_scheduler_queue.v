@@ -4,6 +4,7 @@
 
 module ilb_scheduler_queue (
   input  clk,
+  input  queue_clk,
   input  reset_n,
   input  push,
   input  pop,
@@ -27,16 +28,24 @@ module ilb_scheduler_queue (
   assign nonzero_stay = count_nonzero | push;
   assign nonzero_pop = push ? count_nonzero : count_multiple;
 
-  always @(posedge clk) begin
+  // The count is gated by the queue group. The flag is part of the request
+  // loop and stays on the loop's ungated branch.
+  always @(posedge queue_clk) begin
     if (!reset_n) begin
       count_before <= 7'd0;
       push_before <= 1'b0;
       pop_before <= 1'b0;
-      count_nonzero <= 1'b0;
     end else begin
       count_before <= count_now;
       push_before <= push;
       pop_before <= pop;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      count_nonzero <= 1'b0;
+    end else begin
       count_nonzero <= nonempty_next;
     end
   end

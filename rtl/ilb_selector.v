@@ -5,6 +5,7 @@
 module ilb_selector (
   input         clk,
   input         reset_n,
+  input         scan_en,
   input  [47:0] pipe_occupancy,
   input  [15:0] grant_used,
   input  [31:0] grant_used_pipe,
@@ -46,7 +47,9 @@ module ilb_selector (
   reg [47:0] occupancy_pin_reg;
   reg [15:0] report_used;
   reg [31:0] report_pipe;
-  reg [11:0] sent_new_delay [1:RETIRE_DELAY - 1];
+  reg [11:0] sent_new_arrival;
+  reg [11:0] sent_new_delay [2:RETIRE_DELAY - 1];
+  wire       settle_clk;
 
   // occupancy_pin_reg stands at the north edge, the rest beside the selector
   always @(posedge clk) begin
@@ -54,15 +57,23 @@ module ilb_selector (
       occupancy_pin_reg <= 48'd0;
       report_used <= 16'd0;
       report_pipe <= 32'd0;
-      for (stage = 1; stage < RETIRE_DELAY; stage = stage + 1) begin
-        sent_new_delay[stage] <= 12'd0;
-      end
+      sent_new_arrival <= 12'd0;
     end else begin
       occupancy_pin_reg <= pipe_occupancy;
       report_used <= grant_used;
       report_pipe <= grant_used_pipe;
-      sent_new_delay[1] <= sent_new_count;
+      sent_new_arrival <= sent_new_count;
+    end
+  end
+
+  always @(posedge settle_clk) begin
+    if (!reset_n) begin
       for (stage = 2; stage < RETIRE_DELAY; stage = stage + 1) begin
+        sent_new_delay[stage] <= 12'd0;
+      end
+    end else begin
+      sent_new_delay[2] <= sent_new_arrival;
+      for (stage = 3; stage < RETIRE_DELAY; stage = stage + 1) begin
         sent_new_delay[stage] <= sent_new_delay[stage - 1];
       end
     end
@@ -283,12 +294,6 @@ module ilb_selector (
   // offers go round the pipes from lane 0
   always @(posedge clk) begin
     if (!reset_n) begin
-      for (pipe = 0; pipe < 4; pipe = pipe + 1) begin
-        pending[pipe] <= 13'd0;
-        for (stage = 1; stage < SETTLE_DELAY; stage = stage + 1) begin
-          charged_count_delay[stage][pipe] <= 5'd0;
-        end
-      end
       for (stage = 0; stage < 6; stage = stage + 1) begin
         load_difference[stage] <= 7'd0;
         recent_difference[stage] <= 7'd0;
@@ -297,20 +302,9 @@ module ilb_selector (
       for (stage = 0; stage < 10; stage = stage + 1) begin
         share_entry[stage] <= 5'd0;
       end
-      for (lane = 0; lane < 16; lane = lane + 1) begin
-        residue_four[lane] <= lane[1:0];
-        residue_three[lane] <= residue_of_three(lane);
-      end
       rotation <= 4'd1;
       offer_start <= 4'd0;
     end else begin
-      for (pipe = 0; pipe < 4; pipe = pipe + 1) begin
-        pending[pipe] <= pending_next[pipe];
-        charged_count_delay[1][pipe] <= charged_count[pipe];
-        for (stage = 2; stage < SETTLE_DELAY; stage = stage + 1) begin
-          charged_count_delay[stage][pipe] <= charged_count_delay[stage - 1][pipe];
-        end
-      end
       for (stage = 0; stage < 6; stage = stage + 1) begin
         load_difference[stage] <= difference_next[stage];
         recent_difference[stage] <= recent_next[stage];
@@ -321,12 +315,35 @@ module ilb_selector (
           share_entry[entry_index(group_size, group_rank)] <= charged_share(charged_lanes, (4'd1 << group_size) - 4'd1, group_rank);
         end
       end
+      rotation <= rotation + 4'd1;
+      offer_start <= rotation;
+    end
+  end
+
+  always @(posedge settle_clk) begin
+    if (!reset_n) begin
+      for (pipe = 0; pipe < 4; pipe = pipe + 1) begin
+        pending[pipe] <= 13'd0;
+        for (stage = 1; stage < SETTLE_DELAY; stage = stage + 1) begin
+          charged_count_delay[stage][pipe] <= 5'd0;
+        end
+      end
+      for (lane = 0; lane < 16; lane = lane + 1) begin
+        residue_four[lane] <= lane[1:0];
+        residue_three[lane] <= residue_of_three(lane);
+      end
+    end else begin
+      for (pipe = 0; pipe < 4; pipe = pipe + 1) begin
+        pending[pipe] <= pending_next[pipe];
+        charged_count_delay[1][pipe] <= charged_count[pipe];
+        for (stage = 2; stage < SETTLE_DELAY; stage = stage + 1) begin
+          charged_count_delay[stage][pipe] <= charged_count_delay[stage - 1][pipe];
+        end
+      end
       for (lane = 0; lane < 16; lane = lane + 1) begin
         residue_four[lane] <= residue_four_next[lane];
         residue_three[lane] <= residue_three_next[lane];
       end
-      rotation <= rotation + 4'd1;
-      offer_start <= rotation;
     end
   end
 
@@ -349,15 +366,49 @@ module ilb_selector (
   reg [31:0] delayed_pipe [1:SETTLE_DELAY - 2];
   reg [15:0] delayed_charged [1:SETTLE_DELAY - 2];
 
+  // settle gate
+  // A used report is charged, refunded and settled through the record of its
+  // offer (charged_reg to settle_*), so the record holds the gate open while
+  // a charged offer is in flight. Sent counts open it for the retirement.
+  wire settle_record;
+  wire settle_clock_enable;
+
+  assign settle_record = (|charged_reg) | (|offer_charged) | (|delayed_charged[1]) | (|delayed_charged[2]) |
+                         (|settle_charged_pipe[0]) | (|settle_charged_pipe[1]) | (|settle_charged_pipe[2]) |
+                         (|settle_charged_pipe[3]) | ~(&settle_uncharged);
+  assign settle_clock_enable = (|report_used) | settle_record | (|sent_new_arrival) | (|sent_new_delay[2]) | ~reset_n;
+
+  ilb_clock_gate u_settle_gate (
+    .clk         (clk),
+    .enable      (settle_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (settle_clk)
+  );
+
   always @(posedge clk) begin
     if (!reset_n) begin
       for (lane = 0; lane < 16; lane = lane + 1) begin
         offer_pipe[lane] <= lane[1:0];
       end
+      for (stage = 1; stage < SETTLE_DELAY - 1; stage = stage + 1) begin
+        delayed_pipe[stage] <= 32'd0;
+      end
+    end else begin
+      for (lane = 0; lane < 16; lane = lane + 1) begin
+        offer_pipe[lane] <= position_pipe[lane[3:0] - offer_start];
+      end
+      delayed_pipe[1] <= grant_pipe;
+      for (stage = 2; stage < SETTLE_DELAY - 1; stage = stage + 1) begin
+        delayed_pipe[stage] <= delayed_pipe[stage - 1];
+      end
+    end
+  end
+
+  always @(posedge settle_clk) begin
+    if (!reset_n) begin
       charged_reg <= 16'd0;
       offer_charged <= 16'd0;
       for (stage = 1; stage < SETTLE_DELAY - 1; stage = stage + 1) begin
-        delayed_pipe[stage] <= 32'd0;
         delayed_charged[stage] <= 16'd0;
       end
       for (pipe = 0; pipe < 4; pipe = pipe + 1) begin
@@ -365,15 +416,10 @@ module ilb_selector (
       end
       settle_uncharged <= 16'd0;
     end else begin
-      for (lane = 0; lane < 16; lane = lane + 1) begin
-        offer_pipe[lane] <= position_pipe[lane[3:0] - offer_start];
-      end
       charged_reg <= report_used;
       offer_charged <= charged_reg;
-      delayed_pipe[1] <= grant_pipe;
       delayed_charged[1] <= offer_charged;
       for (stage = 2; stage < SETTLE_DELAY - 1; stage = stage + 1) begin
-        delayed_pipe[stage] <= delayed_pipe[stage - 1];
         delayed_charged[stage] <= delayed_charged[stage - 1];
       end
       for (pipe = 0; pipe < 4; pipe = pipe + 1) begin

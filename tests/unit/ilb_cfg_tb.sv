@@ -310,12 +310,14 @@ module ilb_cfg_tb;
     .access_address    (access_address),
     .access_write_data (access_write_data),
     .reply_valid       (reply_valid),
-    .reply_read_data   (reply_read_data)
+    .reply_read_data   (reply_read_data),
+    .scan_en           (1'b0)
   );
 
   ilb_regs u_regs (
     .clk               (clk_core),
     .reset_n           (regs_reset_n),
+    .scan_en           (1'b0),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_address    (access_address),

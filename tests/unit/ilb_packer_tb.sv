@@ -42,6 +42,7 @@ module ilb_packer_tb;
   ilb_scheduler u_scheduler (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .queue_push_valid (queue_push_valid),
     .queue_push_pipe  (queue_push_pipe),
     .pipe_ready       (pipe_ready),

@@ -36,6 +36,7 @@ module ilb_selector_tb;
   ilb_selector dut (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (1'b0),
     .pipe_occupancy  (pipe_occupancy),
     .grant_used      (grant_used),
     .grant_used_pipe (grant_used_pipe),

@@ -23,7 +23,7 @@ mkdir -p "$work"
 if [ "$mode" = cluster ]; then
   sources="+define+CLUSTER -f rtl/files.f tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v"
 else
-  sources="rtl/ilb_sync.v rtl/ilb_reset.v rtl/ilb_cfg_port.v rtl/ilb_regs.v"
+  sources="rtl/ilb_sync.v rtl/ilb_reset.v rtl/ilb_clock_gate.v tb/cells/ICGx1_ASAP7_75t_R.v rtl/ilb_cfg_port.v rtl/ilb_regs.v"
 fi
 
 # shellcheck disable=SC2086

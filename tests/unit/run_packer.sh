@@ -14,7 +14,7 @@ mkdir -p "$build"
 # lint
 verilator --lint-only -Wall --top-module ilb_scheduler \
   "$root/rtl/ilb_scheduler.v" "$root/rtl/ilb_scheduler_pick.v" "$root/rtl/ilb_scheduler_count.v" \
-  "$root/rtl/ilb_scheduler_queue.v"
+  "$root/rtl/ilb_scheduler_queue.v" "$root/rtl/ilb_clock_gate.v" "$root/tb/cells/ICGx1_ASAP7_75t_R.v"
 verilator --lint-only -Wall --top-module ilb_gather \
   "$root/rtl/ilb_gather.v" "$root/rtl/ilb_gather_half.v" "$root/rtl/ilb_clock_gate.v" \
   "$root/tb/cells/ICGx1_ASAP7_75t_R.v"

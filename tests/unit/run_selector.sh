@@ -15,6 +15,8 @@ verilator --binary --timing -Wno-fatal -j 4 \
   --top-module ilb_selector_tb \
   -Mdir "$build/obj" \
   "$root/rtl/ilb_selector.v" \
+  "$root/rtl/ilb_clock_gate.v" \
+  "$root/tb/cells/ICGx1_ASAP7_75t_R.v" \
   "$root/tests/unit/ilb_selector_tb.sv" > "$build/build.log" 2>&1 || {
   tail -n 20 "$build/build.log"
   echo "BENCH FAIL"
