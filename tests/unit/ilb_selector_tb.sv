@@ -25,6 +25,13 @@ module ilb_selector_tb;
   localparam STEP_CYCLE   = 60;
   localparam STEP_SIZE    = 8;
 
+  // A charged lane stops: lane 0 uses every offer until its last report,
+  // driven in STOP_CYCLE - 1. With the pipes held, no descriptor reaches a
+  // bus before STOP_RELEASE.
+  localparam STOP_CYCLE   = 80;
+  localparam STOP_RELEASE = 120;
+  localparam STOP_LENGTH  = 160;
+
   logic        clk = 1'b0;
   logic        reset_n = 1'b0;
   logic [47:0] pipe_occupancy = '0;
@@ -75,6 +82,7 @@ module ilb_selector_tb;
   int errors = 0;
   int checks = 0;
   int directed_checks = 0;
+  int settle_closed = 0;
 
   // ==========================================================================
   // Reference model: the rule of interface section 5.5, one lane at a time
@@ -175,12 +183,14 @@ module ilb_selector_tb;
   // Stimulus modes
   // ==========================================================================
 
-  localparam MODE_RANDOM   = 0;
-  localparam MODE_IDLE     = 1;
-  localparam MODE_SPORADIC = 2;
-  localparam MODE_AVOID    = 3;
-  localparam MODE_WITHIN   = 4;
-  localparam MODE_STEP     = 5;
+  localparam MODE_RANDOM    = 0;
+  localparam MODE_IDLE      = 1;
+  localparam MODE_SPORADIC  = 2;
+  localparam MODE_AVOID     = 3;
+  localparam MODE_WITHIN    = 4;
+  localparam MODE_STEP      = 5;
+  localparam MODE_STOP      = 6;
+  localparam MODE_STOP_HELD = 7;
 
   int regime;
   int use_percent;
@@ -196,6 +206,7 @@ module ilb_selector_tb;
       MODE_AVOID:    return (p == 0) ? 200 : 0;
       MODE_WITHIN:   return (p == 0) ? 100 : (p == 1) ? 103 : (p == 2) ? 101 : 102;
       MODE_STEP:     return pipe_count[p];
+      MODE_STOP, MODE_STOP_HELD: return 100;
       default: begin
         case (regime)
           0: return base + $urandom_range(0, 3);
@@ -211,13 +222,14 @@ module ilb_selector_tb;
     endcase
   endfunction
 
-  function automatic bit pick_use(input int lane, input int mode);
+  function automatic bit pick_use(input int lane, input int mode, input int c);
     case (mode)
       MODE_IDLE:     return 1'b0;
       MODE_SPORADIC: return (lane == 5) && ($urandom_range(0, 7) == 0);
       MODE_AVOID:    return 1'b1;
       MODE_WITHIN:   return 1'b1;
       MODE_STEP:     return 1'b1;
+      MODE_STOP, MODE_STOP_HELD: return (lane == 0) && (c < STOP_CYCLE);
       default:       return $urandom_range(0, 99) < use_percent;
     endcase
   endfunction
@@ -249,7 +261,7 @@ module ilb_selector_tb;
     use_percent = 50;
     base = 300;
     settled_spread = 0;
-    repeat (4) @(posedge clk);
+    repeat (8) @(posedge clk);
 
     // Offer 0 comes from the loads of cycle -1, in reset
     model_cycle(-1);
@@ -288,7 +300,7 @@ module ilb_selector_tb;
       for (int p = 0; p < PIPES; p++) waiting += retirable[p];
       for (int l = 0; l < LANES; l++) begin
         offered = c - REPORT_DELAY;
-        used_driven[c][l] = (offered >= 0 && waiting < 1024) ? pick_use(l, mode) : 1'b0;
+        used_driven[c][l] = (offered >= 0 && waiting < 1024) ? pick_use(l, mode, c) : 1'b0;
         used_pipe_driven[c][l] = (offered >= 0) ? dut_offer[offered][l] : int'($urandom_range(0, 3));
         if (used_driven[c][l]) begin
           retirable[used_pipe_driven[c][l]] += 1;
@@ -298,9 +310,10 @@ module ilb_selector_tb;
 
       // New-flowlet descriptors on the bus
       for (int p = 0; p < PIPES; p++) begin
-        if (mode == MODE_STEP) begin
+        if (mode == MODE_STEP || mode == MODE_STOP || mode == MODE_STOP_HELD) begin
           sent_driven[c][p] = 0;
-          while (sent_driven[c][p] < 4 && ready_cycle[p].size() > 0 && ready_cycle[p][0] <= c) begin
+          while (sent_driven[c][p] < 4 && ready_cycle[p].size() > 0 && ready_cycle[p][0] <= c &&
+                 (mode != MODE_STOP_HELD || c >= STOP_RELEASE)) begin
             void'(ready_cycle[p].pop_front());
             sent_driven[c][p] += 1;
           end
@@ -385,6 +398,26 @@ module ilb_selector_tb;
           end
         end
       end
+      // Settle gate after the stop. The state seen after edge c is that of
+      // cycle c + 1, and the last use is in report_used in STOP_CYCLE.
+      if (mode == MODE_STOP || mode == MODE_STOP_HELD) begin
+        settle_closed += !dut.u_settle_gate.enable;
+        if (c + 1 == STOP_CYCLE + ((mode == MODE_STOP) ? 8 : 5)) begin
+          directed_checks++;
+          if (!dut.u_settle_gate.enable) begin
+            errors++;
+            $display("ERROR stop mode %0d: settle gate closed in cycle %0d after the last use", mode, c + 1 - STOP_CYCLE);
+          end
+        end
+        if (c + 1 >= STOP_CYCLE + ((mode == MODE_STOP) ? 9 : 6) && (mode == MODE_STOP || c + 1 <= STOP_RELEASE)) begin
+          directed_checks++;
+          if (dut.u_settle_gate.enable) begin
+            errors++;
+            $display("ERROR stop mode %0d: settle gate open in cycle %0d after the last use", mode, c + 1 - STOP_CYCLE);
+          end
+        end
+      end
+
       if (mode == MODE_STEP) begin
         if (c >= STEP_CYCLE - 2 && c <= STEP_CYCLE + 12) begin
           $display("step offer %3d: loads %0d %0d %0d %0d, offers %0d %0d %0d %0d", c - STEP_CYCLE, model_load[c][0], model_load[c][1], model_load[c][2], model_load[c][3], count[0], count[1], count[2], count[3]);
@@ -410,12 +443,15 @@ module ilb_selector_tb;
     run(MODE_AVOID, 40);
     run(MODE_WITHIN, 64);
     run(MODE_STEP, 200);
+    run(MODE_STOP, STOP_LENGTH);
+    run(MODE_STOP_HELD, STOP_LENGTH);
     run(MODE_RANDOM, RANDOM_SPAN);
     run(MODE_RANDOM, RANDOM_SPAN);
     run(MODE_STEP, 200);
     run(MODE_RANDOM, RANDOM_SPAN);
     $display("cycles partly charged %0d, eligible sets of 1/2/3/4 pipes %0d/%0d/%0d/%0d", partly_charged, eligible_sizes[1], eligible_sizes[2], eligible_sizes[3], eligible_sizes[4]);
     $display("widest load spread %0d, cycles with a spread over 63 %0d, largest pending %0d", widest_spread, clipped, most_pending);
+    $display("stopped lane: settle gate closed in %0d cycles", settle_closed);
     $display("offers checked %0d, directed checks %0d, errors %0d", checks, directed_checks, errors);
     if (errors == 0) begin
       $display("BENCH PASS");

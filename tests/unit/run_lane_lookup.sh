@@ -16,7 +16,9 @@ rtl/ilb_crc32.v
 rtl/ilb_clock_gate.v
 rtl/ilb_sram_128x64.v
 macros/fakeregfile_128x64.v
-tb/cells/ICGx1_ASAP7_75t_R.v"
+tb/cells/ICGx1_ASAP7_75t_R.v
+tests/gating/ilb_gating_compare.sv
+tests/gating/ilb_lookup_gating.sv"
 
 for file in $sources; do
   if [ ! -f "$file" ]; then
@@ -26,7 +28,7 @@ for file in $sources; do
   fi
 done
 
-verilator --binary --timing -j 4 \
+verilator --binary --timing -j "${JOBS:-4}" \
   --top-module ilb_lane_lookup_tb \
   -Mdir "$work" -o lane_lookup_tb \
   $sources > "$work/build.log" 2>&1 || {

@@ -19,16 +19,18 @@ verilator --lint-only -Wall --top-module ilb_gather \
   "$root/rtl/ilb_gather.v" "$root/rtl/ilb_gather_half.v" "$root/rtl/ilb_clock_gate.v" \
   "$root/tb/cells/ICGx1_ASAP7_75t_R.v"
 
-# build
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+# build, with the gating checker bound into the scheduler
+verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
   --top-module ilb_packer_tb --Mdir "$build/obj" -o packer_tb \
   "$root/rtl/ilb_scheduler.v" "$root/rtl/ilb_scheduler_pick.v" "$root/rtl/ilb_scheduler_count.v" \
   "$root/rtl/ilb_scheduler_queue.v" \
   "$root/rtl/ilb_gather.v" "$root/rtl/ilb_gather_half.v" "$root/rtl/ilb_clock_gate.v" \
-  "$root/tb/cells/ICGx1_ASAP7_75t_R.v" "$root/tests/unit/ilb_packer_tb.sv" > "$build/build.log" 2>&1 \
+  "$root/tb/cells/ICGx1_ASAP7_75t_R.v" \
+  "$root/tests/gating/ilb_gating_compare.sv" "$root/tests/gating/ilb_scheduler_gating.sv" \
+  "$root/tests/unit/ilb_packer_tb.sv" > "$build/build.log" 2>&1 \
   || { tail -30 "$build/build.log"; echo "BENCH FAIL"; exit 1; }
 
 # run, without the simulator's own closing lines
 "$build/obj/packer_tb" +verilator+seed+"$seed" +verilator+quiet > "$build/run.log" 2>&1 || true
 grep -v "^- " "$build/run.log" | tail -40
-grep -v "^- " "$build/run.log" | tail -1 | grep -q "^BENCH PASS$"
+grep -v "^- \|^GATING CHECK" "$build/run.log" | tail -1 | grep -q "^BENCH PASS$"

@@ -8,7 +8,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_port_group}
 mkdir -p "$build"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique \
   --top-module ilb_port_group_tb \
   -Mdir "$build/obj" -o ilb_port_group_tb \
@@ -27,7 +27,9 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   "$root/rtl/ilb_sram_64x64.v" \
   "$root/macros/fakeregfile_128x64.v" \
   "$root/macros/fakeregfile_64x64.v" \
-  "$root/tb/cells/ICGx1_ASAP7_75t_R.v" > "$build/build.log" 2>&1 || {
+  "$root/tb/cells/ICGx1_ASAP7_75t_R.v" \
+  "$root/tests/gating/ilb_gating_compare.sv" \
+  "$root/tests/gating/ilb_lookup_gating.sv" > "$build/build.log" 2>&1 || {
   tail -40 "$build/build.log"
   echo "BENCH FAIL"
   exit 1
