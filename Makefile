@@ -367,7 +367,17 @@ test: lint
 	    test -e "$$script" || { echo "no unit tests in tests/unit"; exit 1; }; \
 	    echo "== $$script"; bash "$$script"; \
 	done
+	$(MAKE) gating-bench gating-bad
 	$(MAKE) bench
+
+# the cluster testbench with the gating checkers bound, and the checkers
+# against enables that miss one term
+.PHONY: gating-bench gating-bad
+gating-bench:
+	bash tests/gating/run_bench.sh
+
+gating-bad:
+	bash tests/gating/run_bad.sh
 
 ifneq ($(wildcard model/murphi/model.mk),)
 include model/murphi/model.mk

@@ -18,6 +18,8 @@ unit_benches() {
   for script in tests/unit/run_*.sh; do
     bash "$script" || return 1
   done
+  bash tests/gating/run_bench.sh || return 1
+  bash tests/gating/run_bad.sh
 }
 
 # ---------------------------------------------------------------------------

@@ -11,13 +11,16 @@ seed=${SEED:-1}
 
 mkdir -p "$build"
 
-# lint
-verilator --lint-only -Wall --top-module ilb_scheduler \
-  "$root/rtl/ilb_scheduler.v" "$root/rtl/ilb_scheduler_pick.v" "$root/rtl/ilb_scheduler_count.v" \
-  "$root/rtl/ilb_scheduler_queue.v" "$root/rtl/ilb_clock_gate.v" "$root/tb/cells/ICGx1_ASAP7_75t_R.v"
-verilator --lint-only -Wall --top-module ilb_gather \
-  "$root/rtl/ilb_gather.v" "$root/rtl/ilb_gather_half.v" "$root/rtl/ilb_clock_gate.v" \
-  "$root/tb/cells/ICGx1_ASAP7_75t_R.v"
+# lint, left out with LINT=0 for a copy of the RTL whose enable has lost a
+# term and so leaves a signal unused
+if [ "${LINT:-1}" != 0 ]; then
+  verilator --lint-only -Wall --top-module ilb_scheduler \
+    "$root/rtl/ilb_scheduler.v" "$root/rtl/ilb_scheduler_pick.v" "$root/rtl/ilb_scheduler_count.v" \
+    "$root/rtl/ilb_scheduler_queue.v" "$root/rtl/ilb_clock_gate.v" "$root/tb/cells/ICGx1_ASAP7_75t_R.v"
+  verilator --lint-only -Wall --top-module ilb_gather \
+    "$root/rtl/ilb_gather.v" "$root/rtl/ilb_gather_half.v" "$root/rtl/ilb_clock_gate.v" \
+    "$root/tb/cells/ICGx1_ASAP7_75t_R.v"
+fi
 
 # build, with the gating checker bound into the scheduler
 verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
