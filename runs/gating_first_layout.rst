@@ -39,9 +39,19 @@ partitions' egress outputs. The worst path leaves ``u_group1`` at 548 ps
 six buffers to 997 ps and reaches ``u_gather.middle_slot[10].middle_bus[28]``
 at 1,386 ps, whose clock arrives at 411 ps. Timing-driven placement added
 1,068 um2 (26.5%), and the repair on the routed top ended at -240.8 ps with
-21,204 ps of negative slack. The cause was not traced in this run: the gated
-top units move the band's placement, and the gather's pin paths now cross it
-with long buffered wires.
+21,204 ps of negative slack.
+
+Read against release 1.0's top at the same endpoint, the path changed in
+three places. Synthesis of the changed top restructured the gather's mux, and
+its last gate is now a ``NAND3xp33`` that the repair made (``remap26587``),
+placed at x = 273.3 um outside the gather's fence and driving 24 um of wire
+to its flip-flop at x = 249.3 um (262.5 ps, then 60.9 ps of wire and a
+94.9 ps setup time on the slow edge). The launch from ``u_group1``
+(x = 53.6 um) passes six buffers (449 ps) where release 1.0 passed four
+(127 ps) and two AND gates. And the top's clock mean rose from 433.3 to
+476.4 ps, since the unit gates add a level to the top's branches. In release
+1.0 the same endpoint met setup by 36.6 ps, and the gather's middle registers
+were already the top's tightest (+6.9 ps at ``middle_slot[15]``).
 
 Power on this layout, by the method of ``runs/power.rst``, is listed below.
 
@@ -61,6 +71,8 @@ adding buffers to a failing top, so it is not yet a result.
 3. Next
 =======
 
-The top must be closed again: find why the gather's pin paths lengthened
-(placement of the gated units against the gather, and the partition view's
-clock to output), then sign off both levels and time the cluster flat.
+The top must be closed again: keep the gather's last mux stage beside its
+flip-flops (drive strength or placement), bring the partitions' egress paths
+back to release 1.0's length, and balance the gated units' branches so that
+the top's mean does not move. Then both levels are signed off and the
+cluster is timed flat.
