@@ -59,7 +59,8 @@ level               sign-off with ``--record``                 ``signoff run --r
 ==================  =========================================  =========================================
 ``ilb_port_group``  ``SIGNOFF PASS``, 28 passed                ``SIGNOFF PASS``, 29 passed, record 24
                                                                of 24, 619 s on cores 0 to 7
-``ilb_cluster``     ``SIGNOFF PASS``, 29 passed                in progress
+``ilb_cluster``     ``SIGNOFF PASS``, 29 passed                ``SIGNOFF PASS``, 30 passed, record 25
+                                                               of 25, 3,888 s on cores 0 to 7
 ==================  =========================================  =========================================
 
 The own steps of ``make signoff`` all passed: the flow's slack, scan shift
@@ -68,7 +69,11 @@ inputs, the floorplan checks, the SLVT share, power (idle 14.43%, partial
 34.51% of 183.50 mW, as in release 1.0), the hand-off views and their checks,
 and the IR maps. The run took 1 h 16 min on 15 cores
 (``runs/ilb_port_group_signoff_21.txt``, ``runs/ilb_cluster_signoff_05.txt``,
-``runs/ilb_port_group_release_02.txt``).
+``runs/ilb_port_group_release_02.txt``, ``runs/ilb_cluster_release_02.txt``).
+The top's design rule check ran the deck on 303 of the die's 1,512 windows
+and left 790,206 markers in 14 rules that stock blocks break too unjudged, as
+in release 1.0. A local run of the test command on a fresh clone of
+``ff63ded`` with an empty ``HOME`` passed all 18 steps in 1,838 s on 7 cores.
 
 1.3 Figures before and after
 ----------------------------

@@ -49,3 +49,4 @@ top-11a,RTL of a1eb5e9,final,+4.1,0,+6.9,0,0,,,,ilb_cluster SLVT lane input buff
 top-11,RTL of a1eb5e9,final,+6.4,0,+9.4,0,0,,,76867,ilb_cluster flat reference lead 18 ps: sign-off slack +8.4/+8.1 ps; flat timing met at SS and FF in both modes; port_buffers met; flow slack one corner a session
 rel-1.0,RTL of a1eb5e9,final,+8.4,0,+8.1,0,0,148495,,246859,release 1.0 on the clean rebuild of 9b6412a (partition run 15 and top run top-11); slack is sign-off's at the top: signoff run --release SIGNOFF PASS ilb_port_group (29 passed; record 24 of 24) and SIGNOFF PASS ilb_cluster (30 passed; record 25 of 25; 4538 s)
 top-12a,RTL of a1eb5e9,final,+4.9,,+4.7,,,,,,ilb_cluster built on partition views with the arcs of scan_en: timing-driven placement came out otherwise; sign-off slack +4.1/+0.0 ps; flat hold -3.2 ps at FF; not kept (runs/top_05_scan_enable.rst)
+rel-1.0.1,RTL of a1eb5e9,final,+8.4,0,+8.1,0,0,148495,,246859,release 1.0.1 on a fresh clone of 3276bc0 (ff63ded plus its record; partition run 15 and top run top-11 unchanged): scan_en timed in shift (flat settle 2720.6 ps at SS); signoff run --release SIGNOFF PASS ilb_port_group (29 passed; record 24 of 24; 619 s) and SIGNOFF PASS ilb_cluster (30 passed; record 25 of 25; 3888 s)

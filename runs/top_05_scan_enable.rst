@@ -100,6 +100,20 @@ Flat timing fails on a shift SDC that holds ``scan_en`` at 1, as
 port``). The timing excerpt fails on a sign-off run whose shift mode has no
 ``scan_en`` path, as it does on release 1.0's.
 
+The chip times the same paths with the hand-off views (``make handoff``). The
+cluster's shift SDC for SS holds the lines below, with the reference
+arrivals of that corner as numbers, and the hand-off check read every mode
+and corner of both levels without a warning (cluster shift at SS: setup
++276.9 ps, hold +21.9 ps, no unclocked or unconstrained endpoint).
+
+.. code-block:: text
+
+   set core_arrival_late  431.632
+   set core_arrival_early 373.344
+   set_input_delay  -clock clk_core -max [expr {5000 + $core_arrival_late}] [get_ports scan_en]
+   set_input_delay  -clock clk_core -min [expr {0 + $core_arrival_early}]    [get_ports scan_en]
+   set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_cfg]
+
 5. Not checked
 ==============
 
