@@ -432,13 +432,14 @@ like ``scan_in[6:0]``, against ``clk_core``, and its paths into the
 ``clk_cfg`` flip-flops of chain 7 must end within one shift period. The
 tester may change it from the reference edge of ``clk_core`` (section 4.3)
 until 5 ns after it, and must hold it at every other time of the shift
-period, with both shift clocks in phase. The clocks need not stop to switch between
-shift and capture. From the pin, the last of its 39,120 endpoints (the SE
-pins and the clock gates' test enables) switches 2,720.6 ps later at SS and
-1,302.0 ps later at FF, so a change at the end of the window has settled
-2.1 ns before the next rising edge. The slack of its paths in the shift mode
-is listed below in ps (release 1.0.1, ``runs/top_05_scan_enable.rst``). By
-level it comes from sign-off, flat from ``make flat-timing``.
+period, with both shift clocks in phase. The clocks need not stop to switch
+between shift and capture. From the pin, the last of its 39,120 endpoints
+(the SE pins and the clock gates' test enables) switches 2,720.6 ps later at
+SS and 1,302.0 ps later at FF, so a change at the end of the window meets
+the next rising edge with 2.1 ns of setup slack. The slack of its paths in
+the shift mode is listed below in ps (release 1.0.1,
+``runs/top_05_scan_enable.rst``). By level it comes from sign-off, flat from
+``make flat-timing``.
 
 =========  ===============  ==============  ==============  ==============
 level      setup (SS)       hold (SS)       setup (FF)      hold (FF)
