@@ -72,8 +72,9 @@ module ilb_lane_lookup (
   end
 
   // The gate takes its enable from the pins in the transfer cycle, since the
-  // root and lane gates open only a cycle later. The load condition stays
-  // for the equivalence check with the ungated design.
+  // root and lane gates open only a cycle later. The gate alone is the load
+  // enable. A load mux behind it would put lane_valid on all 256 data inputs,
+  // with their hold buffers, and that path missed setup at SS.
   wire input_clk;
 
   ilb_clock_gate u_input_gate (
@@ -84,10 +85,8 @@ module ilb_lane_lookup (
   );
 
   always @(posedge input_clk) begin
-    if (transfer) begin
-      input_key <= lane_key;
-      input_descriptor <= lane_descriptor;
-    end
+    input_key <= lane_key;
+    input_descriptor <= lane_descriptor;
   end
 
   assign stage1_valid = input_valid;

@@ -25,6 +25,26 @@ module ilb_lookup_gating (
     .clk(clk), .armed(armed), .enable(input_enable),
     .next_value(transfer ? lane_descriptor : input_descriptor), .value(input_descriptor));
 
+  // The registers have no load mux of their own, so they are also held to a
+  // copy that loads on the ungated clock under the transfer condition.
+  reg [127:0] reference_key;
+  reg [127:0] reference_descriptor;
+  reg         loaded = 1'b0;
+
+  always @(posedge clk) begin
+    if (transfer) begin
+      reference_key <= lane_key;
+      reference_descriptor <= lane_descriptor;
+    end
+    if (armed && transfer) begin
+      loaded <= 1'b1;
+    end
+    if (loaded && (input_key !== reference_key || input_descriptor !== reference_descriptor)) begin
+      $error("GATING FAIL u_input_gate: input registers 0x%0h / 0x%0h, loaded copy 0x%0h / 0x%0h",
+             input_key, input_descriptor, reference_key, reference_descriptor);
+    end
+  end
+
   // closed cycles checked
   int closed = 0;
 

@@ -59,6 +59,7 @@ pop_history   rtl/ilb_scheduler.v  packer    request_any | (|pop_history) | => r
 queue_history rtl/ilb_scheduler.v  packer    queue_active[group] | queue_active_before[group] | => queue_active[group] |
 settle_record rtl/ilb_selector.v   selector  (|delayed_charged[1]) | (|delayed_charged[2]) | => (|delayed_charged[1]) |
 access_reset  rtl/ilb_regs.v       cfg       reply_out || !reset_n; => reply_out;
+input_load    rtl/ilb_lane_lookup.v lane_lookup .enable      (transfer), => .enable      (1'b1),
 CASES
 
 if [ "$ran" -eq 0 ]; then
