@@ -63,6 +63,17 @@ foreach lane [array names column] {
 set core_height [expr {max($column_height, sqrt($core_area * $least_aspect))}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+
+# A frozen outline stands as long as the netlist fits it at the target.
+if {[info exists frozen_core]} {
+    lassign $frozen_core frozen_width frozen_height
+    if {$frozen_height < $column_height || $frozen_width * $frozen_height < $core_area} {
+        error [format "floorplan: the netlist needs a core of %.1f um2, more than the frozen %.3f x %.3f um" \
+            $core_area $frozen_width $frozen_height]
+    }
+    set core_width  $frozen_width
+    set core_height $frozen_height
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" \

@@ -4,11 +4,12 @@
 
 set top_module          ilb_port_group
 
-# Lane budget outside the partition that synthesis and layout time against.
-# The layout of run 15 was closed at 360 ps, before the top's lane buffers moved
-# the split to 390 ps, which sign-off reads from the constraints; that layout
-# meets 390 ps with 28.8 ps to spare at SS, so it is kept.
-set ::lane_budget       360
+# Lane budget outside the partition that synthesis and layout time against,
+# the 390 ps that sign-off reads from the constraints. Release 1.0's layout
+# (run 15) was closed at 360 ps, before the top's lane buffers moved the split,
+# and met 390 ps with 28.8 ps to spare. The first gated layout, closed at
+# 360 ps too, missed 390 ps by 11.9 ps at the lane inputs.
+set ::lane_budget       390
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -26,6 +27,9 @@ set target_utilization  0.63
 set placed_growth       1.30
 set least_aspect        1.20
 set core_margin         0.54
+
+# core of the outline frozen at RTL freeze (die 50.058 x 197.100 um)
+set frozen_core         {48.978 196.020}
 
 # register-file columns; the lane of a macro comes from its hierarchical name
 set lane_pattern        {lane[^0-9]*([0-9]+)}
