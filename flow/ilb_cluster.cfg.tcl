@@ -155,8 +155,13 @@ set place_density       0.50
 set delay_cells         {HB*xp67_ASAP7_75t_*}
 
 # fences of the gather's middle register and of the selector and scheduler:
-# half width about the middle, south and north edges above the band's floor
-set gather_fence        {45 56 136}
+# half width about the middle, south and north edges above the band's floor.
+# The middle registers pile up along the fence's east and west edges, where
+# global routing overflowed most. With release 1.1's top at 45 um, 4,866
+# tracks overflowed and detailed routing ended with 6,314 violations; at 55 um
+# it closed (trial for run top-13). A taller fence (52 to 146 um) failed
+# global routing.
+set gather_fence        {55 56 136}
 set arbiter_fence       {60 8 48}
 
 # pin flip-flops of the gather, selector and scheduler, by their port
