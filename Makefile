@@ -79,7 +79,7 @@ inputs_pdn       = $(BUILD)/2_floorplan.odb $(call stage_script,pdn) $(FLOW_COMM
 inputs_scan      = $(BUILD)/3_pdn.odb $(call stage_script,scan) $(FLOW_COMMON)
 inputs_place     = $(BUILD)/4_scan.odb $(call stage_script,place) flow/stitch.tcl $(FLOW_COMMON)
 inputs_cts       = $(BUILD)/5_place.odb $(call stage_script,cts) tools/tools.mk $(FLOW_COMMON)
-inputs_route     = $(BUILD)/6_cts.odb $(call stage_script,route) $(FLOW_COMMON)
+inputs_route     = $(BUILD)/6_cts.odb $(call stage_script,route) $(LAYOUT_ECO_HOOK) $(FLOW_COMMON)
 inputs_final     = $(BUILD)/7_route.odb $(call stage_script,final) $(FLOW_COMMON)
 inputs_gds       = $(BUILD)/8_final.def scripts/gds_merge.py
 

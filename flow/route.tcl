@@ -39,6 +39,21 @@ report_worst_slack -min
 
 detailed_route -output_drc $build_dir/reports/7_route_drc.rpt -verbose 0
 
+# ---------------------------------------------------------------------------
+# Hold repair on the extracted wires
+# ---------------------------------------------------------------------------
+
+# In the first gated layout, detailed routing used 9.3 ps of the 10 ps hold
+# margin at a lane input, and sign-off's FF session read 5.9 ps less again.
+# One routed round brings every end back to the margin.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/7_route_repair.spef
+foreach corner $timing_corners {
+    read_spef -corner $corner $build_dir/7_route_repair.spef
+}
+source $::env(LAYOUT_ECO_HOOK)
+routed_repair 1 $setup_margin $hold_margin $rcx_rules $build_dir/reports/7_route_repair_drc.rpt
+
 write_db  $build_dir/7_route.odb
 write_def $build_dir/7_route.def
 
