@@ -415,7 +415,10 @@ transfer of an idle lane, and ``lane_valid`` alone would load the registers
 while ``lane_ready`` is low, which changes the registers though not the ports.
 Each input gate hangs from the trunk beside ``u_root_gate``, because the root
 and lane gates open only in the cycle after a transfer, and stands by its lane's
-input registers. The registers keep their load condition in the RTL.
+input registers. The gate is the registers' only load enable. With a load
+condition of their own, ``lane_valid`` would select a mux at each of the 256
+data inputs of a lane, behind the hold buffers of those inputs, and in the
+first gated layout that path missed the 390 ps lane budget by 11.9 ps at SS.
 
 5.2 Top
 -------
@@ -598,10 +601,13 @@ A checker bound into every RTL bench asserts, for each register behind a gate of
 release 1.1, that its D input equals its output in each cycle in which the
 gate's enable is low. The D input is the value that the register would load on
 the ungated clock (``pending_next`` for ``pending``), not its next value, which a
-closed gate holds in any case. The checker's bad case drops one enable term at a
-time (a history, a record term of the settle gate, a reset term), and each copy
-must fail a bench run. The selector's unit bench adds the stopped lane of
-section 5.2, with its pipe ready and not ready.
+closed gate holds in any case. The lane input registers, which have no load
+condition of their own, are also compared in every cycle with a copy that loads
+on the ungated clock when ``transfer`` is high. The checker's bad case drops one
+enable term at a time (a history, a record term of the settle gate, a reset
+term), or ties the input gate's enable high, and each copy must fail a bench
+run. The selector's unit bench adds the stopped lane of section 5.2, with its
+pipe ready and not ready.
 
 The equivalence check compares the 1.0 RTL of each level, as the reference, with
 the synthesized 1.1 netlist of that level, from a reset of 8 cycles, with
@@ -893,6 +899,16 @@ top RTL (section 6)    that differed from the RTL and from the synthesized
 lane strip (layout     sign-off's port buffer check wants a buffer at every
 only, die 4.32 um      port of the level, and the lane ports met the
 taller)                partitions' pins with no row of the top between
+lane input gates       release 1.1 (section 5.7): the 512 lane input registers
+(partition)            of an idle partition drew 0.61 of its 1.86 mW
+                       (``runs/power.rst``)
+top unit gates         release 1.1 (section 5.7): 3,295 of the top's flip-flops
+                       on the ungated clock drew 8.14 of its 8.82 mW idle
+                       (``runs/power.rst``)
+no load mux behind     release 1.1: with a mux behind the gate, ``lane_valid``
+the input gates        reached 256 data inputs through their hold buffers and
+                       missed the lane budget by 11.9 ps at SS (first gated
+                       layout, ``runs/gating_first_layout.rst``)
 =====================  ==========================================================
 
 ===========  ======================  ============  ==============================
