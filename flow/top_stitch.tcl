@@ -53,7 +53,8 @@ puts "stitch: $latches lockup latches placed"
 # The top's flip-flops by clock
 # ---------------------------------------------------------------------------
 
-# clk_cfg reaches its flip-flops directly or through buffers and inverters
+# clk_cfg reaches its flip-flops directly or through buffers, inverters and
+# clock gates
 set cfg_nets [list [[$block findBTerm clk_cfg] getNet]]
 set cfg_flops {}
 for {set at 0} {$at < [llength $cfg_nets]} {incr at} {
@@ -63,7 +64,7 @@ for {set at 0} {$at < [llength $cfg_nets]} {incr at} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master]} {
             lappend cfg_flops $inst
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB|ICG)} $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend cfg_nets [$output getNet]
