@@ -156,13 +156,15 @@ set delay_cells         {HB*xp67_ASAP7_75t_*}
 
 # fences of the gather's middle register and of the selector and scheduler:
 # half width about the middle, south and north edges above the band's floor.
-# The middle registers pile up along the fence's east and west edges, where
-# global routing overflowed most. With release 1.1's top at 45 um, 4,866
-# tracks overflowed and detailed routing ended with 6,314 violations; at 55 um
-# it closed (trial for run top-13). A taller fence (52 to 146 um) failed
-# global routing.
+# Registers pile up along a fence's east and west edges, where routing
+# overflows. With release 1.1's top and fences 45 and 60 um wide, 4,866
+# tracks overflowed and detailed routing ended with 6,314 violations (run
+# top-13). A gather fence of 55 um routed (trial top-13a), and a taller one
+# (52 to 146 um) failed global routing (trial top-13b). On a later partition
+# the route then stuck at about 20 violations along the arbiter fence's east
+# edge (trial top-15), and with that fence at 70 um it closed (trial top-16).
 set gather_fence        {55 56 136}
-set arbiter_fence       {60 8 48}
+set arbiter_fence       {70 8 48}
 
 # pin flip-flops of the gather, selector and scheduler, by their port
 set pin_register_rows   16
