@@ -365,16 +365,17 @@ bench:
 test: lint
 	@set -e; for script in tests/unit/run_*.sh; do \
 	    test -e "$$script" || { echo "no unit tests in tests/unit"; exit 1; }; \
-	    echo "== $$script"; bash "$$script"; \
+	    echo "== $$script"; BUILD_DIR= bash "$$script"; \
 	done
 	$(MAKE) gating-bench gating-bad
 	$(MAKE) bench
 
 # the cluster testbench with the gating checkers bound, and the checkers
-# against enables that miss one term
+# against enables that miss one term. The scripts take BUILD_DIR as their own
+# folder, which this file exports as the level's.
 .PHONY: gating-bench gating-bad
 gating-bench:
-	bash tests/gating/run_bench.sh
+	BUILD_DIR= bash tests/gating/run_bench.sh
 
 gating-bad:
 	bash tests/gating/run_bad.sh
