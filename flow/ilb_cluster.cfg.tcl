@@ -232,5 +232,7 @@ set eco_setup_margin    3
 # its flip-flops, so the repair pads the pipe inputs for a launch this much
 # earlier than sign-off by level. With a lead of 6 ps, flat timing read the
 # pipe inputs' hold at FF 9.5 ps below sign-off by level (run top-11a), so the
-# lead is 6 + 9.5 ps with 2.5 ps in hand.
-set flat_reference_lead 18
+# lead was 6 + 9.5 ps with 2.5 ps in hand. On release 1.1's gated top, flat
+# timing read them 3.8 ps short with 18 ps (trial top-17), so the lead is
+# 18 + 3.8 ps, again with about 2 ps in hand.
+set flat_reference_lead 24
