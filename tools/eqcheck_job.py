@@ -18,6 +18,10 @@ parser.add_argument("--lib", action="append", default=[])
 parser.add_argument("--wall", type=int, required=True)
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--control-rule", choices=["on", "off"])
+parser.add_argument("--clock-gates", choices=["as_cells", "as_enables"])
+parser.add_argument("--without-hints", action="store_true")
+parser.add_argument("--tie-enable", action="append", default=[], metavar="INSTANCE",
+                    help="clock gate whose enable is tied high in the copy")
 args = parser.parse_args()
 
 # ---------------------------------------------------------------------------
@@ -45,6 +49,20 @@ for port in args.remove_port:
 text = (text[:header.start()] + f"module {args.top} (" + ", ".join(kept) + ");"
         + body)
 
+# ---------------------------------------------------------------------------
+# Enables tied high, for the bad-input runs
+# ---------------------------------------------------------------------------
+
+for instance in args.tie_enable:
+    escaped = "\\" + instance if not re.fullmatch(r"\w+", instance) else instance
+    cell = re.search(r"\n\s*\w+\s+" + re.escape(escaped) + r"\s*\((.*?)\);", text, re.S)
+    if not cell:
+        raise SystemExit(f"eqcheck_job: no instance {instance}")
+    pins, count = re.subn(r"\.ENA\s*\([^)]*\)", ".ENA(1'b1)", cell.group(1))
+    if count != 1:
+        raise SystemExit(f"eqcheck_job: {instance} has no enable pin")
+    text = text[:cell.start(1)] + pins + text[cell.end(1):]
+
 netlist_copy = os.path.join(args.inputs, "netlist.v")
 with open(netlist_copy, "w") as handle:
     handle.write(text)
@@ -68,10 +86,13 @@ golden_x: free
 coarse_cells: true
 clock: [{clocks}]
 constants: {{{constants}}}
-hints: ['{folder}/stages']
 report_json: 'report.json'
 log_file: 'eqcheck_run.log'
 budget_wall_s: {args.wall}
 threads: {args.threads}""")
+if not args.without_hints:
+    print(f"hints: ['{folder}/stages']")
 if args.control_rule:
     print(f"control_rule: {args.control_rule}")
+if args.clock_gates:
+    print(f"clock_gates: {args.clock_gates}")
