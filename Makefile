@@ -32,6 +32,7 @@ ifneq ($(wildcard tools/ilb_cluster.mk),)
 include tools/ilb_cluster.mk
 endif
 include tools/equivalence_top.mk
+include tools/equivalence_release.mk
 include tools/handoff.mk
 
 FLOW_COMMON  := flow/kit.tcl flow/load.tcl flow/reports.tcl $(CONFIG) $(FUNC_SDC)
