@@ -20,6 +20,9 @@ parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--control-rule", choices=["on", "off"])
 parser.add_argument("--clock-gates", choices=["as_cells", "as_enables"])
 parser.add_argument("--without-hints", action="store_true")
+parser.add_argument("--reset", action="append", default=[])
+parser.add_argument("--reset-cycles", type=int)
+parser.add_argument("--settle-on", choices=["named", "golden_clock", "two_clocks", "each_clock"])
 parser.add_argument("--tie-enable", action="append", default=[], metavar="INSTANCE",
                     help="clock gate whose enable is tied high in the copy")
 args = parser.parse_args()
@@ -96,3 +99,9 @@ if args.control_rule:
     print(f"control_rule: {args.control_rule}")
 if args.clock_gates:
     print(f"clock_gates: {args.clock_gates}")
+if args.reset:
+    print("reset: {" + ", ".join(item.replace("=", ": ") for item in args.reset) + "}")
+if args.reset_cycles is not None:
+    print(f"reset_cycles: {args.reset_cycles}")
+if args.settle_on:
+    print(f"settle_on: {args.settle_on}")

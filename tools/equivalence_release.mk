@@ -70,11 +70,16 @@ release-equivalence-partition:
 	    fakeregfile_128x64 fakeregfile_64x64,macros/fakeregfile_128x64.v macros/fakeregfile_64x64.v)
 	$(call release_compare,$(RELEASE_PARTITION),ilb_port_group,$(PARTITION_BUILD)/$(RELEASE_STAGE).v,clk_core,,0)
 
-# Two clocks, so the control rule is off as in the top's own check.
+# Two clocks, so the control rule is off as in the top's own check. The
+# top's gated registers match release 1.0 only once the reset has opened
+# their gates, so the comparison starts after both resets, held for rounds of
+# both clocks; 8 rounds left the reset pipes short of the units.
+RELEASE_TOP_RESET = --reset rst_core_n=0 --reset rst_cfg_n=0 --reset-cycles 32 --settle-on each_clock
+
 release-equivalence-top:
 	$(call release_reference,$(RELEASE_TOP),ilb_cluster,design.json,ilb_port_group,)
 	$(call release_compare,$(RELEASE_TOP),ilb_cluster,$(TOP_BUILD)/$(RELEASE_STAGE).v,clk_core clk_cfg,\
-	    --control-rule off,0)
+	    --control-rule off $(RELEASE_TOP_RESET),0)
 
 # ---------------------------------------------------------------------------
 # Bad input
