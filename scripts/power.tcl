@@ -131,6 +131,54 @@ set kit_cells [get_cells -filter "ref_name =~ *_ASAP7_75t_*"]
 set blocks    [get_cells -filter "ref_name !~ *_ASAP7_75t_*"]
 report_power -digits 5 -instances $blocks > $report_dir/macros.txt
 
+# ---------------------------------------------------------------------------
+# Cells by unit
+# ---------------------------------------------------------------------------
+
+# A flat name begins with its unit. A partition's lanes are summed by their
+# units, and its input registers stand apart from the rest of the lookup.
+# Clock buffers and the flow's repair, hold and port cells carry names of
+# their own.
+proc power_unit {name} {
+    if {[regexp {^lanes\[[0-9]+\]\.u_lane\.u_lookup\.input_(key|descriptor)} $name]} {
+        return "lanes, input registers"
+    }
+    if {[regexp {^lanes\[[0-9]+\]\.u_lane\.(u_[a-z_]+)} $name -> unit]} {
+        return "lanes, $unit"
+    }
+    if {[regexp {^(u_[a-z_]+)[.]} $name -> unit]} {
+        return $unit
+    }
+    if {[regexp {^(clkbuf|clkload|clock_delay)} $name]} {
+        return "clock tree"
+    }
+    if {[regexp {^gen_lockup_chain} $name]} {
+        return "lockup latches"
+    }
+    return "flow cells"
+}
+
+if {[info exists ::env(POWER_UNITS)]} {
+    array set no_keys {}
+    set scene [sta::parse_scene no_keys]
+    foreach inst $kit_cells {
+        set unit [power_unit [get_full_name $inst]]
+        lassign [sta::instance_power $inst $scene] internal switching leakage total
+        if {![info exists unit_power($unit)]} {
+            set unit_power($unit) {0 0 0 0 0}
+        }
+        lassign $unit_power($unit) cells sum_internal sum_switching sum_leakage sum_total
+        set unit_power($unit) [list [incr cells] [expr {$sum_internal + $internal}] \
+            [expr {$sum_switching + $switching}] [expr {$sum_leakage + $leakage}] [expr {$sum_total + $total}]]
+    }
+    set handle [open $report_dir/units.txt w]
+    foreach unit [lsort [array names unit_power]] {
+        lassign $unit_power($unit) cells internal switching leakage total
+        puts $handle [join [list $unit $cells $internal $switching $leakage $total] "\t"]
+    }
+    close $handle
+}
+
 # An annotated pin that the timer never reached reads origin "unknown".
 set cell_pins [get_pins -of_objects $kit_cells]
 set unknown 0

@@ -106,6 +106,13 @@ power: $(POWER_PARTITION)/8_final.v $(POWER_PARTITION)/8_final.def $(POWER_PARTI
 	mkdir -p $(POWER_BUILD)
 	$(POWER_RATIOS) --work $(POWER_BUILD)/ratios 2>&1 | tee $(POWER_BUILD)/power.log
 
+# the same sessions, each also summing its cells by unit
+.PHONY: power-units
+power-units: $(POWER_PARTITION)/8_final.v $(POWER_PARTITION)/8_final.def $(POWER_PARTITION)/8_final_slow.spef
+	mkdir -p $(POWER_BUILD)
+	POWER_UNITS=1 $(POWER_RATIOS) --work $(POWER_BUILD)/ratios 2>&1 | tee $(POWER_BUILD)/power.log
+	python3 scripts/power_units.py --work $(POWER_BUILD)/ratios | tee $(POWER_BUILD)/units.txt
+
 # the idle window taken from a run that has none: the check must fail
 power-bad: $(POWER_PARTITION)/8_final.v
 	mkdir -p $(POWER_BUILD)
