@@ -50,3 +50,15 @@ top-11,RTL of a1eb5e9,final,+6.4,0,+9.4,0,0,,,76867,ilb_cluster flat reference l
 rel-1.0,RTL of a1eb5e9,final,+8.4,0,+8.1,0,0,148495,,246859,release 1.0 on the clean rebuild of 9b6412a (partition run 15 and top run top-11); slack is sign-off's at the top: signoff run --release SIGNOFF PASS ilb_port_group (29 passed; record 24 of 24) and SIGNOFF PASS ilb_cluster (30 passed; record 25 of 25; 4538 s)
 top-12a,RTL of a1eb5e9,final,+4.9,,+4.7,,,,,,ilb_cluster built on partition views with the arcs of scan_en: timing-driven placement came out otherwise; sign-off slack +4.1/+0.0 ps; flat hold -3.2 ps at FF; not kept (runs/top_05_scan_enable.rst)
 rel-1.0.1,RTL of a1eb5e9,final,+8.4,0,+8.1,0,0,148495,,246859,release 1.0.1 on a fresh clone of 3276bc0 (ff63ded plus its record; partition run 15 and top run top-11 unchanged): scan_en timed in shift (flat settle 2720.6 ps at SS); signoff run --release SIGNOFF PASS ilb_port_group (29 passed; record 24 of 24; 619 s) and SIGNOFF PASS ilb_cluster (30 passed; record 25 of 25; 3888 s)
+20,RTL of 559c846,final,+2.6,0,+4.8,,0,,,,first gated partition closed at 360 ps in the flow; its sign-off failed setup at SS by 11.9 ps at 24 lane input registers (lane_valid through their load mux) and the die area goal (9877.1 um2 and one site wider); runs/gating_first_layout.rst and runs/gating_closure.rst
+top-13,RTL of 559c846,final,-241.4,-21204,+8.5,,6314,,,84001,first gated top on run 20 with release 1.0.1's flow: the gather's middle registers short at SS and 6314 routing violations left; not kept
+top-13a,RTL of 559c846,final,-31.0,,-0.9,,0,,,,gather fence 10 um wider each side on run 20: routed without violations; lane_valid into the partitions short at SS (view setup 193 ps); not kept
+top-13b,RTL of 559c846,global route,,,,12717,,,,,gather fence 10 um wider each side and 52 to 146 um high: global routing failed (5684 nets to cross a line of 5400 tracks); not kept
+21,RTL of 773a9ec,final,+6.9,0,+0.7,,0,,,20571,lane input registers loaded by their gate alone; outline frozen at 50.058 x 197.100 um; flow at the 390 ps lane budget; sign-off failed hold at FF by 5.2 ps at lane_descriptor[69] (2 endpoints)
+22,RTL of 773a9ec,final,+2.1,0,+11.8,,0,,,20858,one routed repair round after detailed routing (287 hold buffers); sign-off slack met (+9.2 ps setup at SS and +7.2 ps hold at FF) and only the record of release 1.0 failed
+top-14,RTL of 773a9ec,detailed route,,,,,,,,,top on run 21: stopped in detailed routing when run 21 failed sign-off
+top-15,RTL of 773a9ec,detailed route,,,,,21,,,,top on run 22: detailed routing stuck at about 21 violations along the arbiter fence's east edge; stopped in the routed repair
+top-16,RTL of 773a9ec,detailed route,+0.1,,+5.1,,0,,,,arbiter fence 10 um wider each side: routed in its first call; stopped in its last repair round when the scan stitch fault was found
+top-17,RTL of 773a9ec,final,+5.9,0,+2.4,,0,,,78878,scan stitch through clock gates (chain 7 with 84 flip-flops): sign-off slack and electrical met; flat hold at FF 3.8 ps short at pipe_occupancy[32]; power 187.91 mW full and 9.05% idle
+top-18b,RTL of 773a9ec,final,+3.2,,-14.3,,0,,,,top hold margin of 5 ps before routing instead of 10 ps: hold at FF 14.3 ps short; not kept
+top-18,RTL of 773a9ec,final,+5.1,0,+3.0,,0,148495,,78941,flat lead 24 ps: flat hold at FF 2.8 ps short at pipe_occupancy[29] (pending); power 187.90 mW full (+2.40%; pending) with 9.05% idle and 32.36% partial

@@ -1,0 +1,142 @@
+.. ===========================================================================
+.. gating_closure.rst: both levels of release 1.1 closed again
+.. ===========================================================================
+
+=======================================
+Release 1.1: both levels closed again
+=======================================
+
+1. Starting point
+=================
+
+The first layout of the gated RTL (partition run 20, top run top-13, recorded
+in ``runs/gating_first_layout.rst``) missed setup at SS by 241.4 ps at the
+gather's middle registers, and its detailed routing ended with 6,314
+violations. A sign-off run of partition run 20 failed three checks: setup at
+SS by 11.9 ps at 24 lane input registers (``lane_valid[0]`` to
+``input_key[110]``), the die area goal (9,877.1 against 9,867 um2, one site
+wider than the frozen outline) and the record.
+
+2. Causes and fixes
+===================
+
+The partition's lane inputs failed through the load mux that the input
+registers kept behind their gate. ``lane_valid`` selected a mux at each of a
+lane's 256 data inputs, and each of those inputs carried up to three hold
+buffers (136 ps at SS) after the mux, so the select waited for the buffers
+that the data needed for hold. The gate is now the registers' only load
+enable (RTL ``773a9ec``). The view's setup at ``lane_valid[0]`` fell from
+193 to 88 ps at SS, below release 1.0's 173 ps, and the top's lane valid
+paths met setup again. The gating checker also compares the input registers
+in every cycle with a copy loaded on the ungated clock, and a copy of the RTL
+with the gate's enable tied high fails it.
+
+The partition's floorplan had derived its width from the synthesized area, so
+3.7 um2 more cells took one more site. The flow now keeps the outline frozen
+at RTL freeze (50.058 x 197.100 um) and stops if the netlist needs more. The
+flow also closes the lane ports at sign-off's 390 ps budget, where release 1.0
+had kept 360 ps for its layout of run 15.
+
+Partition run 21, with both changes, closed in the flow (+6.9 ps setup,
++0.7 ps hold) and failed sign-off only on hold at FF, by 5.2 ps at
+``lane_descriptor[69]`` (2 endpoints). Detailed routing had used 9.3 ps of the
+10 ps hold margin there, and sign-off's FF session chooses its mean-arrival
+reference register on its own, which read 5.9 ps less. The route stage now
+ends with one routed repair round on extracted wires (run 22), which added
+287 hold buffers and left +2.1 ps setup and +11.8 ps hold in the flow.
+
+At the top, congestion followed the fences. Registers pile up along a
+fence's east and west edges, and the overflow of global routing sat on those
+edges (1,593 of 4,866 overflowed tracks in one 20 um column at the gather
+fence's east edge in run top-13). A gather fence 10 um wider on each side
+routed without violations (trial top-13a). A taller one (52 to 146 um above
+the band's floor) failed global routing (trial top-13b), because 5,684 nets
+had to cross a line that 5,400 tracks serve. On partition run 22 the route
+then stuck at about 20 violations at x = 260 to 270 um, y = 200 to 240 um,
+the arbiter fence's east edge (trial top-15), and with that fence also 10 um
+wider on each side routing closed in its first call (trial top-16).
+
+Trials top-13 to top-16 shared a scan fault. The stitcher followed
+``clk_cfg`` through buffers and inverters only, so the 77 flip-flops behind
+the register port's held gate went into the ``clk_core`` chains 4 to 6, and
+chain 7 held 7 flip-flops instead of 84. The stitcher now follows clock gates
+too (trial top-17, chain 7 with 84 flip-flops). No check had caught it,
+because the first layouts were never scan-simulated.
+
+Flat timing of trial top-17 missed hold at FF by 3.8 ps at the pipe inputs
+(``pipe_occupancy[32]`` into ``u_selector.occupancy_pin_reg[32]``), where the
+flat cluster's mean clock arrival launches earlier than sign-off by level. The
+routed repair now pads them for a launch 24 ps early instead of 18 ps (run
+top-18).
+
+3. Runs
+=======
+
+The runs of this record are listed below. Slack is the flow's own reading
+(setup at SS, hold at FF), in ps.
+
+========  ===========  ================================================  ==========  ==========
+run       partition    change                                            setup       hold
+========  ===========  ================================================  ==========  ==========
+20        first gated  RTL of ``559c846``                                +2.6        +4.8
+21        21           no load mux, frozen outline, 390 ps budget        +6.9        +0.7
+22        22           routed hold round                                 +2.1        +11.8
+top-13    20           first gated top                                   −241.4      +8.5
+top-13a   20           gather fence ±55 um                               −31.0       −0.9
+top-13b   20           gather fence ±55 um, 52 to 146 um                 global routing failed
+top-14    21           gather fence ±55 um                               stopped in routing
+top-15    22           gather fence ±55 um                               21 routing violations
+top-16    22           arbiter fence ±70 um                              stopped in repair
+top-17    22           scan stitch through clock gates                   +5.9        +2.4
+top-18b   22           hold margin 5 ps before routing                   +3.2        −14.3
+top-18    22           flat lead 24 ps                                   +5.1        +3.0
+========  ===========  ================================================  ==========  ==========
+
+Trial top-14 was stopped when run 21 failed sign-off. Trial top-16 was
+stopped in its last repair round, at +0.07 ps of setup, when the scan fault
+was found. Trial top-18b, run beside top-18, tried a hold margin of 5 ps
+before routing instead of 10 ps, to pad fewer paths, and missed hold at FF by
+14.3 ps, so it was not kept.
+
+4. Flat timing and power of run top-18
+======================================
+
+Flat timing (``make flat-timing``) meets setup in both modes at SS and FF
+and hold at SS. Hold at FF misses by 2.8 ps at ``pipe_occupancy[29]`` and by
+0.8 ps at ``pipe_occupancy[28]``, both into ``u_selector``'s pin registers.
+Sign-off by level reads the same two paths at +3.0 and +5.1 ps, and their
+setup at SS has 29.9 and 19.2 ps to spare, so one more delay cell would fit.
+The flat reference register sees the clock at FF 67.7 ps before these pin
+registers. With the lead at 18 ps (trial top-17) flat hold missed by 3.8 ps
+at five pipe inputs, and at 24 ps the routed repair stops 13 ps short of its
+margin on these ends (``Unable to repair all hold checks within margin``), so
+a larger lead alone does not close them. The miss stands in
+``signoff/pending``.
+
+Power by the method of ``runs/power.rst`` (``make power``) is given below,
+in mW, against release 1.0 (partition run 15, top run top-11).
+
+=========  ==============  ==============  ==============  ==============
+window     partitions 1.0  partitions 1.1  top 1.0         top 1.1
+=========  ==============  ==============  ==============  ==============
+full       120.11          119.79          63.40           68.11
+partial    41.60           38.66           21.72           22.14
+idle       15.26           10.37           11.23           6.63
+=========  ==============  ==============  ==============  ==============
+
+The cluster draws 187.90 mW at full load, 2.40% more than release 1.0's
+183.50 mW, where release 1.1 allows 2%. Idle power is 9.05% of full load
+(16.998 mW) and partial power 32.36%, both within the targets of release 1.1
+(10% and 34.51%). The partitions draw less than in release 1.0 at full load,
+because the input registers lost their load mux. The top's sequential and
+clock groups draw 3.4 mW less at full load, and its combinational cells
+44.24 mW against 36.65 mW. The top holds 7,098 ``HB1xp67`` cells against
+5,842 in release 1.0. Counted by the flip-flop input that they feed, the hold
+cells moved from the gather's scan inputs (2,697 to 1,324) to the scan inputs
+of ``u_regs`` (208 to 816) and ``u_scheduler`` (137 to 480) and the data
+inputs of ``u_regs`` (123 to 544), the units that hold the gated flip-flops.
+Synthesis also mapped the top otherwise, with 2,124 fewer ``OAI221xp5``,
+864 more ``OAI22xp33`` and 752 more ``AOI221xp5``, and 594 of its 958 more
+cells fell in ``u_gather``, whose RTL did not change. Which cells draw the
+added power was not split further. The full-load miss stands in
+``signoff/pending``.
