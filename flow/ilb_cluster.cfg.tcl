@@ -236,3 +236,9 @@ set eco_setup_margin    3
 # timing read them 3.8 ps short with 18 ps (trial top-17), so the lead is
 # 18 + 3.8 ps, again with about 2 ps in hand.
 set flat_reference_lead 24
+
+# SLVT cells with at least this much setup at SS go back to LVT, in batches,
+# until the top's SLVT share is this low
+set vt_recovery_slack   40
+set vt_recovery_share   0.30
+set vt_recovery_batch   1000
