@@ -10,6 +10,7 @@ import re
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--top", required=True)
+parser.add_argument("--golden-top", help="the reference's top, if not --top")
 parser.add_argument("--inputs", required=True, help="folder one below the job's")
 parser.add_argument("--remove-port", action="append", default=[])
 parser.add_argument("--clocks", required=True)
@@ -25,6 +26,8 @@ parser.add_argument("--reset-cycles", type=int)
 parser.add_argument("--settle-on", choices=["named", "golden_clock", "two_clocks", "each_clock"])
 parser.add_argument("--tie-enable", action="append", default=[], metavar="INSTANCE",
                     help="clock gate whose enable is tied high in the copy")
+parser.add_argument("--shut-gate", action="append", default=[], metavar="INSTANCE",
+                    help="clock gate whose enable is tied low in the copy")
 args = parser.parse_args()
 
 # ---------------------------------------------------------------------------
@@ -53,15 +56,17 @@ text = (text[:header.start()] + f"module {args.top} (" + ", ".join(kept) + ");"
         + body)
 
 # ---------------------------------------------------------------------------
-# Enables tied high, for the bad-input runs
+# Enables tied high or low, for the bad-input runs
 # ---------------------------------------------------------------------------
 
-for instance in args.tie_enable:
+ties = [(instance, "1'b1") for instance in args.tie_enable]
+ties += [(instance, "1'b0") for instance in args.shut_gate]
+for instance, level in ties:
     escaped = "\\" + instance if not re.fullmatch(r"\w+", instance) else instance
     cell = re.search(r"\n\s*\w+\s+" + re.escape(escaped) + r"\s*\((.*?)\);", text, re.S)
     if not cell:
         raise SystemExit(f"eqcheck_job: no instance {instance}")
-    pins, count = re.subn(r"\.ENA\s*\([^)]*\)", ".ENA(1'b1)", cell.group(1))
+    pins, count = re.subn(r"\.ENA\s*\([^)]*\)", f".ENA({level})", cell.group(1))
     if count != 1:
         raise SystemExit(f"eqcheck_job: {instance} has no enable pin")
     text = text[:cell.start(1)] + pins + text[cell.end(1):]
@@ -81,7 +86,7 @@ libraries = ", ".join(f"'{os.path.realpath(lib)}'" for lib in args.lib)
 print(f"""input_paths:
   - ['{folder}/reference.v', '{folder}/reference.v.boxes']
   - ['{folder}/netlist.v', '{folder}/reference.v.boxes']
-verilog_design1_top: '{args.top}'
+verilog_design1_top: '{args.golden_top or args.top}'
 verilog_design2_top: '{args.top}'
 liberty_files: [{libraries}]
 mode: replace
