@@ -92,3 +92,128 @@ release-equivalence-bad:
 	    fakeregfile_128x64 fakeregfile_64x64,macros/fakeregfile_128x64.v macros/fakeregfile_64x64.v)
 	$(call release_compare,$(RELEASE_BAD),ilb_port_group,$(PARTITION_BUILD)/$(RELEASE_STAGE).v,clk_core,\
 	    --tie-enable '$(RELEASE_BAD_GATE)',1)
+
+# ---------------------------------------------------------------------------
+# Top units, one at a time
+# ---------------------------------------------------------------------------
+
+# The top's comparison is undecided, so each gated unit of the top is
+# compared on its own. The candidate is the unit synthesized alone from the
+# 1.1 RTL, the reference the 1.0 RTL of the same unit.
+RELEASE_UNITS        ?= ilb_scheduler ilb_selector ilb_regs ilb_cfg_port
+RELEASE_UNIT_BUILD    = $(TOP_BUILD)/release_units
+RELEASE_UNIT_WALL_S  ?= 1200
+RELEASE_UNIT_PERIOD  ?= 833
+RELEASE_UNIT_RESET    = --reset-cycles 32 --settle-on each_clock
+RELEASE_UNIT_PIN      = $(RELEASE_PIN) nice -n 10
+
+# files by unit, the same names in both releases
+release_unit_files_ilb_scheduler = rtl/ilb_clock_gate.v rtl/ilb_scheduler_count.v rtl/ilb_scheduler_pick.v \
+                                   rtl/ilb_scheduler_queue.v rtl/ilb_scheduler.v
+release_unit_files_ilb_selector  = rtl/ilb_clock_gate.v rtl/ilb_selector.v
+release_unit_files_ilb_regs      = rtl/ilb_clock_gate.v rtl/ilb_regs.v
+release_unit_files_ilb_cfg_port  = rtl/ilb_sync.v rtl/ilb_clock_gate.v rtl/ilb_cfg_port.v
+
+# clocks and resets by unit
+release_unit_clocks_ilb_cfg_port = clk_core clk_cfg
+release_unit_resets_ilb_cfg_port = cfg_reset_n core_reset_n handshake_reset_n
+release_unit_clocks = $(or $(release_unit_clocks_$(1)),clk)
+release_unit_resets = $(or $(release_unit_resets_$(1)),reset_n)
+release_unit_rule   = $(if $(word 2,$(call release_unit_clocks,$(1))),--control-rule off)
+
+# the register port's held gate; its flip-flops keep their value while it is shut
+RELEASE_UNIT_BAD       ?= ilb_cfg_port
+RELEASE_UNIT_BAD_GATE  ?= u_held_gate.u_cell
+RELEASE_UNIT_OPEN_GATES = u_held_gate.u_cell u_command_gate.u_cell
+
+RELEASE_UNIT_TARGETS = $(addprefix release-unit-,$(RELEASE_UNITS))
+
+.PHONY: release-equivalence-units release-equivalence-units-bad release-equivalence-units-open \
+        $(RELEASE_UNIT_TARGETS)
+
+release-equivalence-units: $(RELEASE_UNIT_TARGETS)
+
+# $(1) unit. The unit is built with the level's cell rules, one period for
+# every clock and no SDC, since its ports have no budgets of their own.
+define release_unit_synth
+	rm -rf $(RELEASE_UNIT_BUILD)/$(1)/synth
+	mkdir -p $(RELEASE_UNIT_BUILD)/$(1)/synth
+	$(RELEASE_UNIT_PIN) gatesyn --top $(1) $(foreach lib,$(RELEASE_LIBS),--lib $(lib)) \
+	    --dont-use 'DFFHQx4_ASAP7_75t_*' --dont-use 'SDF*' --dont-use 'ICG*' \
+	    --tie-cells TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H --same-polarity --registers keep \
+	    --period $(RELEASE_UNIT_PERIOD) --threads 1 --stages $(RELEASE_UNIT_BUILD)/$(1)/synth/stages \
+	    -o $(RELEASE_UNIT_BUILD)/$(1)/synth/netlist.v $(release_unit_files_$(1)) \
+	    2>&1 | tee $(RELEASE_UNIT_BUILD)/$(1)/synth/synth.log
+endef
+
+# $(1) folder, $(2) unit. The 1.0 unit has no scan_en, and the check refuses
+# a port that only one design has, so the reference is the 1.0 unit inside a
+# wrapper that adds scan_en and reads nothing of it. The files are taken from
+# the release commit.
+define release_unit_reference
+	rm -rf $(1)
+	mkdir -p $(1)/inputs $(1)/rtl/rtl
+	for file in $(release_unit_files_$(2)); do \
+	    git show $(RELEASE_BASE):$$file > $(1)/rtl/$$file || exit 1; \
+	done
+	cd $(1)/rtl && $(RELEASE_UNIT_PIN) gatesyn ports --top $(2) -o ../ports.json $(release_unit_files_$(2))
+	python3 tools/release_wrapper.py --ports $(1)/ports.json --unit $(2) --wrapper $(2)_release \
+	    --add-input scan_en > $(1)/rtl/wrapper.v
+	cd $(1)/rtl && $(RELEASE_UNIT_PIN) gatesyn ref --top $(2)_release $(foreach lib,$(RELEASE_LIBS),--lib $(lib)) \
+	    --findings $(abspath $(1))/inputs/findings.txt -o $(abspath $(1))/inputs/reference.v \
+	    $(release_unit_files_$(2)) wrapper.v 2>&1 | tee $(abspath $(1))/reference.log
+endef
+
+# $(1) folder, $(2) unit, $(3) more job options, $(4) the exit that passes.
+# Both resets of a unit are named as in the top's comparison.
+define release_unit_compare
+	python3 tools/eqcheck_job.py --netlist $(RELEASE_UNIT_BUILD)/$(2)/synth/netlist.v --top $(2) \
+	    --golden-top $(2)_release --inputs $(1)/inputs --clocks '$(call release_unit_clocks,$(2))' \
+	    --constants scan_en=0 --clock-gates as_enables --without-hints $(call release_unit_rule,$(2)) \
+	    $(foreach reset,$(call release_unit_resets,$(2)),--reset $(reset)=0) $(RELEASE_UNIT_RESET) \
+	    --wall $(RELEASE_UNIT_WALL_S) --threads 1 $(foreach lib,$(RELEASE_LIBS),--lib $(lib)) $(3) > $(1)/job.yaml
+	cd $$(realpath $(1)) && start=$$SECONDS; $(RELEASE_UNIT_PIN) eqcheck --config job.yaml 2>&1 | tee eqcheck.log; \
+	    status=$${PIPESTATUS[0]}; echo "eqcheck exit $$status after $$((SECONDS - start)) s"; test $$status -eq $(4)
+endef
+
+# $(1) unit. The unit's netlist against its own 1.1 RTL, with the hints of
+# its synthesis and the gates as cells, as in the top's own check.
+define release_unit_own
+	rm -rf $(RELEASE_UNIT_BUILD)/$(1)/own
+	mkdir -p $(RELEASE_UNIT_BUILD)/$(1)/own/inputs
+	$(RELEASE_UNIT_PIN) gatesyn ref --top $(1) $(foreach lib,$(RELEASE_LIBS),--lib $(lib)) \
+	    --findings $(RELEASE_UNIT_BUILD)/$(1)/own/inputs/findings.txt \
+	    -o $(RELEASE_UNIT_BUILD)/$(1)/own/inputs/reference.v $(release_unit_files_$(1)) \
+	    2>&1 | tee $(RELEASE_UNIT_BUILD)/$(1)/own/reference.log
+	cp -r $(RELEASE_UNIT_BUILD)/$(1)/synth/stages $(RELEASE_UNIT_BUILD)/$(1)/own/inputs/stages
+	python3 tools/eqcheck_job.py --netlist $(RELEASE_UNIT_BUILD)/$(1)/synth/netlist.v --top $(1) \
+	    --inputs $(RELEASE_UNIT_BUILD)/$(1)/own/inputs --clocks '$(call release_unit_clocks,$(1))' \
+	    --constants scan_en=0 $(call release_unit_rule,$(1)) --wall $(RELEASE_UNIT_WALL_S) --threads 1 \
+	    $(foreach lib,$(RELEASE_LIBS),--lib $(lib)) > $(RELEASE_UNIT_BUILD)/$(1)/own/job.yaml
+	cd $$(realpath $(RELEASE_UNIT_BUILD)/$(1)/own) && start=$$SECONDS; \
+	    $(RELEASE_UNIT_PIN) eqcheck --config job.yaml 2>&1 | tee eqcheck.log; \
+	    status=$${PIPESTATUS[0]}; echo "eqcheck exit $$status after $$((SECONDS - start)) s"; test $$status -eq 0
+endef
+
+# Scan is compared in the functional mode, as in the other checks.
+$(RELEASE_UNIT_TARGETS): release-unit-%:
+	$(call release_unit_synth,$*)
+	$(call release_unit_own,$*)
+	$(call release_unit_reference,$(RELEASE_UNIT_BUILD)/$*/release,$*)
+	$(call release_unit_compare,$(RELEASE_UNIT_BUILD)/$*/release,$*,,0)
+
+# One gate of a unit's netlist copy is held shut. A gate held open is no bad
+# input here: every register behind these gates either holds by its own
+# enable or loads on each edge in 1.0, so a gate held open acts as 1.0 does.
+release-equivalence-units-bad:
+	$(call release_unit_synth,$(RELEASE_UNIT_BAD))
+	$(call release_unit_reference,$(RELEASE_UNIT_BUILD)/$(RELEASE_UNIT_BAD)/bad,$(RELEASE_UNIT_BAD))
+	$(call release_unit_compare,$(RELEASE_UNIT_BUILD)/$(RELEASE_UNIT_BAD)/bad,$(RELEASE_UNIT_BAD),\
+	    --shut-gate '$(RELEASE_UNIT_BAD_GATE)',1)
+
+# Both gates of the register port held open, which has to pass.
+release-equivalence-units-open:
+	$(call release_unit_synth,$(RELEASE_UNIT_BAD))
+	$(call release_unit_reference,$(RELEASE_UNIT_BUILD)/$(RELEASE_UNIT_BAD)/open,$(RELEASE_UNIT_BAD))
+	$(call release_unit_compare,$(RELEASE_UNIT_BUILD)/$(RELEASE_UNIT_BAD)/open,$(RELEASE_UNIT_BAD),\
+	    $(foreach gate,$(RELEASE_UNIT_OPEN_GATES),--tie-enable '$(gate)'),0)
