@@ -165,7 +165,7 @@ define release_unit_reference
 endef
 
 # $(1) folder, $(2) unit, $(3) more job options, $(4) the exit that passes.
-# Both resets of a unit are named as in the top's comparison.
+# All resets of a unit are named, held at once, as in the top's comparison.
 define release_unit_compare
 	python3 tools/eqcheck_job.py --netlist $(RELEASE_UNIT_BUILD)/$(2)/synth/netlist.v --top $(2) \
 	    --golden-top $(2)_release --inputs $(1)/inputs --clocks '$(call release_unit_clocks,$(2))' \
