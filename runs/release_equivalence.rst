@@ -133,3 +133,174 @@ The following were not shown by these runs.
 - The top's synthesized netlist, which was not run.
 - Only one bad input was run, at the partition. No bad copy was run at the
   top.
+
+6. Top by units
+===============
+
+6.1 Comparison
+--------------
+
+Since the top's comparison has no answer, each of the four top units that
+release 1.1 gates was compared on its own. ``make release-equivalence-units``
+synthesizes each unit alone from the 1.1 RTL, with the level's cell rules,
+``--same-polarity`` and registers kept, one period of 833 ps for every clock
+and no SDC. That netlist is first proved against the 1.1 RTL of the unit,
+with the hints of its synthesis and the gates as cells, as in the top's own
+check. It is then compared with the 1.0 RTL of the same unit, whose files are
+taken from commit ``3276bc0`` into the build folder, with every kit ICG cell
+read as a load enable and ``scan_en`` held at 0.
+
+The check refuses a port that only one design has (exit 3), even when the job
+holds it at a constant. The 1.0 units have no ``scan_en``, so the reference is
+the 1.0 unit inside a wrapper that adds ``scan_en`` as an input read by
+nothing. The wrapper is written from the unit's port list by
+``tools/release_wrapper.py``. The candidate netlist is compared as
+synthesized, with no port taken off or tied.
+
+Each comparison starts after the unit's resets, all held low at once for 32
+rounds of the unit's clocks, as in the top's job. The units and their settings
+are listed below, with the digest of each unit netlist.
+
+==================  ==============  =====================================  =======  ==========  ==============
+unit                clocks          resets                                 kit ICG  flip-flops  sha256 (start)
+==================  ==============  =====================================  =======  ==========  ==============
+``ilb_scheduler``   ``clk``         ``reset_n``                            5        1,208       010e399f3024
+``ilb_selector``    ``clk``         ``reset_n``                            1        669         80d7546e6c81
+``ilb_regs``        ``clk``         ``reset_n``                            10       1,179       2701b3a393c9
+``ilb_cfg_port``    ``clk_core``,   ``cfg_reset_n``, ``core_reset_n``,     2        222         1d80d82ce3f8
+                    ``clk_cfg``     ``handshake_reset_n``
+==================  ==============  =====================================  =======  ==========  ==============
+
+The register port has two clocks, so its control rule is off, as at the top.
+The 18 gates are those that the 1.1 top netlist adds in its units.
+
+6.2 Results
+-----------
+
+The proofs of the unit netlists against the 1.1 RTL are listed below. All
+runs were pinned to one core on one thread and shared it with the other
+runs of the units, so the times are longer than on a free core.
+
+==================  =====  =======  =============
+unit                exit   time     proved points
+==================  =====  =======  =============
+``ilb_scheduler``   0      5 s      143
+``ilb_selector``    0      34 s     35
+``ilb_regs``        0      7 s      375
+``ilb_cfg_port``    0      6 s      85
+==================  =====  =======  =============
+
+The register port and the scheduler were synthesized again for later runs
+and gave the same netlists, byte for byte. The scheduler's proof passed
+again, in 11 s.
+
+The comparisons with the 1.0 RTL follow. Their points are the unit's outputs.
+
+==================  =====  =========  =============  ===========================
+unit                exit   time       proved points  verdict
+==================  =====  =========  =============  ===========================
+``ilb_scheduler``   2      1,123 s    none           no answer, budget spent
+``ilb_selector``    2      1,129 s    none           no answer, budget spent
+``ilb_regs``        1      11 s       none           not equivalent
+``ilb_cfg_port``    0      6 s        79             equivalent
+==================  =====  =========  =============  ===========================
+
+The register port passed. Its 79 outputs agree in every cycle after the
+joint reset, whatever the host and the register block drive.
+
+The register block differs from release 1.0 at ``reply_read_data[10]`` in
+frame 72. In the waves of the difference the partitions answer on
+``cfgbus_read_valid`` in nearly every cycle, unasked, and a read of group 0
+finishes at once on an answer that stood in the return pipe before its select
+went out. Release 1.0 loads the return pipe on every edge, while 1.1 loads it
+only under the stage and access gates, so the two reply with different data.
+The 1.1 RTL counts on the partitions answering only to a select, within
+``bus_waiting``, so that such inputs never reach the unit in the top, but the
+unit alone cannot show that. The
+equivalence check holds inputs at constants and takes no other assumption on
+them. With the answers held at 0 the same job found no difference and ended
+with no answer after 281 s (exit 2). That run was made on a copy of the job
+file and has no target.
+
+The scheduler and the selector ended with no answer once the search for a
+relation had spent its share of the 1,200 s budget. Neither check found a
+run in which the designs part, and neither found a relation between the
+registers: 778 registers of the scheduler and 446 of the selector were left
+without a partner, and no output was proved. The registers that 1.1 holds
+behind a closed gate, such as the scheduler's pop registers and the
+selector's settle record, match the ever-loading registers of 1.0 only under
+a condition on the history and record flip-flops that keep the gates open,
+and the check did not find that condition. Both first runs shared the core
+and had about half of it (625 s and 578 s of processor time). The scheduler
+was run again with the core nearly to itself (1,006 s of processor time) and
+ended the same way, with exit 2 after 1,123 s and the same 778 registers
+without a partner. The table gives the second run.
+
+6.3 Bad input
+-------------
+
+``make release-equivalence-units-bad`` compares the register port's netlist
+with ``u_held_gate`` held shut, its enable tied low in the copy. The held
+command and the read data behind it then never load, and the target passes
+only when the comparison exits 1. It did, in 15 s, with a difference at
+``cfg_read_data[0]`` in frame 3.
+
+A gate held open is no bad input for these units. In their RTL every
+register behind a gate either holds by an enable of its own or loads on every edge in
+release 1.0, so a gate held open acts as release 1.0 does.
+``make release-equivalence-units-open`` holds both gates of the register port
+open and passes only when the comparison exits 0. It did, in 9 s, with 79
+points proved.
+
+6.4 Chain
+---------
+
+For a unit that passes, the chain reads as follows. The 1.0 RTL of the unit
+equals its 1.1 netlist with the gates as enables, after the joint reset, and
+that netlist equals the 1.1 RTL of the unit with the gates as cells. Hence the
+1.0 and 1.1 RTL of that unit agree at its ports in every cycle after the
+reset, for any values at its inputs. From the 1.1 RTL the chain reaches the
+top's final netlist through the proof of the whole 1.1 top RTL against that
+netlist, which passed in 53 s with the gates read as enables (section 2).
+``make top-equivalence`` makes the same proof with the gates as cells. Neither
+was run again for this section.
+
+The RTL files that changed between ``3276bc0`` and release 1.1 are listed
+below with what covers each.
+
+==============================  ==========================================================
+file                            covered by
+==============================  ==========================================================
+``rtl/ilb_lane_lookup.v``       the partition's comparison (section 3)
+``rtl/ilb_cfg_port.v``          its unit comparison, passed
+``rtl/ilb_scheduler.v``,        nothing; its unit comparison has no answer
+``rtl/ilb_scheduler_queue.v``
+``rtl/ilb_selector.v``          nothing; its unit comparison has no answer
+``rtl/ilb_regs.v``              nothing; its unit comparison found a difference at
+                                inputs that the top is meant never to drive
+``rtl/ilb_cluster.v``           nothing; it only gains the ``scan_en`` wiring of the four
+                                units, which was read and held at 0, and no tool compared it
+==============================  ==========================================================
+
+Every other RTL file is the same text in both releases.
+
+6.5 Not proved
+--------------
+
+The following stay unproved after the unit runs.
+
+- The top as a whole. The units were put back into the top by reading, not by
+  a run, and the glue of ``ilb_cluster`` was compared by reading alone.
+- The register block, whose equivalence holds at most for the inputs that
+  the register port and the partitions drive. No run showed it for those.
+- The scheduler and the selector, whose unit comparisons have no answer.
+  They rest on the simulation checks of ``runs/gating_rtl_checks.rst``, as
+  the top did before.
+- The resets one at a time. Each unit comparison starts from all of its
+  resets held at once, and what happens in those rounds is not compared. In
+  the top the resets come from ``ilb_reset`` at different times, and the
+  register port's two sides may be reset apart.
+- The shift mode, the clock gates as cells, and glitches and crossings in
+  the register port, for the reasons of section 5.
+- The unit netlists are not the top's netlist. They were built alone, with
+  no SDC, and serve only as the middle step of the chain.
