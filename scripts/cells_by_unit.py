@@ -510,6 +510,19 @@ def print_table(path, module, cells, flip_flops, left_out, in_text):
     print(f"ok   {path}: {total} standard cells, {registers} flip-flops")
 
 
+def write_map(path, map_path):
+    netlist, _ = read_netlist(path)
+    graph = Graph(netlist)
+    owner = assign_units(graph)
+    written = 0
+    with open(map_path, "w") as handle:
+        for index, (_, name, _) in enumerate(netlist.instances):
+            if graph.kinds[index] in ("logic", "sequential"):
+                handle.write(f"{name}\t{owner[index]}\n")
+                written += 1
+    print(f"cells_by_unit: {written} standard cells of {path} written to {map_path}")
+
+
 def run(paths):
     passed = True
     for number, path in enumerate(paths):
@@ -656,10 +669,22 @@ def main():
     parser.add_argument("netlists", nargs="*", help="flat Verilog netlists")
     parser.add_argument("--self-test", action="store_true",
                         help="check the rules on a small netlist and the rejection of bad inputs")
+    parser.add_argument("--map", metavar="FILE",
+                        help="write each cell's unit of the one netlist given, a line each")
     args = parser.parse_args()
 
     if args.self_test:
         return 0 if self_test() else 1
+    if args.map:
+        if len(args.netlists) != 1:
+            print("FAIL --map takes one netlist")
+            return 1
+        try:
+            write_map(args.netlists[0], args.map)
+        except InputError as error:
+            print(f"FAIL {error}")
+            return 1
+        return 0
     if not args.netlists:
         print("FAIL no netlist given")
         return 1

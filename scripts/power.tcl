@@ -135,34 +135,26 @@ report_power -digits 5 -instances $blocks > $report_dir/macros.txt
 # Cells by unit
 # ---------------------------------------------------------------------------
 
-# A flat name begins with its unit. A partition's lanes are summed by their
-# units, and its input registers stand apart from the rest of the lookup.
-# Clock buffers and the flow's repair, hold and port cells carry names of
-# their own.
-proc power_unit {name} {
-    if {[regexp {^lanes\[[0-9]+\]\.u_lane\.u_lookup\.input_(key|descriptor)} $name]} {
-        return "lanes, input registers"
-    }
-    if {[regexp {^lanes\[[0-9]+\]\.u_lane\.(u_[a-z_]+)} $name -> unit]} {
-        return "lanes, $unit"
-    }
-    if {[regexp {^(u_[a-z_]+)[.]} $name -> unit]} {
-        return $unit
-    }
-    if {[regexp {^(clkbuf|clkload|clock_delay)} $name]} {
-        return "clock tree"
-    }
-    if {[regexp {^gen_lockup_chain} $name]} {
-        return "lockup latches"
-    }
-    return "flow cells"
-}
-
+# POWER_UNITS names a folder with a map of each level's cells to their units
+# (scripts/cells_by_unit.py --map). A lane's units are summed over the lanes.
+# The netlist leaves out taps and fillers, which stand apart.
 if {[info exists ::env(POWER_UNITS)]} {
+    set map_file [file join $::env(POWER_UNITS) $level.units]
+    set handle [open $map_file]
+    while {[gets $handle line] >= 0} {
+        lassign [split $line "\t"] name unit
+        set cell_unit($name) [regsub {^lanes\[[0-9]+\]\.u_lane} $unit {lanes, u_lane}]
+    }
+    close $handle
+    if {![array size cell_unit]} {
+        error "$map_file holds no cell"
+    }
+
     array set no_keys {}
     set scene [sta::parse_scene no_keys]
     foreach inst $kit_cells {
-        set unit [power_unit [get_full_name $inst]]
+        set name [get_full_name $inst]
+        set unit [expr {[info exists cell_unit($name)] ? $cell_unit($name) : "(taps and fillers)"}]
         lassign [sta::instance_power $inst $scene] internal switching leakage total
         if {![info exists unit_power($unit)]} {
             set unit_power($unit) {0 0 0 0 0}
@@ -173,8 +165,7 @@ if {[info exists ::env(POWER_UNITS)]} {
     }
     set handle [open $report_dir/units.txt w]
     foreach unit [lsort [array names unit_power]] {
-        lassign $unit_power($unit) cells internal switching leakage total
-        puts $handle [join [list $unit $cells $internal $switching $leakage $total] "\t"]
+        puts $handle [join [list $unit {*}$unit_power($unit)] "\t"]
     }
     close $handle
 }

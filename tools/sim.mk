@@ -109,8 +109,10 @@ power: $(POWER_PARTITION)/8_final.v $(POWER_PARTITION)/8_final.def $(POWER_PARTI
 # the same sessions, each also summing its cells by unit
 .PHONY: power-units
 power-units: $(POWER_PARTITION)/8_final.v $(POWER_PARTITION)/8_final.def $(POWER_PARTITION)/8_final_slow.spef
-	mkdir -p $(POWER_BUILD)
-	POWER_UNITS=1 $(POWER_RATIOS) --work $(POWER_BUILD)/ratios 2>&1 | tee $(POWER_BUILD)/power.log
+	mkdir -p $(POWER_BUILD)/units
+	python3 scripts/cells_by_unit.py --map $(POWER_BUILD)/units/ilb_port_group.units $(POWER_PARTITION)/8_final.v
+	python3 scripts/cells_by_unit.py --map $(POWER_BUILD)/units/ilb_cluster.units $(POWER_TOP)/8_final.v
+	POWER_UNITS=$(abspath $(POWER_BUILD)/units) $(POWER_RATIOS) --work $(POWER_BUILD)/ratios 2>&1 | tee $(POWER_BUILD)/power.log
 	python3 scripts/power_units.py --work $(POWER_BUILD)/ratios | tee $(POWER_BUILD)/units.txt
 
 # the idle window taken from a run that has none: the check must fail
