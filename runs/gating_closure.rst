@@ -66,8 +66,18 @@ because the first layouts were never scan-simulated.
 Flat timing of trial top-17 missed hold at FF by 3.8 ps at the pipe inputs
 (``pipe_occupancy[32]`` into ``u_selector.occupancy_pin_reg[32]``), where the
 flat cluster's mean clock arrival launches earlier than sign-off by level. The
-routed repair now pads them for a launch 24 ps early instead of 18 ps (run
+routed repair now pads them for a launch 24 ps early instead of 18 ps (trial
 top-18).
+
+The SLVT check of trial top-18 failed at the top, with 35.1% of its cells SLVT
+against the limit of 32% (release 1.0 29.0%), since setup repair had swapped
+more cells to SLVT. The last repair stage now takes SLVT cells with at least
+40 ps of setup at SS back to LVT, whose cells have the same footprint, in
+batches of 1,000 from the most slack down, until the share is 30%. On trial
+top-18's database 5,000 cells went back, the share fell to 28.8% and the worst
+setup at SS stayed +6.6 ps. Run top-19, built with the stage, reads the same
+flow slack (+5.1 ps setup at SS, +3.0 ps hold at FF) and the same flat timing
+as trial top-18.
 
 3. Runs
 =======
@@ -90,6 +100,7 @@ top-16    22           arbiter fence ±70 um                              stoppe
 top-17    22           scan stitch through clock gates                   +5.9        +2.4
 top-18b   22           hold margin 5 ps before routing                   +3.2        −14.3
 top-18    22           flat lead 24 ps                                   +5.1        +3.0
+top-19    22           SLVT cells back to LVT to a 30% share             +5.1        +3.0
 ========  ===========  ================================================  ==========  ==========
 
 Trial top-14 was stopped when run 21 failed sign-off. Trial top-16 was
@@ -98,14 +109,16 @@ was found. Trial top-18b, run beside top-18, tried a hold margin of 5 ps
 before routing instead of 10 ps, to pad fewer paths, and missed hold at FF by
 14.3 ps, so it was not kept.
 
-4. Flat timing and power of run top-18
-======================================
+4. Flat timing and power
+========================
 
 Flat timing (``make flat-timing``) meets setup in both modes at SS and FF
 and hold at SS. Hold at FF misses by 2.8 ps at ``pipe_occupancy[29]`` and by
 0.8 ps at ``pipe_occupancy[28]``, both into ``u_selector``'s pin registers.
-Sign-off by level reads the same two paths at +3.0 and +5.1 ps, and their
-setup at SS has 29.9 and 19.2 ps to spare, so one more delay cell would fit.
+Timed by level, one corner a session as in ``make top-slack``, the same two
+paths hold at +3.0 and +5.1 ps and have 29.9 and 19.2 ps of setup at SS, so
+the first could take one more delay cell (about 25 ps at SS) and the second
+only a slower threshold.
 The flat reference register sees the clock at FF 67.7 ps before these pin
 registers. With the lead at 18 ps (trial top-17) flat hold missed by 3.8 ps
 at five pipe inputs, and at 24 ps the routed repair stops 13 ps short of its
@@ -114,29 +127,52 @@ a larger lead alone does not close them. The miss stands in
 ``signoff/pending``.
 
 Power by the method of ``runs/power.rst`` (``make power``) is given below,
-in mW, against release 1.0 (partition run 15, top run top-11).
+in mW, against release 1.0 (partition run 15, top run top-11), for run
+top-19.
 
 =========  ==============  ==============  ==============  ==============
 window     partitions 1.0  partitions 1.1  top 1.0         top 1.1
 =========  ==============  ==============  ==============  ==============
-full       120.11          119.79          63.40           68.11
-partial    41.60           38.66           21.72           22.14
-idle       15.26           10.37           11.23           6.63
+full       120.11          119.79          63.40           67.72
+partial    41.60           38.66           21.72           22.01
+idle       15.26           10.37           11.23           6.55
 =========  ==============  ==============  ==============  ==============
 
-The cluster draws 187.90 mW at full load, 2.40% more than release 1.0's
-183.50 mW, where release 1.1 allows 2%. Idle power is 9.05% of full load
-(16.998 mW) and partial power 32.36%, both within the targets of release 1.1
-(10% and 34.51%). The partitions draw less than in release 1.0 at full load,
-because the input registers lost their load mux. The top's sequential and
-clock groups draw 3.4 mW less at full load, and its combinational cells
-44.24 mW against 36.65 mW. The top holds 7,098 ``HB1xp67`` cells against
-5,842 in release 1.0. Counted by the flip-flop input that they feed, the hold
-cells moved from the gather's scan inputs (2,697 to 1,324) to the scan inputs
-of ``u_regs`` (208 to 816) and ``u_scheduler`` (137 to 480) and the data
-inputs of ``u_regs`` (123 to 544), the units that hold the gated flip-flops.
-Synthesis also mapped the top otherwise, with 2,124 fewer ``OAI221xp5``,
-864 more ``OAI22xp33`` and 752 more ``AOI221xp5``, and 594 of its 958 more
-cells fell in ``u_gather``, whose RTL did not change. Which cells draw the
-added power was not split further. The full-load miss stands in
-``signoff/pending``.
+The cluster draws 187.51 mW at full load, 2.19% more than release 1.0's
+183.50 mW, where release 1.1 allows 2% (187.17 mW). Idle power is 9.02% of
+full load (16.92 mW) and partial power 32.35%, both within the targets of
+release 1.1 (10% and 34.51%). Trial top-18 drew 187.90 mW, so the SLVT
+recovery took 0.39 mW off. The partitions draw less than in release 1.0 at
+full load, because the input registers lost their load mux.
+
+``make power-units`` splits the same sessions by unit, each cell counted in
+the unit that ``scripts/cells_by_unit.py`` gives it. Release 1.0's layouts
+were measured again with it, and their totals are those of release 1.0
+(183.501, 63.326 and 26.484 mW). The top's units at full load are listed
+below in mW.
+
+==============================  ========  ========
+unit                            1.0       1.1
+==============================  ========  ========
+``u_gather``                    42.30     48.10
+``u_scheduler``                 4.12      4.98
+``u_selector``                  2.28      2.60
+``u_regs``                      1.66      0.47
+``u_cfg_port``                  0.20      0.02
+clock tree buffers              8.32      6.12
+cells between ports and         3.43      3.78
+partitions
+the rest                        0.08      0.10
+==============================  ========  ========
+
+The gather, whose RTL did not change, draws 5.8 mW more, more than the whole
+miss. Its cells fell from 46,506 to 44,702, and synthesis mapped the top
+otherwise (2,124 fewer ``OAI221xp5``, 864 more ``OAI22xp33`` and 752 more
+``AOI221xp5`` in the synthesized top, 594 of its 958 more cells in
+``u_gather``), and its middle fence is 10 um wider on each side. Which of
+these costs the power was not measured. The top also holds 7,098
+``HB1xp67`` cells against 5,842 in release 1.0. Counted by the flip-flop
+input that they feed, its hold cells moved from the gather's scan inputs
+(2,697 to 1,324) to the scan inputs of ``u_regs`` (208 to 816) and
+``u_scheduler`` (137 to 480) and the data inputs of ``u_regs`` (123 to 544).
+The full-load miss stands in ``signoff/pending``.

@@ -62,3 +62,4 @@ top-16,RTL of 773a9ec,detailed route,+0.1,,+5.1,,0,,,,arbiter fence 10 um wider 
 top-17,RTL of 773a9ec,final,+5.9,0,+2.4,,0,,,78878,scan stitch through clock gates (chain 7 with 84 flip-flops): sign-off slack and electrical met; flat hold at FF 3.8 ps short at pipe_occupancy[32]; power 187.91 mW full and 9.05% idle
 top-18b,RTL of 773a9ec,final,+3.2,,-14.3,,0,,,,top hold margin of 5 ps before routing instead of 10 ps: hold at FF 14.3 ps short; not kept
 top-18,RTL of 773a9ec,final,+5.1,0,+3.0,,0,148495,,78941,flat lead 24 ps: flat hold at FF 2.8 ps short at pipe_occupancy[29] (pending); power 187.90 mW full (+2.40%; pending) with 9.05% idle and 32.36% partial
+top-19,RTL of 773a9ec,final,+5.1,0,+3.0,,0,148495,,78941,SLVT cells with 40 ps of setup back to LVT after the last repair: SLVT share 28.8% (was 35.1%); flat hold at FF 2.8 ps short at pipe_occupancy[29] (pending); power 187.51 mW full (+2.19%; pending) with 9.02% idle and 32.35% partial
