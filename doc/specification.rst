@@ -541,7 +541,11 @@ already sit under three gates, and a branch under one gate does not set the
 tree's depth. The partition's insertion delay must not exceed that of run 15
 (200 ps at SS), because the one earlier layout with a deeper tree (236 ps) cost
 the top 110 ps of setup (section 8). The top's tree step then sets each
-partition's lead again (25 ps, in BUFx4 steps of about 43 ps).
+partition's lead again (25 ps, in BUFx4 steps of about 43 ps). The layout of
+release 1.1 (partition run 22) exceeds this, at 222 ps at SS and 142 ps at FF.
+The top's own gates made its tree deeper as well (mean arrival 498 ps against
+433 ps in run top-11), so the leads ended at 9.2 to 26.8 ps, and the top met
+setup with the repair of ``runs/gating_closure.rst``.
 
 The input registers capture the lane pins. In run top-11 the lane pins meet
 hold at FF by 8.1 ps in sign-off by level, the top's worst hold at FF, and by
