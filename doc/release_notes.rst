@@ -6,7 +6,226 @@
 Longspur-ILB release notes
 ==========================
 
-1. Release 1.0.1
+1. Release 1.1
+==============
+
+Release 1.1 gates the clock of the lane input registers in each partition and
+of most registers of the top's scheduler, selector, register block and
+register port, so that an idle cluster draws less power. Ports, registers and
+cycle counts are those of release 1.0. It is built from commit ``08695f5``,
+which adds the sign-off record to ``2806e59``. Release 1.0 still builds from
+commit ``9b6412a`` and release 1.0.1 from ``3276bc0``. Release 1.1 is not
+signed off: both levels pass sign-off, but flat hold at FF, full-load power
+and the top's equivalence with release 1.0 stay open (section 1.4).
+
+1.1 Changes
+-----------
+
+The changes and their reasons are listed below. The plan is specification
+section 5 with design review findings 24 to 31, and the run records are
+``runs/gating_rtl_checks.rst``, ``runs/gating_first_layout.rst``,
+``runs/gating_closure.rst`` and ``runs/release_equivalence.rst``.
+
+===========================================  =============================================
+change                                       reason
+===========================================  =============================================
+a gate on each lane's input registers,       the 512 input registers drew 0.61 of an idle
+enabled by the transfer at the pins, and     partition's 1.86 mW; with a load mux behind
+the only load enable of those registers      the gate, ``lane_valid`` missed the lane
+                                             budget by 11.9 ps at SS
+18 gates in the top's four units, with 8     3,295 flip-flops on the ungated clock drew
+history flip-flops                           8.14 of the top's 8.82 mW idle
+the partition's outline is kept frozen,      the gated netlist grew the derived outline by
+and its flow closes the lane ports at        one site, and the flow's 360 ps budget let a
+sign-off's 390 ps                            layout through that sign-off failed
+one routed hold round in the partition's     routing used 9.3 ps of the 10 ps hold margin
+route stage                                  and sign-off read 5.2 ps short at FF
+gather and arbiter fences 10 um wider on     registers piled up along the fences' edges,
+each side                                    and routing did not close there
+the top's stitcher follows ``clk_cfg``       77 ``clk_cfg`` flip-flops behind the register
+through clock gates                          port's held gate went into ``clk_core``
+                                             chains
+the pipe inputs padded for a flat launch     flat hold at FF missed by 3.8 ps at 18 ps
+24 ps early
+SLVT cells with 40 ps of setup back to LVT   setup repair left 35.1% of the top's cells
+after the last repair, to a 30% share        SLVT against the 32% limit
+gating checker, its bad copies, power by     verification and measurement of the gates
+unit and the release comparison
+===========================================  =============================================
+
+1.2 Verdicts
+------------
+
+The verdicts of release 1.1 are listed below. The runs with ``--record`` are
+those of one ``make signoff`` from a fresh clone of commit ``2806e59`` with an
+empty build folder and an empty ``HOME``, and both release runs read that
+rebuild's build folder.
+
+==================  =========================================  =========================================
+level               sign-off with ``--record``                 ``signoff run --release``
+==================  =========================================  =========================================
+``ilb_port_group``  ``SIGNOFF PASS``, 28 passed                not ended at this commit
+``ilb_cluster``     ``SIGNOFF PASS``, 29 passed                not ended at this commit
+==================  =========================================  =========================================
+
+The own steps of ``make signoff`` passed but for flat timing: the flow's
+slack, scan shift through every chain, the four-state reset run, the
+floorplan checks, the SLVT share (partition 5.6%, top 28.8%, cluster 13.0%),
+power (idle 9.02%, partial 32.35% of 187.51 mW), the hand-off views and their
+checks, and the IR maps. Flat timing failed on hold at FF, by 2.8 ps at
+``pipe_occupancy[29]`` (section 1.4). The run took 1 h 34 min on 15 cores,
+with other runs beside it for most of that time (``runs/ilb_port_group_signoff_22.txt``,
+``runs/ilb_cluster_signoff_06.txt``). The release runs had not ended at this
+commit.
+
+1.3 Figures before and after
+----------------------------
+
+Power is that of ``make power`` (standard cells, with the nets that the
+partitions drive, typical corner), whose method is that of release 1.0
+(``runs/power.rst``). The figures of release 1.0 were measured again with the
+scripts of release 1.1, which add the split by unit and leave the totals as
+they were. Power by level is given below in mW.
+
+===========================  ===========  ===========  ===========  ===========  ===========  ===========
+level                        full 1.0     full 1.1     partial 1.0  partial 1.1  idle 1.0     idle 1.1
+===========================  ===========  ===========  ===========  ===========  ===========  ===========
+8 partitions                 120.11       119.79       41.60        38.66        15.26        10.37
+top                          63.40        67.72        21.72        22.01        11.23        6.55
+cluster                      183.50       187.51       63.33        60.67        26.48        16.92
+share of full load           100%         100%         34.51%       32.35%       14.43%       9.02%
+===========================  ===========  ===========  ===========  ===========  ===========  ===========
+
+The split by unit comes from ``make power-units``, which counts each cell in
+the unit that ``scripts/cells_by_unit.py`` gives it. The top's units are
+given below in mW, without the nets that the partitions drive (1.00 and
+1.56 mW at full load, 0.19 and 0.36 mW partial, none idle).
+
+==============================  ========  ========  ========  ========  ========  ========
+top unit                        full 1.0  full 1.1  part. 1.0 part. 1.1 idle 1.0  idle 1.1
+==============================  ========  ========  ========  ========  ========  ========
+``u_gather``                    42.30     48.10     9.23      11.03     0.32      0.36
+``u_scheduler``                 4.12      4.98      2.37      2.63      2.08      0.79
+``u_selector``                  2.28      2.60      1.34      1.42      1.50      1.14
+``u_regs``                      1.66      0.47      1.63      0.43      1.62      0.04
+``u_cfg_port``                  0.20      0.02      0.20      0.02      0.20      0.02
+clock tree buffers              8.32      6.12      4.65      3.97      3.49      2.17
+cells between ports and         3.43      3.78      2.05      2.08      1.95      1.97
+partitions
+the rest                        0.08      0.10      0.07      0.08      0.07      0.07
+==============================  ========  ========  ========  ========  ========  ========
+
+A partition's units are given below in mW, for ``u_group0``, which is busy
+in the partial window. Its lookup holds the input registers and their gates.
+
+==============================  ========  ========  ========  ========  ========  ========
+partition unit                  full 1.0  full 1.1  part. 1.0 part. 1.1 idle 1.0  idle 1.1
+==============================  ========  ========  ========  ========  ========  ========
+lanes, ``u_lookup``             4.59      4.57      2.77      2.63      1.27      0.87
+lanes, ``u_buffer``             4.77      4.73      2.26      2.25      0.03      0.03
+lanes, rest of ``u_lane``       0.87      0.87      0.42      0.41      0.02      0.02
+``u_registers``                 0.72      0.72      0.70      0.70      0.01      0.01
+``u_bist``, ``u_tick``          0.21      0.21      0.19      0.19      0.07      0.07
+clock tree buffers              3.28      3.30      1.99      1.98      0.49      0.24
+the rest                        0.18      0.20      0.10      0.11      0.06      0.06
+==============================  ========  ========  ========  ========  ========  ========
+
+The clock network as the power report groups it (clock buffers and clock
+gates) draws, for the top, 8.57, 4.74 and 3.52 mW in release 1.0 and 6.79,
+4.28 and 2.22 mW in release 1.1 at full, partial and idle load, and for a
+partition 3.50, 2.13 (busy) and 0.49 mW against 3.54, 2.13 and 0.24 mW.
+
+
+Cell counts and areas by level are given below. Cells are standard cells of
+the final netlists, without taps and fillers, and cell area is sign-off's
+figure.
+
+=====================  ==============  ==============  ================  ================
+level                  cells 1.0       cells 1.1       cell area 1.0     cell area 1.1
+=====================  ==============  ==============  ================  ================
+partition              21,249          20,858          2,807.4 um2       2,774.3 um2
+top                    76,867          78,941          8,535.0 um2       8,806.7 um2
+cluster                246,859         245,805
+=====================  ==============  ==============  ================  ================
+
+The outlines did not change: 50.058 x 197.100 um for the partition and
+418.554 x 354.780 um for the die. The synthesized netlists hold 16,100
+partition cells (16,907 in release 1.0) and 50,758 top cells (49,800).
+
+Slack by level is sign-off's, flat slack comes from ``make flat-timing``, in
+ps, setup / hold, and is given below.
+
+=======================  ===========================  ===========================
+timing                   1.0                          1.1
+=======================  ===========================  ===========================
+partition func SS        +14.8 / +29.3                +9.2 / +14.9
+partition func TT        +74.0 / +17.4                +67.7 / +10.6
+partition func FF        +105.0 / +7.5                +97.0 / +7.2
+partition shift SS       +3,617.1 / +29.3             +3,588.0 / +14.9
+top func SS              +8.4 / +21.9                 +9.2 / +15.7
+top func TT              +87.7 / +15.0                +86.5 / +10.9
+top func FF              +133.3 / +8.1                +125.4 / +1.3
+top shift SS / TT / FF   +282.1 / +426.6 / +506.4     +294.6 / +431.4 / +509.5
+                         setup                        setup
+flat func SS             +7.2 / +21.9                 +7.8 / +16.7
+flat func FF             +138.6 / +5.2                +131.6 / −2.8
+flat shift SS            +290.3 / +21.9               +302.9 / +16.7
+flat shift FF            +511.6 / +5.2                +515.2 / −2.8
+=======================  ===========================  ===========================
+
+The mutants and coverage of sign-off are given below.
+
+=============================  ===========================  ===========================
+figure                         1.0                          1.1
+=============================  ===========================  ===========================
+partition mutants, all         28 of 30                     28 of 30 (survivors 1, 20)
+partition mutants, control     20 of 20                     20 of 20
+partition lines, branches      100%, 100%                   100% (396), 100% (193)
+cluster mutants, all           29 of 30                     28 of 30 (survivors 8, 31)
+cluster mutants, control       20 of 20                     19 of 20 (survivor 108)
+cluster lines, branches        100%, 100%                   100% (1,036), 100% (386)
+=============================  ===========================  ===========================
+
+The testbench of both levels gives release 1.0's figures: 15.969 descriptors
+a cycle at full load, 12 cycles from lane to pipe and 5 from an occupancy
+change to the choice of a new flowlet.
+
+1.4 Open items
+--------------
+
+The items below are open in release 1.1 and stand in ``signoff/pending``.
+
+* Flat hold at FF misses by 2.8 ps at ``pipe_occupancy[29]`` and by 0.8 ps at
+  ``pipe_occupancy[28]``, into ``u_selector``'s pin registers, which sign-off
+  by level meets. The routed repair pads the pipe inputs for a flat launch
+  24 ps early and stops short of that margin on these two ends.
+* Full-load power is 187.51 mW, 2.19% over release 1.0 against the 2%
+  allowed. The gather, whose RTL did not change, draws 5.8 mW more, and which
+  of its changes (synthesis, wider fence, hold cells) costs it was not
+  measured.
+* The top's comparison with release 1.0 ends without an answer. By unit, the
+  register port is proved, the scheduler and selector end without an answer,
+  and the register block differs where a partition raises
+  ``cfgbus_read_valid`` outside a bus access. The partitions are meant never
+  to do so, and the gating checker, which compares every register behind the
+  register block's gates with its ungated next value, saw no such answer in
+  any of the twelve runs of the testbench. The partition is proved.
+
+The register block's gates thus rest on the partitions' protocol, which only
+simulation shows.
+
+Two mutants of the cluster survive that release 1.0 did not draw, and no
+better test was written for them in this release. Survivor 108 holds the
+reset term of a scheduler queue gate's enable at 1, so the gate never closes
+and its registers load as on the ungated clock; no port or register can show
+it, only power. Survivor 8 holds bit 29 of the read answer of ``u_group7``
+in the register block's return pipe at 0, which no run of the testbench
+tells apart; a bench that reads a value with that bit set from the last
+partition would be the better test. Survivor 31 is that of release 1.0. The items of release 1.0 (section 4) stand, but for the
+idle ratio, which is now 9.02%.
+
+
+2. Release 1.0.1
 ================
 
 Release 1.0.1 times the scan enable in the shift mode and corrects the
@@ -19,7 +238,7 @@ netlist and SPEF files as release 1.0 (SHA-256, first 16 digits: top
 ``1f144b94e4d2d327``, ``07f39a728a562fbc``, ``921339033bbe766b``). Release
 1.0 still builds from commit ``9b6412a``.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes and their reasons are listed below. The run record is
@@ -46,7 +265,7 @@ integration notes, section 7.1               the tester's rule and the settle ti
 documents against the release runs           figures that named older runs or stages
 ===========================================  =============================================
 
-1.2 Verdicts
+2.2 Verdicts
 ------------
 
 The verdicts of release 1.0.1 are listed below. The runs with ``--record`` are
@@ -75,7 +294,7 @@ and left 790,206 markers in 14 rules that stock blocks break too unjudged, as
 in release 1.0. A local run of the test command on a fresh clone of
 ``ff63ded`` with an empty ``HOME`` passed all 18 steps in 1,838 s on 7 cores.
 
-1.3 Figures before and after
+2.3 Figures before and after
 ----------------------------
 
 The figures that changed are listed below, in ps, at SS unless named. Every
@@ -107,7 +326,7 @@ flat shift setup / hold, SS and FF    +290.3 / +21.9,      unchanged
 timed endpoints, partition sign-off   18,304               22,256
 ====================================  ===================  ===================
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 hands over the cluster ``ilb_cluster`` with its partition
@@ -131,7 +350,7 @@ documents                ``doc/``: specification, interface, integration notes
 run records              ``runs/``
 =======================  =====================================================
 
-2.1 Verdicts
+3.1 Verdicts
 ------------
 
 The sign-off command's verdicts on the release are listed below. The runs
@@ -160,12 +379,12 @@ level               sign-off with ``--record``                 ``signoff run --r
 ``ilb_cluster``     ``SIGNOFF PASS``, 29 passed                ``SIGNOFF PASS``, 30 passed
 ==================  =========================================  =========================================
 
-3. Open items and known limits
+4. Open items and known limits
 ==============================
 
-Nothing stands in ``signoff/pending``, and both levels pass their release
-runs. The items below are not failures of any check, but limits of what was
-measured or shown.
+The open items of release 1.1 are listed in section 1.4. The items below
+are not failures of any check, but limits of what was measured or shown, in
+release 1.0.1 and, where not said otherwise, in release 1.1 too.
 
 * Three mutants survive the testbench: cluster 31, partition 1 and 20. For
   each, ``runs/mutants_coverage.rst`` gives the argument that no port or
@@ -176,16 +395,18 @@ measured or shown.
 * The cluster's hand-off Liberty leaves out path exceptions with ``-through``
   or ``-to``, so it may be tighter than the netlist on the crossings between
   ``clk_core`` and ``clk_cfg``.
-* The partition's synthesis and layout time the lane ports at the earlier
-  budget of 360 ps, against which its layout was closed, while sign-off times
-  the committed 390 ps, which its lane inputs meet by 28.8 ps at SS (sign-off
-  of the clean rebuild, layout of run 15).
+* In release 1.0.1 the partition's synthesis and layout time the lane ports
+  at the earlier budget of 360 ps, against which its layout was closed, while
+  sign-off times the committed 390 ps, which its lane inputs meet by 28.8 ps
+  at SS (sign-off of the clean rebuild, layout of run 15). Release 1.1's
+  layout closes at 390 ps.
 * After the clock tree, the top's flow adds a ``BUFx4_ASAP7_75t_L`` at a
   partition's clock pin while the partition's flip-flops lead the top's mean
   by more than 25 ps at SS, and each buffer adds about 43 ps. In run top-11
   the leads after the tree were -4.7 to 20.8 ps and no buffer was added.
   Routing and repair then took them to 10.7 to 28.9 ps (flat timing, run
-  top-11), 1.1 ps inside the limit of 30 ps.
+  top-11), 1.1 ps inside the limit of 30 ps. In run top-19 they end at 9.2
+  to 26.8 ps.
 * CI leaves out the top's timing audit (the checks clocks, sdc, constrained
   and exceptions), which the whole sign-off run judges. Run alone on the
   release layout (the same final DEF), on 7 cores at ``-j 4``, it passed in
@@ -197,14 +418,14 @@ measured or shown.
   test command on a fresh clone with an empty build folder passed all 18
   steps in 2,277 s on 7 cores (commit ``5479853``) and in 1,332 s on 15
   cores (commit ``3962eaf``).
-* 3,295 of the top's flip-flops are on the ungated clock and draw most of its
-  idle power (``runs/power.rst``). The idle ratio of 14.43% is 0.57% under
-  its limit; release 1.1 is to recover it.
+* In release 1.0.1, 3,295 of the top's flip-flops are on the ungated clock
+  and draw most of its idle power (``runs/power.rst``), and the idle ratio of
+  14.43% is 0.57% under its limit. Release 1.1 draws 9.02%.
 * The top's layout is built on partition views that hold ``scan_en`` at 0,
   so the top's flow does not repair the hold of ``scan_en`` at the
   partitions' pins. Sign-off times it with the views that carry the arcs,
-  and the release layout meets it by 52.5 ps at FF. A new top layout must be
-  signed off for it again.
+  and the layout of release 1.0.1 meets it by 52.5 ps at FF, that of release
+  1.1 by 35.0 ps.
 * The ``scan_en`` paths into the ``clk_cfg`` flip-flops of chain 7 are held
   to one shift period from the ``clk_core`` reference, which assumes both
   shift clocks in phase; their hold is not timed. The settle time is

@@ -118,7 +118,8 @@ and hold at SS. Hold at FF misses by 2.8 ps at ``pipe_occupancy[29]`` and by
 Timed by level, one corner a session as in ``make top-slack``, the same two
 paths hold at +3.0 and +5.1 ps and have 29.9 and 19.2 ps of setup at SS, so
 the first could take one more delay cell (about 25 ps at SS) and the second
-only a slower threshold.
+only a slower threshold. Sign-off of run top-19 reads their hold at FF at
++1.3 and +4.2 ps.
 The flat reference register sees the clock at FF 67.7 ps before these pin
 registers. With the lead at 18 ps (trial top-17) flat hold missed by 3.8 ps
 at five pipe inputs, and at 24 ps the routed repair stops 13 ps short of its
@@ -176,3 +177,41 @@ input that they feed, its hold cells moved from the gather's scan inputs
 (2,697 to 1,324) to the scan inputs of ``u_regs`` (208 to 816) and
 ``u_scheduler`` (137 to 480) and the data inputs of ``u_regs`` (123 to 544).
 The full-load miss stands in ``signoff/pending``.
+
+5. Sign-off
+===========
+
+One ``make signoff`` from a fresh clone of commit ``2806e59``, with an empty
+build folder and an empty ``HOME``, rebuilt both levels in 1 h 34 min on 15
+cores. Its final DEF files equal those of partition run 22 and run top-19
+(SHA-256, first 16 digits ``7fd21099def62e0f`` and ``38393a39c3776199``).
+The verdicts were ``SIGNOFF PASS ilb_port_group`` (28 passed) and ``SIGNOFF
+PASS ilb_cluster`` (29 passed), and every own step passed but flat timing,
+which failed on the hold at FF of section 4, so its bad-input target did not
+run in that step (``runs/ilb_port_group_signoff_22.txt``,
+``runs/ilb_cluster_signoff_06.txt``). Sign-off's worst endpoints are in
+``runs/ilb_cluster_timing_13.txt`` and ``runs/ilb_port_group_timing_02.txt``.
+
+6. Later trials
+===============
+
+Two trials after the sign-off run looked at the full-load miss. Neither is
+part of release 1.1, and neither was signed off.
+
+=========  =================================================  ==========  ==========  ==========
+trial      change                                             SLVT top    setup SS    full load
+=========  =================================================  ==========  ==========  ==========
+top-20     SLVT recovery down to a 5% share                   28.8%       not run     not run
+top-21     a batch that misses the margin is tried again in   11.2%       +0.9        186.64 mW
+           halves, down to single cells
+=========  =================================================  ==========  ==========  ==========
+
+In trial top-20 the recovery stopped at the same 5,000 cells as in run
+top-19, because the sixth batch took the worst setup under the margin and a
+failing batch ended the recovery. In trial top-21 a failing batch was split
+and tried again, and 18,865 cells went back to LVT. Full-load power fell to
+186.64 mW, 1.71% over release 1.0 and within the 2% allowed, with idle power
+at 8.97% and partial power at 32.32% of full load. The flow's setup at SS
+fell to +0.9 ps and flat setup at SS to +1.9 ps, and flat hold at FF stayed
+at -2.8 ps. The SLVT check passed (top 11.2%, cluster 7.4%). Sign-off,
+scan, equivalence and the other checks were not run on it.
