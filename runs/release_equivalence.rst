@@ -65,7 +65,12 @@ synthesized netlist         0      22 s     2,096          equivalent
 ==========================  =====  =======  =============  ==========
 
 The 2,096 points are 307 outputs, 1,744 pins of the register files and 45
-inputs of state elements. The partition passes with no reset named, so
+inputs of state elements. These netlists are those of partition run 20, whose
+input registers still had a load mux behind their gate. On the final netlist
+of the released partition (run 22, sha256 ``03d11f22d1c5``), in which the
+gate is those registers' only load enable, ``make
+release-equivalence-partition`` passed again (exit 0, 15 s of one core), and
+``make release-equivalence-bad`` found the held-open egress gate (exit 1). The partition passes with no reset named, so
 every power-up state of the netlist acts as some power-up state of
 the 1.0 RTL, which is more than a comparison from reset would show. Release
 1.0 holds 3,971 state bits at the partition and the netlist 3,954. Both
