@@ -389,7 +389,8 @@ release 1.0.1 and, where not said otherwise, in release 1.1 too.
 * Three mutants survive the testbench: cluster 31, partition 1 and 20. For
   each, ``runs/mutants_coverage.rst`` gives the argument that no port or
   register can tell it from the design. Both levels pass their mutant bars
-  (cluster 29 of 30, partition 28 of 30).
+  (cluster 29 of 30, partition 28 of 30). Release 1.1 draws other mutants at
+  the cluster (section 1.4).
 * The register files have typical views only. Every figure through them
   (timing, power and IR) is an estimate, with a 10% derate on their delays.
 * The cluster's hand-off Liberty leaves out path exceptions with ``-through``
