@@ -64,7 +64,8 @@ rebuild's build folder.
 ==================  =========================================  =========================================
 level               sign-off with ``--record``                 ``signoff run --release``
 ==================  =========================================  =========================================
-``ilb_port_group``  ``SIGNOFF PASS``, 28 passed                not ended at this commit
+``ilb_port_group``  ``SIGNOFF PASS``, 28 passed                ``SIGNOFF PASS``, 29 passed, record 24
+                                                               of 24, 1,279 s on cores 12 to 14
 ``ilb_cluster``     ``SIGNOFF PASS``, 29 passed                not ended at this commit
 ==================  =========================================  =========================================
 
@@ -75,8 +76,8 @@ power (idle 9.02%, partial 32.35% of 187.51 mW), the hand-off views and their
 checks, and the IR maps. Flat timing failed on hold at FF, by 2.8 ps at
 ``pipe_occupancy[29]`` (section 1.4). The run took 1 h 34 min on 15 cores,
 with other runs beside it for most of that time (``runs/ilb_port_group_signoff_22.txt``,
-``runs/ilb_cluster_signoff_06.txt``). The release runs had not ended at this
-commit.
+``runs/ilb_cluster_signoff_06.txt``, ``runs/ilb_port_group_release_03.txt``).
+The top's release run had not ended at this commit.
 
 1.3 Figures before and after
 ----------------------------
