@@ -66,7 +66,8 @@ level               sign-off with ``--record``                 ``signoff run --r
 ==================  =========================================  =========================================
 ``ilb_port_group``  ``SIGNOFF PASS``, 28 passed                ``SIGNOFF PASS``, 29 passed, record 24
                                                                of 24, 1,279 s on cores 12 to 14
-``ilb_cluster``     ``SIGNOFF PASS``, 29 passed                not ended at this commit
+``ilb_cluster``     ``SIGNOFF PASS``, 29 passed                ``SIGNOFF PASS``, 30 passed, record 25
+                                                               of 25, 3,290 s on cores 0 to 11
 ==================  =========================================  =========================================
 
 The own steps of ``make signoff`` passed but for flat timing: the flow's
@@ -76,8 +77,11 @@ power (idle 9.02%, partial 32.35% of 187.51 mW), the hand-off views and their
 checks, and the IR maps. Flat timing failed on hold at FF, by 2.8 ps at
 ``pipe_occupancy[29]`` (section 1.4). The run took 1 h 34 min on 15 cores,
 with other runs beside it for most of that time (``runs/ilb_port_group_signoff_22.txt``,
-``runs/ilb_cluster_signoff_06.txt``, ``runs/ilb_port_group_release_03.txt``).
-The top's release run had not ended at this commit.
+``runs/ilb_cluster_signoff_06.txt``, ``runs/ilb_port_group_release_03.txt``,
+``runs/ilb_cluster_release_03.txt``). Both release runs passed. The top's
+design rule check ran the deck on 303 of the die's 1,512 windows and left
+807,665 markers in 14 rules that stock blocks break too unjudged, as in
+release 1.0.
 
 1.3 Figures before and after
 ----------------------------

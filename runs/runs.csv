@@ -63,6 +63,6 @@ top-17,RTL of 773a9ec,final,+5.9,0,+2.4,,0,,,78878,scan stitch through clock gat
 top-18b,RTL of 773a9ec,final,+3.2,,-14.3,,0,,,,top hold margin of 5 ps before routing instead of 10 ps: hold at FF 14.3 ps short; not kept
 top-18,RTL of 773a9ec,final,+5.1,0,+3.0,,0,148495,,78941,flat lead 24 ps: flat hold at FF 2.8 ps short at pipe_occupancy[29] (pending); power 187.90 mW full (+2.40%; pending) with 9.05% idle and 32.36% partial
 top-19,RTL of 773a9ec,final,+5.1,0,+3.0,,0,148495,,78941,SLVT cells with 40 ps of setup back to LVT after the last repair: SLVT share 28.8% (was 35.1%); flat hold at FF 2.8 ps short at pipe_occupancy[29] (pending); power 187.51 mW full (+2.19%; pending) with 9.02% idle and 32.35% partial
-rel-1.1,RTL of 773a9ec,final,+9.2,0,+1.3,0,0,148495,,245805,release 1.1 on a fresh clone of 2806e59 (partition run 22 and top run top-19): SIGNOFF PASS ilb_port_group (28 passed) and SIGNOFF PASS ilb_cluster (29 passed) with --record (08695f5); own steps passed but flat timing (hold at FF 2.8 ps short; pending); slack is sign-off's at the top
+rel-1.1,RTL of 773a9ec,final,+9.2,0,+1.3,0,0,148495,,245805,release 1.1 on a fresh clone of 2806e59 (partition run 22 and top run top-19): SIGNOFF PASS ilb_port_group (28 passed) and SIGNOFF PASS ilb_cluster (29 passed) with --record (08695f5); own steps passed but flat timing (hold at FF 2.8 ps short; pending); signoff run --release SIGNOFF PASS ilb_port_group (29 passed; record 24 of 24) and SIGNOFF PASS ilb_cluster (30 passed; record 25 of 25); slack is sign-off's at the top
 top-20,RTL of 773a9ec,final,,,,,,,,78941,SLVT recovery down to a 5% share: stopped at the same 5000 cells (28.8%) when the sixth batch missed the setup margin; not kept
 top-21,RTL of 773a9ec,final,+0.9,0,+3.0,,0,,,78941,SLVT recovery retrying a failing batch in halves: 18865 cells back to LVT (11.2%); power 186.64 mW full (+1.71%) with 8.97% idle; flat setup +1.9 ps at SS and flat hold -2.8 ps at FF; not signed off and not in release 1.1
