@@ -237,8 +237,9 @@ set eco_setup_margin    3
 # 18 + 3.8 ps, again with about 2 ps in hand.
 set flat_reference_lead 24
 
-# SLVT cells with at least this much setup at SS go back to LVT, in batches,
-# until the top's SLVT share is this low
+# Cells with at least this much setup at SS go one threshold slower, in
+# batches, while the worst setup at SS stays at the margin. The margin is
+# the flow's slack of run top-19, which sign-off read 4.1 ps better.
 set vt_recovery_slack   40
-set vt_recovery_share   0.30
 set vt_recovery_batch   1000
+set vt_recovery_margin  5
