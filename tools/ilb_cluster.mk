@@ -56,6 +56,7 @@ top_inputs_cts       = $(TOP_BUILD)/5_place.odb flow/cts.tcl flow/top_clock_bala
 top_inputs_groute    = $(TOP_BUILD)/6_cts.odb flow/top_global_route.tcl $(TOP_COMMON)
 top_inputs_route     = $(TOP_BUILD)/7_1_global.odb flow/top_route.tcl $(TOP_COMMON)
 top_inputs_eco       = $(TOP_BUILD)/7_1_routed.odb flow/top_eco_reference.tcl flow/top_eco.tcl flow/top_eco_setup.tcl \
+                       flow/top_eco_hold.tcl flow/top_eco_recovery.tcl \
                        flow/reports.tcl $(LAYOUT_ECO_HOOK) $(TOP_COMMON)
 top_inputs_final     = $(TOP_BUILD)/7_route.odb flow/top_final.tcl flow/reports.tcl $(TOP_COMMON)
 top_inputs_gds       = $(TOP_BUILD)/8_final.def $(PARTITION_BUILD)/8_final.gds scripts/gds_merge.py
@@ -146,11 +147,15 @@ $(TOP_BUILD)/7_1_routed.odb: $(TOP_STAMPS)/route.sha256
 export LAYOUT_ECO_HOOK := tools/routed_repair.tcl
 
 # repair on extracted parasitics, as an ECO on the routed database: the FF
-# reference registers, rounds at both corners, then setup at SS alone
+# reference registers, rounds at both corners, setup at SS alone, the hold
+# gains of slower thresholds at FF, then those swaps and the threshold
+# recovery at SS
 $(TOP_BUILD)/7_route.odb: $(TOP_STAMPS)/eco.sha256
 	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_eco_reference.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_eco_reference.log
 	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_eco.log
 	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_eco_setup.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_eco_setup.log
+	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_eco_hold.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_eco_hold.log
+	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_eco_recovery.tcl 2>&1 | tee $(TOP_BUILD)/logs/7_eco_recovery.log
 
 $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def &: $(TOP_STAMPS)/final.sha256
 	$(TOP_ENV) $(TOP_PIN) $(LAYOUT_RUN) flow/top_final.tcl 2>&1 | tee $(TOP_BUILD)/logs/8_final.log
