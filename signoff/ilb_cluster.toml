@@ -90,6 +90,17 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # ---------------------------------------------------------------------------
+# Register map testbench, for coverage and mutants
+# ---------------------------------------------------------------------------
+
+# Every register of the top and of each partition, written and read back at
+# the register port, and every lane counter past 2^15 (tests/extra).
+[[extra_bench]]
+top      = "ilb_registers_tb"
+files    = ["tests/extra/ilb_registers_tb.sv"]
+plusargs = ["+test=counters +seed=1", "+test=registers +seed=2"]
+
+# ---------------------------------------------------------------------------
 # Partition, hardened once and placed eight times
 # ---------------------------------------------------------------------------
 
