@@ -369,6 +369,7 @@ test: lint
 	    echo "== $$script"; BUILD_DIR= bash "$$script"; \
 	done
 	$(MAKE) gating-bench gating-bad
+	$(MAKE) registers-bench registers-bad
 	$(MAKE) bench
 
 # the cluster testbench with the gating checkers bound, and the checkers
@@ -380,6 +381,15 @@ gating-bench:
 
 gating-bad:
 	bash tests/gating/run_bad.sh
+
+# the register map testbench, the extra bench of the cluster's sign-off, and
+# the same testbench against stuck bits of the register return stage
+.PHONY: registers-bench registers-bad
+registers-bench:
+	BUILD_DIR= bash tests/extra/run_registers.sh
+
+registers-bad:
+	bash tests/extra/run_bad.sh
 
 ifneq ($(wildcard model/murphi/model.mk),)
 include model/murphi/model.mk

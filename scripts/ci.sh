@@ -19,7 +19,9 @@ unit_benches() {
     bash "$script" || return 1
   done
   bash tests/gating/run_bench.sh || return 1
-  bash tests/gating/run_bad.sh
+  bash tests/gating/run_bad.sh || return 1
+  bash tests/extra/run_registers.sh || return 1
+  bash tests/extra/run_bad.sh
 }
 
 # ---------------------------------------------------------------------------
