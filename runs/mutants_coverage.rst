@@ -204,8 +204,8 @@ run with the new checks.
 6. Survivors without an observable effect
 =========================================
 
-Each mutant below changes one register's next value in cycles that the
-design's other logic ignores. The arguments rest on reading the RTL, since the
+Each mutant below changes one register's next value, or its clock, in cycles
+that the design's other logic ignores. The arguments rest on reading the RTL, since the
 sign-off analysis did not prove them equivalent within its time limit.
 
 6.1 Cluster 31, reset of the March element
@@ -256,3 +256,41 @@ decided word is loaded into ``write_word`` only through the gate opened by
 ``stage4_valid`` or ``reset_early_n`` low, which is high two cycles after a
 one-cycle reset. No other register takes a different value, so the table,
 the decisions and every port are as in the design.
+
+6.4 Cluster 108, reset term of a queue gate
+-------------------------------------------
+
+Release 1.1 draws this mutant in the control logic. It holds the ``~reset_n``
+term of ``queue_clock_enable`` in ``ilb_scheduler`` at 1, so the
+``u_queue_gate`` of one queue group never closes. The argument rests on
+``rtl/ilb_scheduler.v``, ``rtl/ilb_scheduler_queue.v`` and
+``rtl/ilb_scheduler_pick.v``.
+
+The gate of group *g* clocks ``count_before``, ``push_before`` and
+``pop_before`` of the 16 queues of lanes 4·\ *g* to 4·\ *g* + 3, and nothing
+else. The flag ``count_nonzero`` and the request, pop and slot registers are on
+the ungated clock or behind ``u_pop_gate``. The design closes the gate in cycle
+*t* only while ``reset_n`` is high and ``queue_active`` of the group is low in
+*t* and in *t*\ −1. A low ``queue_active`` means that no ``push_match`` bit and
+no ``request`` bit of the group is set. No queue of the group is popped then
+either. ``own_match`` is registered as ``request_next & own_next`` beside
+``request``, and the second round takes a lane for a pipe (``second_take``)
+only where ``second_choice`` is set, which needs the same ``request`` bit.
+
+The edge before the first closed cycle of a spell ends a cycle in which
+``queue_active`` is low, so it loads both flags with 0 and ``count_before`` with
+``count_now``. With both flags at 0, ``count_now`` equals ``count_before``, and
+the pushes and pops of the group stay 0 through the spell. Every edge that the
+mutant adds therefore loads each of the 144 flip-flops with the value that it
+already holds. During a reset both enables are open and load the same reset
+values, and ``queue_active_before`` resets to ones, so the first cycle after a
+reset is open in both. The counts, the non-empty flags, the requests and every
+port are as in the design in every cycle after the reset has acted. The only
+difference is the clock power of those flip-flops while the group is idle.
+
+The gating checker of the scheduler (``tests/gating/ilb_scheduler_gating.sv``)
+makes the same comparison in simulation. In every closed cycle it compares the
+three registers of each queue with the values that the mutant would load. In
+the twelve runs of ``tests/gating/run_bench.sh`` on the RTL of release 1.1 the
+four queue gates were closed in 482,040 cycles together, at least 2,027 in each
+run and group, and no comparison failed.
