@@ -294,3 +294,138 @@ three registers of each queue with the values that the mutant would load. In
 the twelve runs of ``tests/gating/run_bench.sh`` on the RTL of release 1.1 the
 four queue gates were closed in 482,040 cycles together, at least 2,027 in each
 run and group, and no comparison failed.
+
+7. Release 1.1 survivors
+========================
+
+Release 1.1's sign-off run (``runs/ilb_cluster_release_03.txt``) left
+survivors 8 and 31 in the cluster's general draw and 108 in its control draw.
+Survivor 31 is that of release 1.0 (section 6.1), and survivor 108 is argued in
+section 6.4. Survivor 8 holds bit 29 of ``u_regs.bus_return[7].return_data1``
+at 0. That register takes the register answer of ``u_group7`` beside the
+partition, on its way to the reply.
+
+7.1 Register map testbench
+--------------------------
+
+The testbench ``tests/extra/ilb_registers_tb.sv`` was added for survivor 8 as
+the cluster's ``[[extra_bench]]``. It is written from the register map and the
+register port of the interface datasheet (sections 6.2 to 6.6) and drives only
+the cluster's ports. Both runs first check the reset values, and every access
+checks the handshake (acknowledge within 16 ``clk_cfg`` cycles, read data
+stable while ``cfg_ack`` is high and 0 for a write). The runs are listed below.
+
+=======================  ===========================================================
+run                      check
+=======================  ===========================================================
+``test=counters``        With ``GAP`` at 0 and a tick of one cycle no way stays live
+``+seed=1``              for a later lookup, so every transfer is a new flowlet and
+                         none evicts. Lanes 2·\ *g* and 2·\ *g* + 1 stop at
+                         0x8AAA XOR (0x111·\ *g*) transfers and at its 16-bit
+                         complement, so that each of bits 15:0 of each partition's
+                         answer is set in one counter read and clear in the other.
+                         Both halves of ``ACCEPTED`` and ``NEW`` of every lane and
+                         of ``SENT`` of every pipe are compared with the transfers
+                         and bus slots counted at the pins (524,280 in 42,192
+                         cycles), and ``EVICTIONS`` with 0.
+``test=registers``       ``SCRATCH``, ``GAP`` and ``TICK_SHIFT`` are written with all
+``+seed=2``              ones, all zeros, alternating bits and one bit set and one
+                         clear in each position of the field. Each write of
+                         ``GAP`` or ``TICK_SHIFT`` is read back from the top and
+                         from ``GAP_COPY`` or ``TICK_COPY`` of every partition.
+                         ``LANE_ENABLE`` and the fields of ``BIST_CONTROL`` are
+                         written and read in every partition, then a different
+                         value in each partition is read back from all eight.
+                         Writes to read-only and unlisted addresses are ignored.
+                         Twelve BIST rounds inject memory (*r* + *g*) mod 12 in
+                         group *g* in round *r*, and a last round injects nothing.
+=======================  ===========================================================
+
+``tests/extra/run_registers.sh`` builds the testbench and makes both runs, as
+the unit benches do. It took 4.3 s of CPU for the two runs on this machine.
+CI runs it and ``tests/extra/run_bad.sh`` among its unit benches, and ``make
+test`` through the targets ``registers-bench`` and ``registers-bad``.
+
+7.2 Reach of the register map
+-----------------------------
+
+A partition's answer can set a bit only through the registers in the table
+below.
+
+=========  ===============================================  =================================
+bits       registers                                        shortest run that sets the bit
+=========  ===============================================  =================================
+12:0       ``GAP_COPY``, ``TICK_COPY``, ``LANE_ENABLE``,    one write
+           ``BIST_CONTROL``, ``BIST_STATUS``
+15:13      low halves of the lane counters                  2^13 events on one lane
+27:16      ``FAIL_MACRO`` in ``BIST_STATUS``                one BIST with INJECT
+31:28      low halves of the lane counters                  2^28 events on one lane
+=========  ===============================================  =================================
+
+Bit 29 is therefore set only by a low half of a counter of lane 14 or 15 that
+has reached 2^29, or by a high half at 2^61. A lane makes at most one transfer
+a cycle and each counter counts at most one event a cycle, so a read with that
+bit set needs 2^29 cycles of traffic, 0.45 s at 1.2 GHz. The ``test=counters``
+run simulated 51,915 cycles in 2.3 s, which puts 2^29 cycles at about 6.6
+hours. No run within the bench limit of 40 s can therefore tell survivor 8
+from the design. It is a long-counter survivor, which the bars allow for, and
+it stays listed. The same holds for bits 31:28 of every partition's answer.
+
+7.3 Bad inputs
+--------------
+
+``tests/extra/run_bad.sh`` holds one bit of one partition's answer at 0 in a
+copy of the RTL and runs the register map testbench on the copy. Its cases and
+results are listed below.
+
+=================  =========  ======================================================
+case               expected   result
+=================  =========  ======================================================
+``group7_bit15``   fail       ``ACCEPTED_LO`` of lane 14 reads 0x0DDD, not 0x8DDD
+``group0_bit22``   fail       ``BIST_STATUS`` of group 0 reads 0x0C after round 6,
+                              not 0x40000C
+``group7_bit29``   miss       passes, as section 7.2 predicts for survivor 8
+=================  =========  ======================================================
+
+7.4 Results
+-----------
+
+The cluster was run with the command below, with the register map testbench as
+its only change.
+
+.. code-block:: text
+
+   taskset -c 8-10 signoff run signoff/ilb_cluster.toml --only design,bench,coverage,mutants -j 3 --out build/mut_cluster
+
+Its mutant items read as follows.
+
+.. code-block:: text
+
+   all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+   control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   note: survivor 8 (all): rtl/ilb_regs.v:298: u_regs.bus_return[7].return_data1[29] stuck at 0 (Yosys's $dff, pin Q, bit 29 of 32)
+   note: survivor 31 (all): rtl/ilb_bist.v:106: u_group2.lanes[0].u_lane.u_buffer.reset_n stuck at 1 as the condition of 'if (!reset_n) begin', in the logic of u_group2.u_bist.element
+   note: survivor 108 (control): rtl/ilb_scheduler.v:273: '~reset_n' stuck at 1 in 'queue_active[group] | queue_active_before[group] | ~reset_n', in the logic of u_scheduler.queue_clock_enable
+
+The results before (release 1.1's sign-off run) and after (``build/mut_cluster``)
+are listed in the following table. Both used the default draw.
+
+====================================  ==============  ==============
+figure                                before          after
+====================================  ==============  ==============
+cluster mutants, all                  28 of 30        28 of 30
+cluster mutants, control              19 of 20        19 of 20
+survivors, cluster                    8, 31, 108      8, 31, 108
+cluster lines and branches            100%, 100%      100%, 100%
+runs in coverage and mutants          12              14
+====================================  ==============  ==============
+
+The run that ``mutants/mutants.csv`` gives for each caught mutant is a run of
+``tb/ilb_tb.sv``. The check records one run for each mutant, so which of them
+the register map testbench would also catch was not measured. With no mutant
+on, its two runs took 7.4 s of CPU in the mutant check's own build, beside
+12.3 s for the twelve runs of ``tb/ilb_tb.sv``, 19.7 s together. The mutant
+check took 907 s on three cores, against 668 s for the run of section 5 on the
+RTL of release 1.0. The partition's configuration was not changed, so its
+mutant check was not run again. Gate-level simulation was not run with the new
+testbench.

@@ -6,9 +6,9 @@
 # usage: run_bad.sh [CASE ...]
 # Each case copies the RTL, holds one bit of one partition's answer in the
 # register block's return stage at 0 and runs the register map testbench on
-# the copy. A case marked fail must fail. The case marked miss is the bit
-# that no register of the map reaches in a short run (runs/mutants_coverage.rst,
-# section 7), and the testbench is expected to pass it.
+# the copy. A case marked fail must fail. The case marked miss is a bit that
+# no register of the map sets in a short run (runs/mutants_coverage.rst,
+# section 7.2), so the testbench is expected to pass it.
 
 set -eu
 
