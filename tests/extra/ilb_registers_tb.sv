@@ -347,6 +347,7 @@ module ilb_registers_tb;
     longint waited;
     longint target_total = 0;
 
+    // the new tick length applies from the next tick of the reset length
     cfg_write_register(ADDRESS_GAP, 32'h0);
     cfg_write_register(ADDRESS_TICK_SHIFT, 32'h0);
     wait_cycles((1 << TICK_SHIFT_RESET) + 8);
