@@ -421,11 +421,23 @@ runs in coverage and mutants          12              14
 ====================================  ==============  ==============
 
 The run that ``mutants/mutants.csv`` gives for each caught mutant is a run of
-``tb/ilb_tb.sv``. The check records one run for each mutant, so which of them
-the register map testbench would also catch was not measured. With no mutant
-on, its two runs took 7.4 s of CPU in the mutant check's own build, beside
-12.3 s for the twelve runs of ``tb/ilb_tb.sv``, 19.7 s together. The mutant
-check took 907 s on three cores, against 668 s for the run of section 5 on the
-RTL of release 1.0. The partition's configuration was not changed, so its
+``tb/ilb_tb.sv``, since the check records one run for each mutant. Each of the
+53 drawn mutants was therefore run again on the register map testbench alone,
+in the check's own build and with the plusargs of its ``.cmd`` files. The
+table below counts the caught mutants of each draw, by sign-off, by the
+testbench alone and by each of its runs. The testbench passes on every
+survivor and on every mutant proved equivalent.
+
+=========  ==========  ==========  ===================  ====================
+draw       sign-off    testbench   ``test=counters``    ``test=registers``
+=========  ==========  ==========  ===================  ====================
+all        28          16          13                   9
+control    19          10          8                    5
+=========  ==========  ==========  ===================  ====================
+
+With no mutant on, the two runs took 7.4 s of CPU in the mutant check's own
+build, beside 12.3 s for the twelve runs of ``tb/ilb_tb.sv``, 19.7 s together.
+The mutant check took 907 s on three cores, against 668 s for the run of
+section 5 on the RTL of release 1.0. The partition's configuration was not changed, so its
 mutant check was not run again. Gate-level simulation was not run with the new
 testbench.
