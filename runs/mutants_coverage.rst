@@ -349,16 +349,16 @@ test`` through the targets ``registers-bench`` and ``registers-bad``.
 7.2 Reach of the register map
 -----------------------------
 
-A partition's answer can set a bit only through the registers in the table
-below.
+The table below gives the registers that can set each bit of a partition's
+answer, and the shortest run that sets it.
 
 =========  ===============================================  =================================
 bits       registers                                        shortest run that sets the bit
 =========  ===============================================  =================================
 12:0       ``GAP_COPY``, ``TICK_COPY``, ``LANE_ENABLE``,    one write
-           ``BIST_CONTROL``, ``BIST_STATUS``
+           ``BIST_CONTROL``, ``BIST_STATUS``, counters
 15:13      low halves of the lane counters                  2^13 events on one lane
-27:16      ``FAIL_MACRO`` in ``BIST_STATUS``                one BIST with INJECT
+27:16      ``FAIL_MACRO`` in ``BIST_STATUS``, counters      one BIST with INJECT
 31:28      low halves of the lane counters                  2^28 events on one lane
 =========  ===============================================  =================================
 
@@ -366,8 +366,8 @@ Bit 29 is therefore set only by a low half of a counter of lane 14 or 15 that
 has reached 2^29, or by a high half at 2^61. A lane makes at most one transfer
 a cycle and each counter counts at most one event a cycle, so a read with that
 bit set needs 2^29 cycles of traffic, 0.45 s at 1.2 GHz. The ``test=counters``
-run simulated 51,915 cycles in 2.3 s, which puts 2^29 cycles at about 6.6
-hours. No run within the bench limit of 40 s can therefore tell survivor 8
+run of ``tests/extra/run_registers.sh`` simulated 51,915 cycles in 2.3 s, which
+puts 2^29 cycles at about 6.6 hours. No run within the bench limit of 40 s can therefore tell survivor 8
 from the design. It is a long-counter survivor, which the bars allow for, and
 it stays listed. The same holds for bits 31:28 of every partition's answer.
 
