@@ -215,3 +215,79 @@ at 8.97% and partial power at 32.32% of full load. The flow's setup at SS
 fell to +0.9 ps and flat setup at SS to +1.9 ps, and flat hold at FF stayed
 at -2.8 ps. The SLVT check passed (top 11.2%, cluster 7.4%). Sign-off,
 scan, equivalence and the other checks were not run on it.
+
+7. Hold and threshold recovery after the setup rounds
+=====================================================
+
+Run top-22 keeps the layout of run top-19 up to the routed repair and
+changes the stages after the setup rounds at SS. Its partition is run 22.
+
+The routed repair adds hold cells in a session with both corners loaded, and
+the setup rounds at SS alone then speed some of them up again. The path from
+``pipe_occupancy[29]`` into ``u_selector`` read -10.2 ps of setup at SS after
+the repair and +31.6 ps after the setup rounds, which had swapped its hold
+cells to LVT and SLVT, and its hold at FF fell short against the flat launch.
+A new session at FF alone now tries every data cell of each path under the
+hold margin one and two thresholds slower and records the hold gained. The
+swaps are then made at SS, largest gain first, and one that takes a pin of
+its cell under the recovery margin is undone. In run top-22, 36 cells went
+slower for hold on the pipe inputs. ``pipe_occupancy[29]`` gained 5.9 ps at
+FF and ``pipe_occupancy[28]`` 3.1 ps.
+
+The threshold recovery follows at SS. A batch that takes the worst setup
+under the margin of 5 ps is now tried again in halves, down to single cells,
+and the recovery goes on from LVT to RVT once the SLVT cells are done.
+Three faults of the first trials were found on the way and fixed:
+
+* The pin property that marks clock pins is false on the clock tree's
+  buffers, so the LVT to RVT pass swapped 220 of the 464 clock buffers and
+  hold at SS fell from +16.6 to -3.5 ps. A cell is now left alone when any
+  clock reaches one of its pins.
+* The repair sessions free ``scan_en``, and in that mode a selector path
+  (``share_entry[2][4]`` to ``pending[3][12]``) read 15 ps better than in the
+  committed functional mode, so the recovery slowed it to -14.9 ps. The
+  recovery now reads the functional constraints as sign-off does.
+* The final stage's filler cells change the extraction. The gather's
+  partition inputs read 4.4 ps less setup at SS with them, so the last
+  extraction of the setup stage now places the fillers, extracts and takes
+  them out again.
+
+The flow's readings and flat timing (``make top-slack``, ``make
+flat-timing``) of both runs are given below, in ps.
+
+==================================  ==========  ==========
+reading                             top-19      top-22
+==================================  ==========  ==========
+flow, setup at SS                   +5.1        +5.0
+flow, hold at SS                    +16.6       +16.6
+flow, hold at FF                    +3.0        +6.5
+flat, setup at SS                   +7.8        +5.0
+flat, hold at FF                    -2.8        +1.9
+flat shift, setup at SS             +302.9      +302.9
+cells to LVT for SLVT               5,000       18,863
+cells to RVT for LVT                none        12,540
+cells slower for hold               none        36
+SLVT share of the top               28.8%       11.2%
+==================================  ==========  ==========
+
+Power by the method of ``runs/power.rst`` (``make power-units``) is listed
+below, in mW, for both runs.
+
+==============================  ==========  ==========
+figure                          top-19      top-22
+==============================  ==========  ==========
+cluster, full load              187.51      186.37
+top, full load                  67.72       66.58
+``u_gather``, full load         48.10       47.09
+``u_scheduler``, full load      4.98        4.91
+``u_selector``, full load       2.60        2.56
+clock tree buffers, full load   6.12        6.12
+idle share of full load         9.02%       8.97%
+partial share of full load      32.35%      32.33%
+==============================  ==========  ==========
+
+Full-load power is 1.56% over release 1.0's 183.50 mW, within the 2%
+allowed. The gather still draws 4.8 mW more than in release 1.0. Its routed
+wire, summed over the nets that its cells drive in the final DEF files, grew
+from 1,057 to 1,179 mm, so most of the rise is wire capacitance, from its
+wider fence and the new placement.
