@@ -14,11 +14,11 @@ ilb_cluster,core_area_um2,146677
 ilb_cluster,die_area_um2,148495
 ilb_cluster,excepted_endpoints,583
 ilb_cluster,exceptions,18
-ilb_cluster,hold_slack_ns,0.001296
+ilb_cluster,hold_slack_ns,0.005857
 ilb_cluster,max_delays_ns,10.833
 ilb_cluster,period_ns,0.833
-ilb_cluster,power_mw,381.902
-ilb_cluster,setup_slack_ns,0.009167
+ilb_cluster,power_mw,381.315
+ilb_cluster,setup_slack_ns,0.005254
 ilb_cluster,synth_cells,49441
 ilb_cluster,timed_endpoints,50618
 ilb_cluster,wire_length_um,1.62508e+06
