@@ -24,6 +24,7 @@ parser.add_argument("--without-hints", action="store_true")
 parser.add_argument("--reset", action="append", default=[])
 parser.add_argument("--reset-cycles", type=int)
 parser.add_argument("--settle-on", choices=["named", "golden_clock", "two_clocks", "each_clock"])
+parser.add_argument("--unset-registers", choices=["fixed", "chosen_after_reset", "coupled", "unseen"])
 parser.add_argument("--tie-enable", action="append", default=[], metavar="INSTANCE",
                     help="clock gate whose enable is tied high in the copy")
 parser.add_argument("--shut-gate", action="append", default=[], metavar="INSTANCE",
@@ -110,3 +111,5 @@ if args.reset_cycles is not None:
     print(f"reset_cycles: {args.reset_cycles}")
 if args.settle_on:
     print(f"settle_on: {args.settle_on}")
+if args.unset_registers:
+    print(f"unset_registers: {args.unset_registers}")
