@@ -104,8 +104,8 @@ top's 6,673 points (2,113 outputs and 4,560 partition and register file
 pins), and it found no run in which the designs part. So
 ``make release-equivalence`` fails at the top, and the top's equivalence with
 release 1.0 is undecided. The check proposed letting the registers that no
-reset sets power up as it chooses after the reset, which was not tried
-within the time of this run.
+reset sets power up as it chooses after the reset. That run is in section 7
+and ended the same way.
 
 4. Bad input
 ============
@@ -282,7 +282,8 @@ file                            covered by
 ``rtl/ilb_scheduler_queue.v``
 ``rtl/ilb_selector.v``          nothing; its unit comparison has no answer
 ``rtl/ilb_regs.v``              nothing; its unit comparison found a difference at
-                                inputs that the top is meant never to drive
+                                inputs that the top never drives (section 8.1), and
+                                inside the window of those inputs it has no answer
 ``rtl/ilb_cluster.v``           nothing; it only gains the ``scan_en`` wiring of the four
                                 units, which was read and held at 0, and no tool compared it
 ==============================  ==========================================================
@@ -297,10 +298,11 @@ The following stay unproved after the unit runs.
 - The top as a whole. The units were put back into the top by reading, not by
   a run, and the glue of ``ilb_cluster`` was compared by reading alone.
 - The register block, whose equivalence holds at most for the inputs that
-  the register port and the partitions drive. No run showed it for those.
-- The scheduler and the selector, whose unit comparisons have no answer.
-  They rest on the simulation checks of ``runs/gating_rtl_checks.rst``, as
-  the top did before.
+  the register port and the partitions drive. No run showed it for those
+  (sections 8 and 10).
+- The scheduler and the selector, whose unit comparisons have no answer,
+  also with hints (section 9). They rest on the simulation checks of
+  ``runs/gating_rtl_checks.rst``, as the top did before.
 - The resets one at a time. Each unit comparison starts from all of its
   resets held at once, and what happens in those rounds is not compared. In
   the top the resets come from ``ilb_reset`` at different times, and the
@@ -309,3 +311,264 @@ The following stay unproved after the unit runs.
   the register port, for the reasons of section 5.
 - The unit netlists are not the top's netlist. They were built alone, with
   no SDC, and serve only as the middle step of the chain.
+
+7. Top with free power-up after the reset
+=========================================
+
+The top's job of section 3 was run again with the registers that no reset
+sets free to take any value once the reset is over, as the check had
+proposed (``make release-equivalence-top RELEASE_TOP_UNSET=chosen_after_reset``,
+folder ``build/ilb_cluster/release_unset``). The candidate was the final
+netlist of the released top, run top-19, whose sha256 starts
+``d4a0276d1fe0``. It is not the netlist of section 1.
+
+==========================================  =====  =========  ===========================
+job                                         exit   time       verdict
+==========================================  =====  =========  ===========================
+both resets, 32 rounds, free after reset    2      1,436 s    no answer, budget spent
+==========================================  =====  =========  ===========================
+
+The search for a relation used up its share at 1,433 s. The check again left
+1,194 registers without a partner and found no run in which the designs part,
+so the free power-up did not change the outcome. The weakening is not kept
+for any later run.
+
+8. Register block between its neighbours
+========================================
+
+8.1 Neighbours as properties
+----------------------------
+
+The register block differs from release 1.0 only when a partition answers
+outside a bus access (section 6.2). Three properties of the 1.1 RTL bound
+what the neighbours of ``u_regs`` can send it in the top. Each was proved
+for every cycle after a reset (the reset tree from its fourth edge), by
+k-induction or by PDR, from any power-up state, with the kit clock gates modelled as latches
+(``make release-window-properties``). Modules outside the cone of a property
+(lanes, BIST, tick counter, synchronizers) were read as boxes with free
+outputs, which can only add behaviours.
+
+====================  ====================================================  ====  ====  =======
+RTL                   property                                              exit  time  verdict
+====================  ====================================================  ====  ====  =======
+``ilb_port_group``    once ``rst_core_n`` has been low at four edges, an    0     1 s   proved
+                      answer (``cfgbus_read_valid``) in cycle t comes only
+                      with ``cfgbus_select`` in t - 2 and ``rst_core_n``
+                      high in t - 3 and t - 4
+``ilb_cfg_port``      once ``core_reset_n`` has been low at two edges,      0     3 s   proved
+                      ``access_valid`` in cycle t comes only with
+                      ``core_reset_n`` high in t - 1, no access in t - 1
+                      and no access left unanswered by ``reply_valid``
+                      before t - 1
+``ilb_reset``         from the fourth edge after power-up,                  0     1 s   proved
+                      ``regs_reset_n`` in cycle t equals every bit of
+                      ``group_reset_n`` in t - 2
+====================  ====================================================  ====  ====  =======
+
+The top joins these parts as follows. ``ilb_cluster`` connects the register
+block's select, answer and access ports straight to the partitions and the
+register port, and gives the register port ``regs_reset_n`` as its core reset.
+Taken together, the register block sees an answer only two cycles after its
+own select and only when its own reset was high in the two cycles before, and
+an access only out of reset, never in two cycles in a row and never while the
+last one waits for its reply.
+
+``make release-window-properties-bad`` runs each check on a bad input, and
+passes only when each property is found false. All three were.
+
+====================  ==================================================  ====  ====  ===============
+RTL                   bad input                                           exit  time  verdict
+====================  ==================================================  ====  ====  ===============
+``ilb_port_group``    partition's ``ilb_group_regs`` read as a box, so    2     1 s   false, step 9
+                      its answers are free
+``ilb_cfg_port``      copy that issues without waiting for the reply      2     5 s   false, step 297
+``ilb_reset``         copy that gives the register block its reset one    2     1 s   false, step 4
+                      cycle early
+====================  ==================================================  ====  ====  ===============
+
+The partition's property holds on its netlist as well, since the partition's
+own comparison shows every power-up of the netlist acting as some power-up
+of the 1.1 RTL (section 3), and the property holds from every power-up of the
+RTL. For the top's netlist the properties rest on the top's own check of that
+netlist against the 1.1 RTL (section 2 and ``make top-equivalence``), which
+was not run again here.
+
+8.2 Comparison inside the window
+--------------------------------
+
+``tools/release_window/`` holds a window that drives the register block's
+inputs only as the properties allow, and no further. Free inputs choose which
+of the allowed accesses and answers come. The reset, the access and the
+answers reach the block from flip-flops, as from ``ilb_reset``, the register
+port and the partitions in the top. The window stands in RTL around the 1.0
+unit and in kit cells around the 1.1 unit netlist. A comparison of the cell
+form with the 1.1 netlist against the RTL form with the 1.1 RTL passed
+(exit 0, 3 s), so the two windows are alike.
+``make release-unit-ilb_regs-window`` then compares the 1.0 block in its
+window with the 1.1 netlist in its window, with the gates read as enables
+after 32 rounds of reset. The runs are listed below.
+
+======================================  =====  =======  ===========================
+job                                     exit   time     verdict
+======================================  =====  =======  ===========================
+window                                  2      837 s    no answer, budget spent
+window, free after the reset            2      838 s    no answer, budget spent
+window, group 0 stage gate held shut    1      17 s     not equivalent (bad input)
+======================================  =====  =======  ===========================
+
+Inside the window the check found no run in which the designs part. It did
+find runs in which registers that it had paired differ while no port shows
+it, and it ended with no relation between the registers. A likely cause
+lies in the return pipe. A reset of one cycle can catch an answer into
+``return_data1``, which release 1.1 then holds behind its closed stage gate
+while release 1.0 clears it on the next edge. By the RTL the held data is
+overwritten within three cycles of the next bus access, several cycles before that
+access can finish, so it never reaches ``reply_read_data``. The two designs
+therefore agree at the ports with registers that differ, and the relation
+that shows it has to state when such a register may differ, which the check
+did not find. A simulation of the two RTL forms in the window with random
+inputs and reset pulses of one cycle (600,000 cycles, three seeds) showed
+no difference at the ports. Without the window it showed differences within
+45,000 cycles. The simulation is no proof.
+
+Two earlier windows were narrower in what they modelled, and both runs
+found a difference that the top cannot produce. With the answer window
+alone (exit 1, 5 s) the designs parted in a run whose accesses came in
+consecutive cycles, which the register port never issues. With the access
+spacing added but answers not dropped by a reset (exit 1, 21 s) they parted
+after a reset of one cycle that caught an answer on its way, as a simulation
+of the run's inputs on both RTL forms showed. In the top the partition's own
+reset stages drop such an answer, which the reset terms of the first
+property now state. Three runs in between read a netlist copy written for an
+older window and are not counted.
+
+9. Scheduler and selector with hints
+====================================
+
+9.1 Hints
+---------
+
+Both units end with no relation because release 1.1 holds registers behind
+a closed gate that release 1.0 loads on every edge. The two agree only
+under conditions on the flip-flops that open the gates, and the check did
+not find them (section 6.2). Those conditions were written out for the
+check as hints, which it proves or drops and never believes. The hints of
+each unit are listed below.
+
+==================  ================================================================
+unit                conditions given, besides a map of every register to its namesake
+==================  ================================================================
+``ilb_scheduler``   ``own_match`` lies within ``request``; with ``pop_history[k]``
+                    low the pop registers (k = 0) or slot stage k are zero; with
+                    ``queue_active_before`` of a group low its queues' push and pop
+                    flags are zero
+``ilb_selector``    with ``charged_reg`` zero every ``share_entry`` is zero and the
+                    residues stand at the lane number modulo 4 and 3; with
+                    ``offer_charged`` or ``delayed_charged[k]`` zero the matching
+                    ``charged_count_delay`` stage is zero; 1.0's
+                    ``sent_new_delay[1]`` maps to ``sent_new_arrival``, and the
+                    registers of 1.0 that synthesis joined or tied
+                    (``share_entry[2]``, ``[9]`` and bit 4 of ``[6]`` to ``[8]``)
+                    are bound to bits of ``share_entry[0]`` or to 0
+==================  ================================================================
+
+Each condition follows from the RTL in one cycle, given the others, and
+holds after the reset.
+
+9.2 Results
+-----------
+
+The first runs were made on copies of each unit's job file of section 6,
+with the hints added. The last, ``make release-unit-ilb_scheduler-hinted``
+and ``make release-unit-ilb_selector-hinted``, also take each unit's reset
+through one flip-flop in both designs, as ``ilb_reset`` gives it in the top,
+so that no reset changes at a clock edge. Every run had a budget of 1,200 s
+unless the table gives another.
+
+==================  =================================================  =====  =======  ========================
+unit                job                                                exit   time     verdict
+==================  =================================================  =====  =======  ========================
+``ilb_scheduler``   conditions only, budget 900 s                      2      843 s    no answer
+``ilb_scheduler``   conditions and maps                                2      1,124 s  no answer
+``ilb_scheduler``   reset through a flip-flop, no hints                2      1,117 s  no answer
+``ilb_scheduler``   reset through a flip-flop, conditions and maps     2      1,118 s  no answer
+``ilb_scheduler``   ``make release-unit-ilb_scheduler-hinted``         2      1,119 s  no answer
+``ilb_selector``    conditions and maps                                2      1,129 s  no answer
+``ilb_selector``    reset through a flip-flop, conditions and maps     2      1,133 s  no answer
+``ilb_selector``    ``make release-unit-ilb_selector-hinted``          2      1,133 s  no answer
+==================  =================================================  =====  =======  ========================
+
+A run of the selector with the conditions alone was stopped after 480 s
+without a verdict, to free its core. With the hints the check proved
+between 5,119 and 7,237 of the scheduler's 7,383 to 7,389 goals, and 3,476
+to 3,482 of the selector's 4,095 to 4,115, in its first step. It then found a goal false in a
+state that its relation allowed but no run reaches, dropped it, and ended
+with no relation. In the scheduler that goal was the pop flag of one queue
+(``count[37]`` or ``count[25]``) in a step with ``reset_n`` low at the port,
+and with the maps the invariant on ``own_match`` stayed open. The latch of each
+clock gate is a storage cell that the hints cannot name, and the check's
+relation leaves it free, which is the likely reason.
+
+``make release-equivalence-units-hinted-bad`` compares the scheduler with
+``u_pop_gate`` held shut in the copy and passes only on a difference. It
+found one at ``queue_pop_pipe[10]`` in frame 65 (exit 1, 10 s).
+
+10. Register block, 1.0 RTL against 1.1 RTL
+===========================================
+
+Since the netlist comparison of section 8 has no answer, the two RTL forms
+of the register block were compared directly. ``make release-regs-rtl-miter``
+places the 1.0 and the 1.1 block, each in the window of section 8, in one
+design that asserts their ports equal from the sixth cycle on. Every
+flip-flop powers up at zero and the reset is held for the first five cycles,
+so the check covers that one power-up alone and says nothing of the others.
+The clock gates are latches, as in section 8.1. The runs of
+``make release-regs-rtl-miter RELEASE_MITER_S=600`` are listed below, where
+exit 124 is the stop at the time limit.
+
+============================================  =====  =========  ==============================
+task                                          exit   time       verdict
+============================================  =====  =========  ==============================
+proof by PDR, 600 s                           124    600 s      no answer, stopped
+30 cycles from power-up, bounded, 600 s       124    600 s      no difference to step 44
+============================================  =====  =========  ==============================
+
+Neither task decided. The bounded task checked every input sequence up to
+step 44 of its 60, which is cycle 22, so the ports agreed in cycles 6 to 22
+after a power-up at zero. That covers one bus access and the start of a
+second, and is no proof. A longer bounded run of the same design outside the
+target, stopped after 1,500 s, reached step 52 (cycle 26) with no
+difference. The proof task, run once for 1,500 s before the target existed,
+also ended without an answer.
+
+11. Status
+==========
+
+The items of the release comparison stand as follows after these runs.
+
+==============================  ==========  =========================================================
+item                            status      rests on
+==============================  ==========  =========================================================
+partition                       proved      section 3
+register port (``u_cfg_port``)  proved      section 6, its unit netlist and its 1.1 RTL
+neighbours of the register      proved      section 8.1, on the 1.1 RTL of ``ilb_port_group``,
+block                                       ``ilb_cfg_port`` and ``ilb_reset``; for the netlists on
+                                            section 3 and the top's own check of its netlist
+                                            against the 1.1 RTL, not run again here
+register block (``u_regs``)     undecided   free inputs: differs (section 6.2); inside the window
+                                            of its neighbours: no answer (sections 8.2, 10)
+scheduler (``u_scheduler``)     undecided   no answer with or without hints (section 9)
+selector (``u_selector``)       undecided   no answer with or without hints (section 9)
+top                             undecided   no answer, also with free power-up (sections 3, 7)
+==============================  ==========  =========================================================
+
+The register block's difference of section 6.2 is now bounded. It needs an
+answer that no partition of the top gives, since the properties of section
+8.1 hold for the 1.1 RTL and, through the partition's comparison, for its
+netlist. Whether the block equals release 1.0 for the inputs that remain is
+not shown. The scheduler and the selector still rest on the simulation
+checks of ``runs/gating_rtl_checks.rst`` alone.
+
+The following were not run: the top with hints, the scheduler and selector
+compared RTL against RTL, the register block's window with hints, and any of
+the units with their resets one at a time.
