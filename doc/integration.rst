@@ -27,16 +27,16 @@ at the committed lane budget of 390 ps, as the clean rebuild of ``9b6412a``
 did for release 1.0 (``runs/signoff_clean_01.rst``,
 ``runs/top_05_scan_enable.rst``). No item is pending.
 
-Release 1.1 (partition run 22, top run top-19) keeps the outline, the pins,
+Release 1.1 (partition run 22, top run top-22) keeps the outline, the pins,
 the supplies and the clocks, and the figures below are not yet measured
-again on it, except where a figure names run 22 or top-19. Its hand-off
-views come from ``make handoff`` on its own layouts. Where it differs for
-the chip: the partition's insertion delay is 222 ps at SS and 142 ps at FF
-(200 and 130 ps in run 15), the top's mean clock arrival is 498 ps at SS
-after its tree (433 ps), the ``scan_en`` settle time is 3,261.8 ps at SS
-(flat), and full-load power is 187.51 mW (``doc/release_notes.rst``,
-section 1). Release 1.1 is not signed off: flat hold at FF misses by 2.8 ps
-at two pipe inputs.
+again on it, except where a figure names run 22, top-19 or top-22. Run
+top-22 differs from top-19 only in cell thresholds. Its hand-off views come
+from ``make handoff`` on its own layouts. Where it differs for the chip: the
+partition's insertion delay is 222 ps at SS and 142 ps at FF (200 and 130 ps
+in run 15), the top's mean clock arrival is 498 ps at SS after its tree
+(433 ps), the ``scan_en`` settle time is 3,340.4 ps at SS (flat), and
+full-load power is 186.37 mW (``doc/release_notes.rst``, section 1).
+Release 1.1 is signed off at both levels.
 
 2. Outline and pins
 ===================

@@ -12,11 +12,14 @@ Longspur-ILB release notes
 Release 1.1 gates the clock of the lane input registers in each partition and
 of most registers of the top's scheduler, selector, register block and
 register port, so that an idle cluster draws less power. Ports, registers and
-cycle counts are those of release 1.0. It is built from commit ``08695f5``,
-which adds the sign-off record to ``2806e59``. Release 1.0 still builds from
-commit ``9b6412a`` and release 1.0.1 from ``3276bc0``. Release 1.1 is not
-signed off: both levels pass sign-off, but flat hold at FF, full-load power
-and the top's equivalence with release 1.0 stay open (section 1.4).
+cycle counts are those of release 1.0. It is built from commit ``ba118a9``,
+which adds the sign-off record to ``621938b``, and both levels are signed off
+(section 1.2). Its layouts are partition run 22 and top run top-22. Release
+1.0 still builds from commit ``9b6412a`` and release 1.0.1 from ``3276bc0``.
+The earlier sign-off record of release 1.1 (commit ``08695f5``, top run
+top-19) passed sign-off at both levels but missed flat hold at FF and
+full-load power, and is replaced by this one. The top's equivalence with
+release 1.0 stays undecided (section 1.4).
 
 1.1 Changes
 -----------
@@ -47,41 +50,47 @@ through clock gates                          port's held gate went into ``clk_co
                                              chains
 the pipe inputs padded for a flat launch     flat hold at FF missed by 3.8 ps at 18 ps
 24 ps early
-SLVT cells with 40 ps of setup back to LVT   setup repair left 35.1% of the top's cells
-after the last repair, to a 30% share        SLVT against the 32% limit
+hold cells that the setup rounds sped up     flat hold at FF missed by 2.8 ps at
+go one or two thresholds slower, where       ``pipe_occupancy[29]`` in run top-19
+setup at SS allows
+cells with 40 ps of setup at SS go one       setup repair left 35.1% of the top's cells
+threshold slower (SLVT to LVT, then LVT to   SLVT against the 32% limit, and full-load
+RVT) while the worst setup stays at 5 ps     power was 2.19% over release 1.0 in run
+                                             top-19
 gating checker, its bad copies, power by     verification and measurement of the gates
-unit and the release comparison
+unit, the register map testbench and the
+release comparison
 ===========================================  =============================================
 
 1.2 Verdicts
 ------------
 
 The verdicts of release 1.1 are listed below. The runs with ``--record`` are
-those of one ``make signoff`` from a fresh clone of commit ``2806e59`` with an
-empty build folder and an empty ``HOME``, and both release runs read that
-rebuild's build folder.
+those of one ``make signoff`` from a fresh clone of commit ``621938b`` with
+an empty build folder and an empty ``HOME``, and both release runs read that
+rebuild's build folder from commit ``ba118a9``, one after the other.
 
 ==================  =========================================  =========================================
 level               sign-off with ``--record``                 ``signoff run --release``
 ==================  =========================================  =========================================
 ``ilb_port_group``  ``SIGNOFF PASS``, 28 passed                ``SIGNOFF PASS``, 29 passed, record 24
-                                                               of 24, 1,279 s on cores 12 to 14
+                                                               of 24, 427 s on cores 0 to 14
 ``ilb_cluster``     ``SIGNOFF PASS``, 29 passed                ``SIGNOFF PASS``, 30 passed, record 25
-                                                               of 25, 3,290 s on cores 0 to 11
+                                                               of 25, 3,462 s on cores 0 to 14
 ==================  =========================================  =========================================
 
-The own steps of ``make signoff`` passed but for flat timing: the flow's
-slack, scan shift through every chain, the four-state reset run, the
-floorplan checks, the SLVT share (partition 5.6%, top 28.8%, cluster 13.0%),
-power (idle 9.02%, partial 32.35% of 187.51 mW), the hand-off views and their
-checks, and the IR maps. Flat timing failed on hold at FF, by 2.8 ps at
-``pipe_occupancy[29]`` (section 1.4). The run took 1 h 34 min on 15 cores,
-with other runs beside it for most of that time (``runs/ilb_port_group_signoff_22.txt``,
-``runs/ilb_cluster_signoff_06.txt``, ``runs/ilb_port_group_release_03.txt``,
-``runs/ilb_cluster_release_03.txt``). Both release runs passed. The top's
-design rule check ran the deck on 303 of the die's 1,512 windows and left
-807,665 markers in 14 rules that stock blocks break too unjudged, as in
-release 1.0.
+Every own step of ``make signoff`` passed: the flow's slack, scan shift
+through every chain, the four-state reset run, flat timing, the floorplan
+checks, the SLVT share (partition 5.6%, top 11.2%, cluster 7.4%), power
+(idle 8.97%, partial 32.33% of 186.37 mW), the hand-off views and their
+checks, and the IR maps. The run took 1 h 30 min on 15 cores
+(``runs/ilb_port_group_signoff_23.txt``, ``runs/ilb_cluster_signoff_07.txt``,
+``runs/ilb_port_group_release_04.txt``, ``runs/ilb_cluster_release_04.txt``).
+The top's design rule check ran the deck on 303 of the die's 1,512 windows
+and left 807,665 markers in 14 rules that stock blocks break too unjudged, as
+in release 1.0. The rebuild's final DEF files equal those of partition run 22
+and run top-22 (SHA-256, first 16 digits ``7fd21099def62e0f`` and
+``6ea681ed5d105037``).
 
 1.3 Figures before and after
 ----------------------------
@@ -96,29 +105,35 @@ they were. Power by level is given below in mW.
 level                        full 1.0     full 1.1     partial 1.0  partial 1.1  idle 1.0     idle 1.1
 ===========================  ===========  ===========  ===========  ===========  ===========  ===========
 8 partitions                 120.11       119.79       41.60        38.66        15.26        10.37
-top                          63.40        67.72        21.72        22.01        11.23        6.55
-cluster                      183.50       187.51       63.33        60.67        26.48        16.92
-share of full load           100%         100%         34.51%       32.35%       14.43%       9.02%
+top                          63.40        66.58        21.72        21.59        11.23        6.35
+cluster                      183.50       186.37       63.33        60.25        26.48        16.72
+share of full load           100%         100%         34.51%       32.33%       14.43%       8.97%
 ===========================  ===========  ===========  ===========  ===========  ===========  ===========
 
-The split by unit comes from ``make power-units``, which counts each cell in
-the unit that ``scripts/cells_by_unit.py`` gives it. The top's units are
-given below in mW, without the nets that the partitions drive (1.00 and
-1.56 mW at full load, 0.19 and 0.36 mW partial, none idle).
+Full-load power is 1.56% over release 1.0, within the 2% allowed. The split
+by unit comes from ``make power-units`` on the same layouts, which counts
+each cell in the unit that ``scripts/cells_by_unit.py`` gives it. The top's
+units are given below in mW, without the nets that the partitions drive
+(1.00 and 1.56 mW at full load, 0.19 and 0.36 mW partial, none idle).
 
 ==============================  ========  ========  ========  ========  ========  ========
 top unit                        full 1.0  full 1.1  part. 1.0 part. 1.1 idle 1.0  idle 1.1
 ==============================  ========  ========  ========  ========  ========  ========
-``u_gather``                    42.30     48.10     9.23      11.03     0.32      0.36
-``u_scheduler``                 4.12      4.98      2.37      2.63      2.08      0.79
-``u_selector``                  2.28      2.60      1.34      1.42      1.50      1.14
+``u_gather``                    42.30     47.09     9.23      10.70     0.32      0.22
+``u_scheduler``                 4.12      4.91      2.37      2.57      2.08      0.75
+``u_selector``                  2.28      2.56      1.34      1.40      1.50      1.12
 ``u_regs``                      1.66      0.47      1.63      0.43      1.62      0.04
 ``u_cfg_port``                  0.20      0.02      0.20      0.02      0.20      0.02
 clock tree buffers              8.32      6.12      4.65      3.97      3.49      2.17
-cells between ports and         3.43      3.78      2.05      2.08      1.95      1.97
+cells between ports and         3.43      3.77      2.05      2.08      1.95      1.97
 partitions
 the rest                        0.08      0.10      0.07      0.08      0.07      0.07
 ==============================  ========  ========  ========  ========  ========  ========
+
+The gather, whose RTL did not change, draws 4.8 mW more at full load. Its
+routed wire, summed over the nets that its cells drive in the final DEF
+files, grew from 1,057 to 1,179 mm with its wider fence and new placement
+(``runs/gating_closure.rst``, section 7).
 
 A partition's units are given below in mW, for ``u_group0``, which is busy
 in the partial window. Its lookup holds the input registers and their gates.
@@ -137,13 +152,13 @@ the rest                        0.18      0.20      0.10      0.11      0.06    
 
 The clock network as the power report groups it (clock buffers and clock
 gates) draws, for the top, 8.57, 4.74 and 3.52 mW in release 1.0 and 6.79,
-4.28 and 2.22 mW in release 1.1 at full, partial and idle load, and for a
+4.27 and 2.22 mW in release 1.1 at full, partial and idle load, and for a
 partition 3.50, 2.13 (busy) and 0.49 mW against 3.54, 2.13 and 0.24 mW.
-
 
 Cell counts and areas by level are given below. Cells are standard cells of
 the final netlists, without taps and fillers, and cell area is sign-off's
-figure.
+figure. The threshold swaps of run top-22 keep each cell's footprint, so the
+top's count and area are those of run top-19.
 
 =====================  ==============  ==============  ================  ================
 level                  cells 1.0       cells 1.1       cell area 1.0     cell area 1.1
@@ -167,18 +182,21 @@ partition func SS        +14.8 / +29.3                +9.2 / +14.9
 partition func TT        +74.0 / +17.4                +67.7 / +10.6
 partition func FF        +105.0 / +7.5                +97.0 / +7.2
 partition shift SS       +3,617.1 / +29.3             +3,588.0 / +14.9
-top func SS              +8.4 / +21.9                 +9.2 / +15.7
-top func TT              +87.7 / +15.0                +86.5 / +10.9
-top func FF              +133.3 / +8.1                +125.4 / +1.3
+top func SS              +8.4 / +21.9                 +5.3 / +15.7
+top func TT              +87.7 / +15.0                +85.4 / +10.9
+top func FF              +133.3 / +8.1                +125.4 / +5.9
 top shift SS / TT / FF   +282.1 / +426.6 / +506.4     +294.6 / +431.4 / +509.5
                          setup                        setup
-flat func SS             +7.2 / +21.9                 +7.8 / +16.7
-flat func FF             +138.6 / +5.2                +131.6 / −2.8
-flat shift SS            +290.3 / +21.9               +302.9 / +16.7
-flat shift FF            +511.6 / +5.2                +515.2 / −2.8
+flat func SS             +7.2 / +21.9                 +5.0 / +16.6
+flat func FF             +138.6 / +5.2                +131.3 / +1.9
+flat shift SS            +290.3 / +21.9               +302.9 / +16.6
+flat shift FF            +511.6 / +5.2                +515.2 / +1.9
 =======================  ===========================  ===========================
 
-The mutants and coverage of sign-off are given below.
+The mutants and coverage of sign-off are given below. The cluster's figures
+of release 1.1 are those of the design's own testbench alone, which binds at
+a release. The register map testbench, the cluster's extra bench, catches no
+further mutant of the draw (``runs/mutants_coverage.rst``, section 7).
 
 =============================  ===========================  ===========================
 figure                         1.0                          1.1
@@ -198,36 +216,28 @@ change to the choice of a new flowlet.
 1.4 Open items
 --------------
 
-The items below are open in release 1.1 and stand in ``signoff/pending``.
+The top's comparison with release 1.0 is undecided and stands in
+``signoff/pending``. The partition is proved equal to release 1.0 with the
+clock gates read as load enables. At the top, on the netlist of run top-19,
+the check ends without an answer, and by unit the register port is proved
+while the scheduler and selector end without an answer, also with hints for
+their gate conditions. The register block differs only when a partition
+answers outside its window, and three properties proved on the 1.1 RTL show
+that the partitions, the register port and the reset tree never do so.
+Inside that window its comparison ends without an answer. In place of a
+proof for the top, the gating checker compares every register behind the
+top's gates with its ungated next value in all twelve runs of the
+testbench, and a copy of the RTL with any one enable term missing fails it
+(``runs/gating_rtl_checks.rst``, ``runs/release_equivalence.rst``).
 
-* Flat hold at FF misses by 2.8 ps at ``pipe_occupancy[29]`` and by 0.8 ps at
-  ``pipe_occupancy[28]``, into ``u_selector``'s pin registers, which sign-off
-  by level meets. The routed repair pads the pipe inputs for a flat launch
-  24 ps early and stops short of that margin on these two ends.
-* Full-load power is 187.51 mW, 2.19% over release 1.0 against the 2%
-  allowed. The gather, whose RTL did not change, draws 5.8 mW more, and which
-  of its changes (synthesis, wider fence, hold cells) costs it was not
-  measured.
-* The top's comparison with release 1.0 ends without an answer. By unit, the
-  register port is proved, the scheduler and selector end without an answer,
-  and the register block differs where a partition raises
-  ``cfgbus_read_valid`` outside a bus access. The partitions are meant never
-  to do so, and the gating checker, which compares every register behind the
-  register block's gates with its ungated next value, saw no such answer in
-  any of the twelve runs of the testbench. The partition is proved.
-
-The register block's gates thus rest on the partitions' protocol, which only
-simulation shows.
-
-Two mutants of the cluster survive that release 1.0 did not draw, and no
-better test was written for them in this release. Survivor 108 holds the
-reset term of a scheduler queue gate's enable at 1, so the gate never closes
-and its registers load as on the ungated clock; no port or register can show
-it, only power. Survivor 8 holds bit 29 of the read answer of ``u_group7``
-in the register block's return pipe at 0, which no run of the testbench
-tells apart; a bench that reads a value with that bit set from the last
-partition would be the better test. Survivor 31 is that of release 1.0. The items of release 1.0 (section 4) stand, but for the
-idle ratio, which is now 9.02%.
+Three mutants of the cluster and two of the partition survive. Survivor 8
+holds bit 29 of ``u_group7``'s read answer at 0. No register of the map
+sets that bit before a lane counter has counted 2^29 events, which no short
+bench reaches. Survivor 108 holds a scheduler queue gate open, and each edge
+that it adds loads the registers with the values that they hold, so only
+power shows it. Survivors 31, 1 and 20 are those of release 1.0. The
+arguments are in ``runs/mutants_coverage.rst`` (section 6). The items of
+release 1.0 (section 4) stand, but for the idle ratio, which is now 8.97%.
 
 
 2. Release 1.0.1
@@ -411,8 +421,8 @@ release 1.0.1 and, where not said otherwise, in release 1.1 too.
   by more than 25 ps at SS, and each buffer adds about 43 ps. In run top-11
   the leads after the tree were -4.7 to 20.8 ps and no buffer was added.
   Routing and repair then took them to 10.7 to 28.9 ps (flat timing, run
-  top-11), 1.1 ps inside the limit of 30 ps. In run top-19 they end at 9.2
-  to 26.8 ps.
+  top-11), 1.1 ps inside the limit of 30 ps. In runs top-19 and top-22 they
+  end at 9.2 to 26.8 ps.
 * CI leaves out the top's timing audit (the checks clocks, sdc, constrained
   and exceptions), which the whole sign-off run judges. Run alone on the
   release layout (the same final DEF), on 7 cores at ``-j 4``, it passed in

@@ -291,3 +291,22 @@ allowed. The gather still draws 4.8 mW more than in release 1.0. Its routed
 wire, summed over the nets that its cells drive in the final DEF files, grew
 from 1,057 to 1,179 mm, so most of the rise is wire capacitance, from its
 wider fence and the new placement.
+
+8. Sign-off of run top-22
+=========================
+
+One ``make signoff`` from a fresh clone of commit ``621938b``, with an empty
+build folder and an empty ``HOME``, rebuilt both levels in 1 h 30 min on 15
+cores. Its final DEF files equal those of partition run 22 and run top-22
+(SHA-256, first 16 digits ``7fd21099def62e0f`` and ``6ea681ed5d105037``). The
+verdicts were ``SIGNOFF PASS ilb_port_group`` (28 passed) and ``SIGNOFF PASS
+ilb_cluster`` (29 passed), and every own step passed, flat timing and power
+included (``runs/ilb_port_group_signoff_23.txt``,
+``runs/ilb_cluster_signoff_07.txt``). Sign-off reads the top's setup at SS
+at +5.3 ps, on the gather's middle registers from ``u_group7``, and its hold
+at FF at +5.9 ps (``runs/ilb_cluster_timing_14.txt``). Its record is commit
+``ba118a9``. ``signoff run --release`` on that rebuild, run one level after the other
+from commit ``ba118a9``, gave ``SIGNOFF PASS ilb_cluster`` (30 passed, record
+25 of 25, 3,462 s) and ``SIGNOFF PASS ilb_port_group`` (29 passed, record 24
+of 24, 427 s) (``runs/ilb_cluster_release_04.txt``,
+``runs/ilb_port_group_release_04.txt``).
