@@ -1834,8 +1834,13 @@ module ilb_tb;
     set_traffic(16'hFFFF, 256, 0, 6);
     wait_cycles(1000);
     drain(2000);
+
+    // new flowlets on every lane at 70% of its rate, none held back
     room_known_limit = 0;
     room_unknown_limit = 0;
+    set_traffic(16'hFFFF, 179, 256, 0);
+    wait_cycles(3000);
+    drain(2000);
     selector_probes();
     watch_sweep_slots(0);
     $display("FIGURE lane_to_pipe_cycles %0d", latency_max);
