@@ -39,9 +39,9 @@ set outside [at_mean_arrival clk_core]
 
 # The top's 330 ps outside the cluster, its lane buffer and wire (28 ps at SS)
 # and up to 30 ps by which the partition's flip-flops see the clock before the
-# top's mean arrival, rounded up to 390 ps. The layout was closed at the
-# earlier 360 ps, which the flow's settings keep in ::lane_budget, and it meets
-# 390 ps with 28.8 ps to spare (specification, section 8).
+# top's mean arrival, rounded up to 390 ps (specification, section 8). The
+# flow's settings give the same 390 ps in ::lane_budget, and the released
+# layout meets it at SS with 86.2 ps to spare.
 if {![info exists ::lane_budget]} {
     set ::lane_budget 390
 }

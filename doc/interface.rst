@@ -33,6 +33,9 @@ clock             func       shift         relation
 ``clk_cfg``       4.0 ns     10 ns         register port, asynchronous
 ================  =========  ============  ===================================
 
+``clk_cfg`` may run slower than 4.0 ns, and may stop while ``cfg_req`` and
+``cfg_ack`` are low and ``rst_cfg_n`` is high.
+
 Both resets are active low and asynchronous at the pins. Each one enters its
 domain through a three-stage synchronizer. Their minimum lengths and effects
 are listed in the following table.
@@ -128,10 +131,12 @@ bits     field     meaning
 
 Way 0 is bits 31:0 of the set word, way 1 bits 63:32.
 
-Each partition counts ticks from its reset. A tick is 2^k cycles, where *k* is
-``TICK_SHIFT`` (reset value 8). The tick count is 14 bits wide and wraps. It
-runs whatever the traffic and clock gating. The age of an entry is the tick
-count minus its time, modulo 2^14.
+Each partition counts ticks from its reset. After a core reset the tick count is
+0 and becomes 1 in cycle 263, counting as cycle 0 the first ``clk_core`` edge at
+which ``rst_core_n`` is high, whatever ``TICK_SHIFT`` holds. A tick is 2^k
+cycles, where *k* is ``TICK_SHIFT`` (reset value 8). The tick count is 14 bits
+wide and wraps. It runs whatever the traffic and clock gating. The age of an
+entry is the tick count minus its time, modulo 2^14.
 
 4.2 Lookup
 ----------
@@ -168,14 +173,16 @@ descriptors of a flowlet leave in order.
 4.4 Aging sweep
 ---------------
 
-Because the time wraps, each lane sweeps its table: it visits one set every 8
-ticks, in set order from set 0 after each core reset, and clears the valid bit of each way whose age is 2^13 or
-more. A full sweep takes 4,096 ticks, so a valid entry is cleared before its
-age reaches 2^13 + 4,096 + 8 and no valid entry is ever read with an aliased
-age. A visit uses a cycle in which the lane has no lookup in its first stage.
-When no such cycle has come by the end of its 8 ticks, the lane holds
-``lane_ready`` low for one cycle to make one. At the reset value of
-``TICK_SHIFT`` this costs at most one transfer in 2,048 cycles.
+Because the time wraps, each lane sweeps its table. It visits one set every 8
+ticks, in set order from set 0 after each core reset, and clears the valid bit
+of each way whose age is 2^13 or more. A visit falls due each time the tick
+count turns to 7 modulo 8, the first after a core reset for set 0. A full sweep
+takes 4,096 ticks, so a valid entry is cleared before its age reaches 2^13 +
+4,096 + 8 and no valid entry is ever read with an aliased age. A visit uses a
+cycle in which the lane has no lookup in its first stage. When no such cycle has
+come by the end of its 8 ticks, the lane holds ``lane_ready`` low for one cycle
+to make one. At the reset value of ``TICK_SHIFT`` this costs at most one
+transfer in 2,048 cycles.
 
 The sweep passes through the same pipeline as a lookup, so a lookup and a sweep
 of one set see each other's update in the order in which they entered.
@@ -187,8 +194,8 @@ of one set see each other's update in the order in which they entered.
 ---------
 
 The pipe ports are listed below. Pipe *p* occupies bits ``512*p+511:512*p`` of
-``pipe_bus``, and its slot *s* bits ``512*p+128*s+127:512*p+128*s``. Pipe 0 is at
-the west.
+``pipe_bus``, and its slot *s* bits ``512*p+128*s+127:512*p+128*s``. Pipe 0 is
+at the west.
 
 =======================  ===  ======  =============================================
 port                     dir  width   function
@@ -279,7 +286,8 @@ performs the access and raises ``cfg_ack``, with ``cfg_read_data`` stable while
 it is high. For a write, ``cfg_read_data`` is 0 while ``cfg_ack`` is high. The
 host then lowers ``cfg_req``, and the block lowers ``cfg_ack``.
 The host may start the next request once ``cfg_ack`` is low. In normal
-operation ``cfg_ack`` rises within 16 ``clk_cfg`` cycles of ``cfg_req``. A read
+operation ``cfg_ack`` rises within 16 ``clk_cfg`` cycles of ``cfg_req``, and
+``cfg_ack`` falls within 3 ``clk_cfg`` cycles of ``cfg_req`` falling. A read
 of an unlisted address returns 0, and a write to it or to a read-only register
 is ignored and acknowledged.
 
@@ -300,7 +308,9 @@ issued to the core and before its reply           initialization ends and acknow
 ``cfg_ack`` falls                                 register returns to its reset value
 ``rst_cfg_n`` falls during an access              ``cfg_ack`` falls or stays low; a write that had
                                                   reached the core takes effect, one that had not
-                                                  is dropped; the host repeats the access
+                                                  is dropped; the host repeats the access or
+                                                  makes another, and the next access never takes
+                                                  a late reply of the cut one
 request in the first ``clk_cfg`` cycle after      served normally
 ``rst_cfg_n`` rises
 ================================================  ==================================================
@@ -340,7 +350,8 @@ offset         name               type  reset        function
                                                      bit 3 FAIL, bits 27:16 FAIL_MACRO
 0x02           ``GAP_COPY``       RO    0x00000100   the partition's copy of ``GAP``
 0x03           ``TICK_COPY``      RO    0x00000008   the partition's copy of ``TICK_SHIFT``
-0x04           ``LANE_ENABLE``    RW    0x00000003   bit *l* enables lane *l*
+0x04           ``LANE_ENABLE``    RW    0x00000003   bit *l* enables lane *l*; every lane is
+                                                     enabled after reset (0x1 with ``LANES`` = 1)
 0x08+8l        ``ACCEPTED_LO``    RO    0            transfers on lane *l*, bits 31:0
 0x09+8l        ``ACCEPTED_HI``    RO    0            bits 63:32, from the snapshot
 0x0A+8l        ``NEW_LO``         RO    0            new flowlets decided on lane *l*
@@ -349,13 +360,15 @@ offset         name               type  reset        function
 0x0D+8l        ``EVICTIONS_HI``   RO    0            bits 63:32, from the snapshot
 =============  =================  ====  ===========  ==========================================
 
+Bits outside a register's fields are not stored and read as 0.
+
 A write of ``GAP`` or ``TICK_SHIFT`` is acknowledged after every partition has
 taken its copy. A change of ``GAP`` applies to the decisions from the cycle in
 which the copy is taken, so a lookup decided while the write is in flight uses
-either value. A change of ``TICK_SHIFT`` takes effect at the next tick; the
-tick count is not changed. Clearing a ``LANE_ENABLE`` bit lowers ``lane_ready``
-within four cycles of the acknowledge; descriptors already transferred are
-delivered.
+either value. A change of ``TICK_SHIFT`` takes effect at the next tick, and the
+tick in progress keeps its old length. The tick count is not changed. Clearing a
+``LANE_ENABLE`` bit lowers ``lane_ready`` within four cycles of the acknowledge;
+descriptors already transferred are delivered.
 
 6.5 Counters
 ------------
@@ -373,8 +386,9 @@ cycle in which it is on the bus.
 ---------------
 
 Writing 1 to ``BIST_CONTROL.START`` requests a March test of the partition's
-twelve memories. The partition first lowers ``lane_ready`` on both lanes and
-sets ``WAITING`` until every descriptor it holds has left on its bus, which
+twelve memories. The partition first lowers ``lane_ready`` on both lanes,
+within four cycles of the acknowledge as for ``LANE_ENABLE``, and sets
+``WAITING`` until every descriptor it holds has left on its bus, which
 needs the pipes to take them. It then clears ``WAITING``, sets ``RUNNING`` and
 runs March C− (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all
 twelve memories at once, which takes under 1,000 cycles. At the end it clears
@@ -382,13 +396,15 @@ twelve memories at once, which takes under 1,000 cycles. At the end it clears
 memory whose read data differed from the expected value, sets ``FAIL`` if any
 did, and raises ``lane_ready`` again. Every table word then holds zero, so every
 flow starts a new flowlet. ``DONE``, ``FAIL`` and ``FAIL_MACRO`` clear at the
-next START. A START write while the test waits or runs is ignored.
+next START. Every ``BIST_CONTROL`` write while the test waits or runs is
+ignored.
 
 The memories are numbered 6·l + b for table bank *b* (0 to 3) of lane *l*, and
 6·l + 4 and 6·l + 5 for the low and high halves of the lane's descriptor buffer.
 With INJECT set in the same write as START, bit 0 of every word written by the
 first element is inverted in memory INJECT_MACRO, so that exactly that memory
-fails. This checks the comparators and the status path.
+fails. This checks the comparators and the status path. An INJECT_MACRO that
+names no memory makes none fail.
 
 Register accesses are served during the test. Other partitions carry traffic
 as usual.
@@ -404,7 +420,10 @@ cycle relations that the top relies on.
 port                        dir  width      timing
 ==========================  ===  =========  ==================================================
 ``clk_core``                in   1
-``rst_core_n``              in   1          synchronous, from the top's reset pipeline
+``rst_core_n``              in   1          synchronous, from the top's reset pipeline;
+                                            the tick count becomes 1 in cycle 258,
+                                            counting as cycle 0 the first edge at which
+                                            this pin is high
 ``lane_valid``              in   2          as at the top
 ``lane_ready``              out  2          as at the top
 ``lane_descriptor``         in   256        as at the top
@@ -435,9 +454,13 @@ port                        dir  width      timing
 ``scan_out``                out  4
 ==========================  ===  =========  ==================================================
 
-A write to ``GAP_COPY`` or ``TICK_COPY`` at the partition's own ports is taken;
-the top sends it to every partition at once and never forwards a host write
-to those offsets.
+A write selected in cycle *z* takes effect at the end of cycle *z*\ +1, so every
+later access sees it. Accesses that meet on one offset therefore take effect in
+the order of their cycles, and so does a ``GAP_COPY`` or ``TICK_COPY`` write.
+After a write that clears a ``LANE_ENABLE`` bit or sets START, ``lane_ready``
+falls in cycle *z*\ +3. A write to ``GAP_COPY`` or ``TICK_COPY`` at the
+partition's own ports is taken. The top sends it to every partition at once and
+never forwards a host write to those offsets.
 
 8. Bench figures
 ================
@@ -449,7 +472,9 @@ ports alone.
    Full-load run: every lane offers a descriptor in every cycle, each with a new
    key (so each is a new flowlet), every ``pipe_ready`` is high and the
    occupancies follow the descriptors sent with the reporting delay of section
-   5.4, with steps added. The figure is the number of valid slots on
+   5.4, and every 256 cycles the occupancy of one pipe chosen at random takes
+   an offset of 0, 8, 16 or 24, chosen at random, until that pipe is chosen
+   again. The figure is the number of valid slots on
    ``pipe_valid`` over a window of 4,096 cycles that starts 512 cycles after the
    first transfer, divided by 4,096.
 

@@ -751,13 +751,10 @@ clock 17 to 18 ps before the top's mean missed by 7 ps (trial for run
 top-11). The ``lane_ready`` outputs have BUFx3 buffers, which drive the 4 fF
 port load.
 
-The partition keeps the earlier split's 360 ps in the settings of its
-synthesis and layout, since its layout of run 15 was closed at that budget,
-and sign-off times the committed 390 ps. At 390 ps that layout meets setup by
-14.8 ps at SS, its lane paths by 28.8 ps, so it was not laid out again. A
-partition laid out again at 390 ps gave a clock tree 36 ps deeper (236
-against 200 ps at SS), and the top built on it missed setup by 110 ps after
-routing (trial for run top-11).
+The partition's synthesis and layout settings set the lane budget to 390 ps,
+the value that sign-off times. At sign-off the released layout (run 22) meets
+setup at SS by 9.2 ps, on a register bus input, and its lane inputs by
+86.2 ps. Their hold at FF is met by 18.5 ps.
 
 Every other partition port is flip-flop to flip-flop across the top. The
 longest such path runs from the east partition to the middle of the die, about
