@@ -370,6 +370,7 @@ test: lint
 	done
 	$(MAKE) gating-bench gating-bad
 	$(MAKE) registers-bench registers-bad
+	$(MAKE) latency-bench latency-bad
 	$(MAKE) bench
 
 # the cluster testbench with the gating checkers bound, and the checkers
@@ -390,6 +391,15 @@ registers-bench:
 
 registers-bad:
 	bash tests/extra/run_bad.sh
+
+# the cluster testbench with the lane-to-bus latency checker bound, and the
+# checker against a bound one cycle too tight and a bus that it never sees
+.PHONY: latency-bench latency-bad
+latency-bench:
+	BUILD_DIR= sh tests/latency/run_bench.sh
+
+latency-bad:
+	BUILD_DIR= sh tests/latency/run_bad.sh
 
 ifneq ($(wildcard model/murphi/model.mk),)
 include model/murphi/model.mk

@@ -21,7 +21,9 @@ unit_benches() {
   bash tests/gating/run_bench.sh || return 1
   bash tests/gating/run_bad.sh || return 1
   bash tests/extra/run_registers.sh || return 1
-  bash tests/extra/run_bad.sh
+  bash tests/extra/run_bad.sh || return 1
+  sh tests/latency/run_bench.sh || return 1
+  sh tests/latency/run_bad.sh
 }
 
 # ---------------------------------------------------------------------------
