@@ -32,6 +32,18 @@ module ilb_selector_tb;
   localparam STOP_RELEASE = 120;
   localparam STOP_LENGTH  = 160;
 
+  // Burst case (+case=burst): every lane idle, then every lane reports a new
+  // flowlet in BURST_CYCLES cycles from BURST_REPORT. Pipes 1 to 3 also hold
+  // BURST_OTHER descriptors of other clusters. A report in cycle r is of the
+  // transfer of r - TRANSFER_DELAY, and the datasheet's bound on the lane to
+  // bus latency while the pipe has room is LATENCY_LIMIT (section 5.3).
+  localparam BURST_REPORT   = 200;
+  localparam BURST_CYCLES   = 3;
+  localparam BURST_OTHER    = 4;
+  localparam BURST_LENGTH   = 260;
+  localparam TRANSFER_DELAY = 5;
+  localparam LATENCY_LIMIT  = 18;
+
   logic        clk = 1'b0;
   logic        reset_n = 1'b0;
   logic [47:0] pipe_occupancy = '0;
@@ -73,6 +85,13 @@ module ilb_selector_tb;
   // Closed-loop pipe model
   int pipe_count [PIPES];
   int ready_cycle [PIPES][$];
+
+  // Burst case: each used grant's offer, pipe, report and bus cycle
+  int bus_grant [PIPES][$];
+  int grant_offer [$];
+  int grant_pipe_used [$];
+  int grant_report [$];
+  int grant_bus [$];
 
   int most_pending = 0;
   int partly_charged = 0;
@@ -191,6 +210,7 @@ module ilb_selector_tb;
   localparam MODE_STEP      = 5;
   localparam MODE_STOP      = 6;
   localparam MODE_STOP_HELD = 7;
+  localparam MODE_BURST     = 8;
 
   int regime;
   int use_percent;
@@ -207,6 +227,7 @@ module ilb_selector_tb;
       MODE_WITHIN:   return (p == 0) ? 100 : (p == 1) ? 103 : (p == 2) ? 101 : 102;
       MODE_STEP:     return pipe_count[p];
       MODE_STOP, MODE_STOP_HELD: return 100;
+      MODE_BURST:    return (p == 0) ? pipe_count[p] : BURST_OTHER + pipe_count[p];
       default: begin
         case (regime)
           0: return base + $urandom_range(0, 3);
@@ -230,6 +251,7 @@ module ilb_selector_tb;
       MODE_WITHIN:   return 1'b1;
       MODE_STEP:     return 1'b1;
       MODE_STOP, MODE_STOP_HELD: return (lane == 0) && (c < STOP_CYCLE);
+      MODE_BURST:    return (c >= BURST_REPORT) && (c < BURST_REPORT + BURST_CYCLES);
       default:       return $urandom_range(0, 99) < use_percent;
     endcase
   endfunction
@@ -254,9 +276,14 @@ module ilb_selector_tb;
       pending[p] = 0;
       retirable[p] = 0;
       walk[p] = 500;
-      pipe_count[p] = 100;
+      pipe_count[p] = (mode == MODE_BURST) ? 0 : 100;
       ready_cycle[p].delete();
+      bus_grant[p].delete();
     end
+    grant_offer.delete();
+    grant_pipe_used.delete();
+    grant_report.delete();
+    grant_bus.delete();
     regime = 0;
     use_percent = 50;
     base = 300;
@@ -280,12 +307,12 @@ module ilb_selector_tb;
       end
 
       // Occupancy
-      if (mode == MODE_STEP) begin
+      if (mode == MODE_STEP || mode == MODE_BURST) begin
         for (int p = 0; p < PIPES; p++) begin
           pipe_count[p] = (pipe_count[p] > DRAIN) ? pipe_count[p] - DRAIN : 0;
           if (c >= 2) pipe_count[p] += sent_driven[c - 2][p];
         end
-        if (c == STEP_CYCLE) pipe_count[2] -= STEP_SIZE;
+        if (mode == MODE_STEP && c == STEP_CYCLE) pipe_count[2] -= STEP_SIZE;
       end
       for (int p = 0; p < PIPES; p++) begin
         walk[p] = walk[p] + $urandom_range(0, 4) - 2;
@@ -305,16 +332,24 @@ module ilb_selector_tb;
         if (used_driven[c][l]) begin
           retirable[used_pipe_driven[c][l]] += 1;
           ready_cycle[used_pipe_driven[c][l]].push_back(c + LANE_DELAY);
+          if (mode == MODE_BURST) begin
+            bus_grant[used_pipe_driven[c][l]].push_back(grant_offer.size());
+            grant_offer.push_back(offered);
+            grant_pipe_used.push_back(used_pipe_driven[c][l]);
+            grant_report.push_back(c);
+            grant_bus.push_back(-1);
+          end
         end
       end
 
       // New-flowlet descriptors on the bus
       for (int p = 0; p < PIPES; p++) begin
-        if (mode == MODE_STEP || mode == MODE_STOP || mode == MODE_STOP_HELD) begin
+        if (mode == MODE_STEP || mode == MODE_STOP || mode == MODE_STOP_HELD || mode == MODE_BURST) begin
           sent_driven[c][p] = 0;
           while (sent_driven[c][p] < 4 && ready_cycle[p].size() > 0 && ready_cycle[p][0] <= c &&
                  (mode != MODE_STOP_HELD || c >= STOP_RELEASE)) begin
             void'(ready_cycle[p].pop_front());
+            if (mode == MODE_BURST) grant_bus[bus_grant[p].pop_front()] = c;
             sent_driven[c][p] += 1;
           end
         end else if (mode == MODE_AVOID || mode == MODE_WITHIN) begin
@@ -435,28 +470,136 @@ module ilb_selector_tb;
     if (mode == MODE_STEP) $display("step: load spread from 12 cycles after the step at most %0d", settled_spread);
   endtask
 
+  // ==========================================================================
+  // Burst case: least-loaded fill and lane to bus latency
+  // ==========================================================================
+
+  // Offer o loads at the end of cycle o and is taken by the lanes' decisions
+  // of o + 2. A change of pipe_occupancy in cycle x reaches the decisions of
+  // x + 5 (datasheet 5.5), so offer o may use the occupancy driven in
+  // o - SAMPLE_AGE and no later. A descriptor placed on the bus in cycle b is
+  // counted in that sample when b + COUNT_DELAY <= o - SAMPLE_AGE (section
+  // 5.4). Every other grant of an earlier offer, charged or not, is added to
+  // its pipe's load.
+  localparam SAMPLE_AGE  = 3;
+  localparam COUNT_DELAY = 2;
+
+  // The n[p] new flowlets that offer o gives pipe p fit a sequential
+  // least-loaded fill in some lane order when each pipe given one took its
+  // last at a load no higher than any pipe's after the fill:
+  // load[p] + n[p] - 1 <= load[q] + n[q] for every q.
+  task automatic burst_checks(output bit met);
+    int load [PIPES];
+    int given [PIPES];
+    int total [PIPES];
+    int flowlets;
+    int cycles;
+    int misses;
+    int latency;
+    int largest;
+    bit miss;
+    string note;
+    cycles = 0;
+    misses = 0;
+    largest = 0;
+    for (int p = 0; p < PIPES; p++) total[p] = 0;
+    for (int o = SAMPLE_AGE; o < BURST_LENGTH; o++) begin
+      flowlets = 0;
+      for (int p = 0; p < PIPES; p++) begin
+        load[p] = occupancy_driven[o - SAMPLE_AGE][p];
+        given[p] = 0;
+      end
+      for (int g = 0; g < grant_offer.size(); g++) begin
+        if (grant_offer[g] == o) begin
+          given[grant_pipe_used[g]] += 1;
+          flowlets++;
+        end
+        if (grant_offer[g] < o && (grant_bus[g] < 0 || grant_bus[g] + COUNT_DELAY > o - SAMPLE_AGE)) begin
+          load[grant_pipe_used[g]] += 1;
+        end
+      end
+      if (flowlets > 0) begin
+        miss = 1'b0;
+        for (int p = 0; p < PIPES; p++) begin
+          total[p] += given[p];
+          for (int q = 0; q < PIPES; q++) begin
+            if (given[p] > 0 && load[p] + given[p] - 1 > load[q] + given[q]) miss = 1'b1;
+          end
+        end
+        cycles++;
+        misses += miss;
+        note = miss ? ", not a least-loaded fill" : "";
+        $display("burst offer %0d: loads %0d %0d %0d %0d, new flowlets %0d %0d %0d %0d%s", o, load[0], load[1], load[2], load[3],
+                 given[0], given[1], given[2], given[3], note);
+      end
+    end
+
+    // Lane to bus latency of each new flowlet
+    for (int g = 0; g < grant_offer.size(); g++) begin
+      if (grant_bus[g] < 0) begin
+        errors++;
+        $display("ERROR burst: the new flowlet reported by a lane in cycle %0d never reached pipe %0d's bus", grant_report[g], grant_pipe_used[g]);
+      end else begin
+        latency = grant_bus[g] - (grant_report[g] - TRANSFER_DELAY);
+        if (latency > largest) largest = latency;
+      end
+    end
+    if (grant_offer.size() != LANES * BURST_CYCLES) begin
+      errors++;
+      $display("ERROR burst: %0d new flowlets, %0d expected", grant_offer.size(), LANES * BURST_CYCLES);
+    end
+
+    $display("burst: new flowlets by pipe %0d %0d %0d %0d, least-loaded misses %0d of %0d cycles, largest latency %0d cycles (at most %0d)",
+             total[0], total[1], total[2], total[3], misses, cycles, largest, LATENCY_LIMIT);
+    met = (misses == 0) && (largest <= LATENCY_LIMIT);
+  endtask
+
+  string case_name;
+  bit burst_met;
+
   initial begin
     void'($urandom(20261224));
     for (int size = 1; size <= PIPES; size++) eligible_sizes[size] = 0;
-    run(MODE_IDLE, 64);
-    run(MODE_SPORADIC, 400);
-    run(MODE_AVOID, 40);
-    run(MODE_WITHIN, 64);
-    run(MODE_STEP, 200);
-    run(MODE_STOP, STOP_LENGTH);
-    run(MODE_STOP_HELD, STOP_LENGTH);
-    run(MODE_RANDOM, RANDOM_SPAN);
-    run(MODE_RANDOM, RANDOM_SPAN);
-    run(MODE_STEP, 200);
-    run(MODE_RANDOM, RANDOM_SPAN);
-    $display("cycles partly charged %0d, eligible sets of 1/2/3/4 pipes %0d/%0d/%0d/%0d", partly_charged, eligible_sizes[1], eligible_sizes[2], eligible_sizes[3], eligible_sizes[4]);
-    $display("widest load spread %0d, cycles with a spread over 63 %0d, largest pending %0d", widest_spread, clipped, most_pending);
-    $display("stopped lane: settle gate closed in %0d cycles", settle_closed);
-    $display("offers checked %0d, directed checks %0d, errors %0d", checks, directed_checks, errors);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
+
+    // The burst case runs alone and ends with BURST PASS or BURST FAIL, or
+    // with BURST ERROR when the run itself goes wrong: offers off the
+    // reference model, or new flowlets missing or never on the bus
+    if (!$value$plusargs("case=%s", case_name)) case_name = "";
+    if (case_name == "burst") begin
+      run(MODE_BURST, BURST_LENGTH);
+      burst_checks(burst_met);
+      $display("offers checked %0d, errors %0d", checks, errors);
+      if (errors != 0) begin
+        $display("BURST ERROR");
+      end else if (burst_met) begin
+        $display("BURST PASS");
+      end else begin
+        $display("BURST FAIL");
+      end
+    end else if (case_name != "") begin
+      $display("ERROR: no case named %s", case_name);
       $display("BENCH FAIL");
+    end else begin
+      run(MODE_IDLE, 64);
+      run(MODE_SPORADIC, 400);
+      run(MODE_AVOID, 40);
+      run(MODE_WITHIN, 64);
+      run(MODE_STEP, 200);
+      run(MODE_STOP, STOP_LENGTH);
+      run(MODE_STOP_HELD, STOP_LENGTH);
+      run(MODE_RANDOM, RANDOM_SPAN);
+      run(MODE_RANDOM, RANDOM_SPAN);
+      run(MODE_STEP, 200);
+      run(MODE_RANDOM, RANDOM_SPAN);
+      $display("cycles partly charged %0d, eligible sets of 1/2/3/4 pipes %0d/%0d/%0d/%0d", partly_charged, eligible_sizes[1], eligible_sizes[2], eligible_sizes[3], eligible_sizes[4]);
+      $display("widest load spread %0d, cycles with a spread over 63 %0d, largest pending %0d", widest_spread, clipped, most_pending);
+      $display("stopped lane: settle gate closed in %0d cycles", settle_closed);
+      $display("offers checked %0d, directed checks %0d, errors %0d", checks, directed_checks, errors);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+      end
     end
     $finish;
   end

@@ -3,10 +3,17 @@
 # run_selector.sh: build and run the selector unit testbench
 # ============================================================================
 
+# The suite must end with BENCH PASS. The burst case (+case=burst) checks the
+# least-loaded rule and the lane to bus latency, which the selector is known
+# to miss: its failure passes only while the row selector_least_load stands
+# in the pending list, PENDING_FILE (default signoff/pending).
+
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/selector}
+pending_file=${PENDING_FILE:-$root/signoff/pending}
+miss_key=selector_least_load
 
 mkdir -p "$build"
 cd "$build"
@@ -35,3 +42,39 @@ else
   echo "BENCH FAIL"
   exit 1
 fi
+
+# burst case, separate from the suite
+"$build/obj/Vilb_selector_tb" +verilator+quiet +case=burst > "$build/burst.log" 2>&1 || true
+grep -v "^BURST" "$build/burst.log"
+figure=$(grep "^burst: " "$build/burst.log" | tail -n 1 | sed 's/^burst: //')
+
+listed=no
+if [ -r "$pending_file" ] && grep -q "^$miss_key  " "$pending_file"; then
+  listed=yes
+fi
+
+if grep -q "^BURST ERROR$" "$build/burst.log"; then
+  outcome=error
+elif grep -q "^BURST PASS$" "$build/burst.log"; then
+  outcome=pass
+elif grep -q "^BURST FAIL$" "$build/burst.log"; then
+  outcome=fail
+else
+  outcome=error
+fi
+
+case "$outcome,$listed" in
+  pass,no)
+    echo "BURST PASS" ;;
+  fail,yes)
+    echo "LISTED MISS $miss_key: $figure" ;;
+  pass,yes)
+    echo "BURST FAIL: the burst case passes, so the row $miss_key must leave $pending_file"
+    exit 1 ;;
+  fail,no)
+    echo "BURST FAIL: $figure, and $miss_key is not listed in $pending_file"
+    exit 1 ;;
+  *)
+    echo "BURST FAIL: the burst run ended with BURST ERROR or without a verdict ($build/burst.log)"
+    exit 1 ;;
+esac
