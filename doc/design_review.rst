@@ -153,8 +153,13 @@ below.
        the latency limit.
      - high
      - Uncharged lanes continue the round of eligible pipes after the charged
-       ones, which spreads equal loads four to a pipe.
-     - selector unit bench (all lanes idle); ``latency``
+       ones, which spreads equal loads four to a pipe. This holds only while
+       every load is within 3 of the least. With one pipe's load 4 or more
+       below the rest, that pipe still takes every new flowlet until the
+       reports settle, which stays open as a miss (specification section
+       3.1).
+     - selector unit bench (all lanes idle; burst case, failing and listed in
+       ``signoff/pending``); ``latency`` (24 cycles, listed)
    * - 16
      - A sweep of one set every 16 ticks took exactly 2^13 ticks, so an entry
        could reach age 2^14 and read as age 0, and a busy bank could delay a

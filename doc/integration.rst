@@ -25,7 +25,7 @@ keeps. Both levels are signed off: a clean rebuild of commit ``ff63ded``
 8.4 ps and hold by 8.1 ps at the top and by 14.8 and 7.5 ps in the partition,
 at the committed lane budget of 390 ps, as the clean rebuild of ``9b6412a``
 did for release 1.0 (``runs/signoff_clean_01.rst``,
-``runs/top_05_scan_enable.rst``). No item is pending.
+``runs/top_05_scan_enable.rst``).
 
 Release 1.1 (partition run 22, top run top-22) keeps the outline, the pins,
 the supplies and the clocks, and the figures below are not yet measured
@@ -606,7 +606,11 @@ The figures below are estimates.
 * The IR drops rest on sign-off's power of the ``full_load`` run (section
   3.3), with ideal supplies at the bumps.
 
-No item is open in ``signoff/pending``, which has been removed. Sign-off's
+Three items stand open in ``signoff/pending``. The latency run gives 24
+cycles from lane to pipe against the limit of 18, the selector's rule is not
+the least-loaded choice that counts every pending grant (interface datasheet
+sections 5.3 and 5.5), and the top's equivalence with release 1.0 has no
+answer. The cluster's sign-off is therefore ``SIGNOFF OPEN``. Sign-off's
 ``electrical:port_buffers`` check passes on the top of run top-11, where every
 lane port meets its lane buffer, and flat timing meets setup and hold in both
 modes at SS and FF (run top-11).

@@ -220,12 +220,16 @@ cycle *t*\ −8. The pipe must therefore take up to eight words after it lowers
 A word holds one to four descriptors. Its valid bits are filled from slot 0
 upwards (``0001``, ``0011``, ``0111`` or ``1111``). The descriptors in one word
 come from different lanes; their order among the slots is free. Descriptors of
-one lane for one pipe appear in transfer order. With every pipe ready, a
-descriptor reaches its bus 12 cycles after its transfer when nothing competes
-for its pipe, and at most 18 cycles after it while its pipe has room, that is
-while no pipe is sent more descriptors than its bus takes. A backlog that
-builds while a pipe is short of room drains only as fast as the spare slots
-allow.
+one lane for one pipe appear in transfer order.
+
+With every pipe ready, a descriptor reaches its bus 12 cycles after its
+transfer when nothing competes for its pipe, and at most 18 + 4\ *n* cycles
+after it in every case. Here *n* is the number of earlier descriptors of the
+same lane for the same pipe that have not reached the bus by the cycle of the
+transfer. A lane buffer holds 64 descriptors, so no descriptor takes more than
+270 cycles. The selector can send one pipe more new flowlets than its bus
+takes while every pipe is ready (section 5.5), and *n* then grows. The latency
+run of section 8 gives 24 cycles.
 
 5.4 Occupancy
 -------------
@@ -254,6 +258,11 @@ highest. The loads of a cycle include every charge made in the cycles before
 it. Offers to charged lanes are charged at once. Four cycles after the offer
 reaches the lane, its report settles the charge: an unused charged offer is
 refunded, and a used uncharged offer is charged then.
+
+The offers to one pipe in a cycle are not limited. When uncharged lanes start
+new flowlets together and one pipe's load is 4 or more below every other,
+each of them takes that pipe until their reports settle, so the pipe can be
+sent more new flowlets than its bus takes (section 5.3).
 
 A change of ``pipe_occupancy`` in cycle *x* reaches the decisions of cycle
 *x*\ +5 and later.

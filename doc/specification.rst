@@ -9,15 +9,18 @@ Longspur-ILB design specification
 1. Function
 ===========
 
-Longspur-ILB balances the ingress traffic of one 12.8 Tb/s switch cluster
-across its four packet pipelines. Sixteen lanes, one for each 800GbE port of
-eight port groups, each deliver one 128-bit descriptor and its 128-bit flow key
-a cycle. Each lane hashes the key, looks the flow up in its own flowlet table
-and decides a pipe. A flow that was seen within the programmed gap keeps the
-pipe of its flowlet, so that its packets stay in order. Any other packet starts
-a new flowlet, which takes the least-loaded pipe from a selector shared by all
-lanes. A packer places up to four descriptors a cycle on each pipe's 512-bit
-bus. The process is ASAP7 and the core clock is 1.2 GHz.
+Longspur-ILB balances the ingress traffic of one 12.8 Tb/s switch cluster across
+its four packet pipelines. Sixteen lanes, one for each 800GbE port of eight port
+groups, each deliver one 128-bit descriptor and its 128-bit flow key a cycle.
+Each lane hashes the key, looks the flow up in its own flowlet table and decides
+a pipe. A flow that was seen within the programmed gap keeps the pipe of its
+flowlet, so that its packets stay in order. Any other packet starts a new
+flowlet, which takes the pipe that a selector shared by all lanes has offered
+its lane. The selector offers in turn the pipes whose load is within 3 of the
+least, and it counts the grant of a lane that did not use its previous offer
+only when the lane's report settles, four cycles after the offer (section 3.1).
+A packer places up to four descriptors a cycle on each pipe's 512-bit bus. The
+process is ASAP7 and the core clock is 1.2 GHz.
 
 The block has two levels. The partition ``ilb_port_group`` serves one port
 group with two lanes. It is hardened once and placed eight times
@@ -215,18 +218,29 @@ and missed the 833 ps loop by 200 ps or more in LVT. The tolerance of 3 costs
 little, because a pipe's occupancy is counted in descriptors and its bus takes
 four a cycle.
 
-The rule covers the failing cases of a plain fill. When sixteen idle lanes
-start together, every pipe is eligible and their offers go four to each pipe.
-When one lane is busy among idle lanes, it is offered only pipes within 3 of
-the least load. A pipe that stops is not eligible, so it receives no offers
-until the others reach its load, and there is no limit on the offers to one
-pipe in a cycle.
+The rule covers some failing cases of a plain fill. When sixteen idle lanes
+start together with every load within 3 of the least, every pipe is eligible
+and their offers go four to each pipe. When one lane is busy among idle lanes,
+it is offered only pipes within 3 of the least load. A pipe that stops is not
+eligible, so it receives no offers until the others reach its load.
 
 Every offer to a charged lane is charged at once. The lane's report for that
 offer arrives four cycles after the offer reaches it and settles the charge:
 an unused charged offer is refunded, and a used uncharged offer is charged.
 Each pending grant is retired when the packer sends its new-flowlet descriptor
 and the pipe's reporting delay has passed.
+
+The rule is not a least-loaded choice that counts every grant, and it does not
+limit the offers to one pipe in a cycle. The lanes that start new flowlets after
+an idle spell are uncharged, so their grants enter the loads only when their
+reports settle. Until then the offers follow the loads without those grants.
+When one pipe's load is 4 or more below the others', that pipe alone is eligible
+and takes every new flowlet of those cycles, more than its bus can take. The
+selector's unit bench shows this with occupancies of 0, 4, 4 and 4 and sixteen
+lanes that start new flowlets in three cycles together: pipe 0 takes all 48, and
+the last reaches its bus 21 cycles after its transfer. The latency run of the
+testbench gives 24 cycles. Both stand in ``signoff/pending`` as misses of the
+least-loaded rule and of the 18-cycle limit.
 
 3.2 Scheduler
 -------------
@@ -240,11 +254,18 @@ a word.
 
 The pops of a cycle are chosen in two rounds. In the first, each pipe owns four
 lanes by a mapping that rotates every cycle, and takes each owned lane that has
-a descriptor waiting for it. In the second, each lane not yet taken asks for
-one pipe that still has room and holds a descriptor of that lane, searching
-onwards from the pipe that owned it, and each pipe takes up to its remaining
-room from those lanes in a lane order that also rotates. Every lane owns every
-pipe at least once in eight cycles, so no queue starves. Each pop reserves the
+a descriptor waiting for it. In the second, each lane not yet taken asks for one
+pipe that still has room and holds a descriptor of that lane, searching onwards
+from the pipe that owned it, and each pipe takes up to its remaining room from
+those lanes in a lane order that also rotates. Every lane owns every pipe 16
+times in 64 cycles and never waits more than 7 cycles for it, so no queue
+starves. A descriptor transferred in cycle *a* can first be popped in cycle
+*a*\ +6, and a pop reaches the bus six cycles later. Its lane's first turn with
+its pipe comes within 6 cycles of that earliest pop, and turn *n*\ +1 within 6 +
+4\ *n*. With *n* descriptors ahead of it in its queue, it therefore reaches the
+bus within 18 + 4\ *n* cycles of its transfer while the pipe is ready, the bound
+of interface datasheet section 5.3. Of the 64 buffer entries at most 63 hold
+descriptors ahead of it, which gives 270 cycles at most. Each pop reserves the
 next slot of that pipe's bus word, the first round's lanes first.
 
 A search in which the four pipes choose one after another needs about 1.6 ns
@@ -832,9 +853,11 @@ a+12           word on the pipe bus
 =============  =============================================
 
 The 12 cycles leave 6 cycles for waiting behind other lanes on a busy pipe
-within the limit of 18. A change of occupancy reaches a decision 5 cycles later
-(pin register, selector register, count, assignment and offer register, and the
-partition's grant register), against the limit of 6.
+within the limit of 18. The selector does not keep that wait below 6 cycles
+(section 3.1), and the latency run gives 24 cycles. A change of occupancy
+reaches a decision 5 cycles later (pin register, selector register, count,
+assignment and offer register, and the partition's grant register), against the
+limit of 6.
 
 9. Floorplan
 ============

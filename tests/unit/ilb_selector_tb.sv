@@ -35,8 +35,8 @@ module ilb_selector_tb;
   // Burst case (+case=burst): every lane idle, then every lane reports a new
   // flowlet in BURST_CYCLES cycles from BURST_REPORT. Pipes 1 to 3 also hold
   // BURST_OTHER descriptors of other clusters. A report in cycle r is of the
-  // transfer of r - TRANSFER_DELAY, and the datasheet's bound on the lane to
-  // bus latency while the pipe has room is LATENCY_LIMIT (section 5.3).
+  // transfer of r - TRANSFER_DELAY, and the lane to bus latency is held to
+  // the 18-cycle limit.
   localparam BURST_REPORT   = 200;
   localparam BURST_CYCLES   = 3;
   localparam BURST_OTHER    = 4;
