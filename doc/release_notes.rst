@@ -13,8 +13,10 @@ Release 1.1 gates the clock of the lane input registers in each partition and
 of most registers of the top's scheduler, selector, register block and
 register port, so that an idle cluster draws less power. Ports, registers and
 cycle counts are those of release 1.0. It is built from commit ``ba118a9``,
-which adds the sign-off record to ``621938b``, and both levels are signed off
-(section 1.2). Its layouts are partition run 22 and top run top-22. Release
+which adds the sign-off record to ``621938b``, and both levels were signed
+off with the testbench of the release (section 1.2). The later testbench's
+latency run misses its limit, so the cluster's sign-off is now open (section
+1.4). Its layouts are partition run 22 and top run top-22. Release
 1.0 still builds from commit ``9b6412a`` and release 1.0.1 from ``3276bc0``.
 The earlier sign-off record of release 1.1 (commit ``08695f5``, top run
 top-19) passed sign-off at both levels but missed flat hold at FF and
@@ -209,12 +211,27 @@ cluster mutants, control       20 of 20                     19 of 20 (survivor 1
 cluster lines, branches        100%, 100%                   100% (1,036), 100% (386)
 =============================  ===========================  ===========================
 
-The testbench of both levels gives release 1.0's figures: 15.969 descriptors
-a cycle at full load, 12 cycles from lane to pipe and 5 from an occupancy
-change to the choice of a new flowlet.
+The testbench of the release gives release 1.0's figures at both levels:
+15.969 descriptors a cycle at full load, 12 cycles from lane to pipe and 5
+from an occupancy change to the choice of a new flowlet.
 
 1.4 Open items
 --------------
+
+The testbench's latency run now ends with a phase in which every lane offers
+new flowlets at 70% of its rate with every pipe ready and nothing held back.
+It gives 24 cycles from lane to pipe against the limit of 18 (25 and 24 with
+seeds 3 and 4). The selector offers the pipes within 3 of the least load in
+turn, with no limit on the offers to one pipe in a cycle, and counts the
+grant of an uncharged lane only when its report settles. Its choice is
+therefore not the least-loaded pipe counting every pending grant. With
+occupancies of 0, 4, 4 and 4 and sixteen idle lanes that start new flowlets
+in three cycles, pipe 0 takes all 48, and the last reaches its bus after 21
+cycles (selector unit bench). With every pipe ready a descriptor still
+reaches its bus within 18 + 4\ *n* cycles, *n* being the earlier descriptors
+of its lane for its pipe (interface datasheet section 5.3). Both misses stand
+in ``signoff/pending``, and the cluster's sign-off with this testbench is
+``SIGNOFF OPEN`` (``runs/selector_latency_misses.rst``).
 
 The top's comparison with release 1.0 is undecided and stands in
 ``signoff/pending``. The partition is proved equal to release 1.0 with the
