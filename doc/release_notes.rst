@@ -118,19 +118,19 @@ each cell in the unit that ``scripts/cells_by_unit.py`` gives it. The top's
 units are given below in mW, without the nets that the partitions drive
 (1.00 and 1.56 mW at full load, 0.19 and 0.36 mW partial, none idle).
 
-==============================  ========  ========  ========  ========  ========  ========
-top unit                        full 1.0  full 1.1  part. 1.0 part. 1.1 idle 1.0  idle 1.1
-==============================  ========  ========  ========  ========  ========  ========
-``u_gather``                    42.30     47.09     9.23      10.70     0.32      0.22
-``u_scheduler``                 4.12      4.91      2.37      2.57      2.08      0.75
-``u_selector``                  2.28      2.56      1.34      1.40      1.50      1.12
-``u_regs``                      1.66      0.47      1.63      0.43      1.62      0.04
-``u_cfg_port``                  0.20      0.02      0.20      0.02      0.20      0.02
-clock tree buffers              8.32      6.12      4.65      3.97      3.49      2.17
-cells between ports and         3.43      3.77      2.05      2.08      1.95      1.97
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+top unit                        full 1.0     full 1.1     partial 1.0  partial 1.1  idle 1.0     idle 1.1
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+``u_gather``                    42.30        47.09        9.23         10.70        0.32         0.22
+``u_scheduler``                 4.12         4.91         2.37         2.57         2.08         0.75
+``u_selector``                  2.28         2.56         1.34         1.40         1.50         1.12
+``u_regs``                      1.66         0.47         1.63         0.43         1.62         0.04
+``u_cfg_port``                  0.20         0.02         0.20         0.02         0.20         0.02
+clock tree buffers              8.32         6.12         4.65         3.97         3.49         2.17
+cells between ports and         3.43         3.77         2.05         2.08         1.95         1.97
 partitions
-the rest                        0.08      0.10      0.07      0.08      0.07      0.07
-==============================  ========  ========  ========  ========  ========  ========
+the rest                        0.08         0.10         0.07         0.08         0.07         0.07
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
 
 The gather, whose RTL did not change, draws 4.8 mW more at full load. Its
 routed wire, summed over the nets that its cells drive in the final DEF
@@ -140,17 +140,17 @@ files, grew from 1,057 to 1,179 mm with its wider fence and new placement
 A partition's units are given below in mW, for ``u_group0``, which is busy
 in the partial window. Its lookup holds the input registers and their gates.
 
-==============================  ========  ========  ========  ========  ========  ========
-partition unit                  full 1.0  full 1.1  part. 1.0 part. 1.1 idle 1.0  idle 1.1
-==============================  ========  ========  ========  ========  ========  ========
-lanes, ``u_lookup``             4.59      4.57      2.77      2.63      1.27      0.87
-lanes, ``u_buffer``             4.77      4.73      2.26      2.25      0.03      0.03
-lanes, rest of ``u_lane``       0.87      0.87      0.42      0.41      0.02      0.02
-``u_registers``                 0.72      0.72      0.70      0.70      0.01      0.01
-``u_bist``, ``u_tick``          0.21      0.21      0.19      0.19      0.07      0.07
-clock tree buffers              3.28      3.30      1.99      1.98      0.49      0.24
-the rest                        0.18      0.20      0.10      0.11      0.06      0.06
-==============================  ========  ========  ========  ========  ========  ========
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+partition unit                  full 1.0     full 1.1     partial 1.0  partial 1.1  idle 1.0     idle 1.1
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+lanes, ``u_lookup``             4.59         4.57         2.77         2.63         1.27         0.87
+lanes, ``u_buffer``             4.77         4.73         2.26         2.25         0.03         0.03
+lanes, rest of ``u_lane``       0.87         0.87         0.42         0.41         0.02         0.02
+``u_registers``                 0.72         0.72         0.70         0.70         0.01         0.01
+``u_bist``, ``u_tick``          0.21         0.21         0.19         0.19         0.07         0.07
+clock tree buffers              3.28         3.30         1.99         1.98         0.49         0.24
+the rest                        0.18         0.20         0.10         0.11         0.06         0.06
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
 
 The clock network as the power report groups it (clock buffers and clock
 gates) draws, for the top, 8.57, 4.74 and 3.52 mW in release 1.0 and 6.79,

@@ -68,3 +68,4 @@ top-20,RTL of 773a9ec,final,,,,,,,,78941,SLVT recovery down to a 5% share: stopp
 top-21,RTL of 773a9ec,final,+0.9,0,+3.0,,0,,,78941,SLVT recovery retrying a failing batch in halves: 18865 cells back to LVT (11.2%); power 186.64 mW full (+1.71%) with 8.97% idle; flat setup +1.9 ps at SS and flat hold -2.8 ps at FF; not signed off and not in release 1.1
 top-22,RTL of 773a9ec,final,+5.0,0,+6.5,,0,148495,,78941,hold cells that the setup rounds sped up go slower again for hold at FF (36 cells) and the threshold recovery retries failing batches in halves and goes on to RVT (18863 cells to LVT and 12540 to RVT; SLVT 11.2%); flat hold at FF +1.9 ps and flat setup at SS +5.0 ps; power 186.37 mW full (+1.56%) with 8.97% idle and 32.33% partial
 rel-1.1-ba118a9,RTL of 773a9ec,final,+5.3,0,+5.9,0,0,148495,,245805,release 1.1 on a fresh clone of 621938b (partition run 22 and top run top-22): SIGNOFF PASS ilb_port_group (28 passed) and SIGNOFF PASS ilb_cluster (29 passed) with --record (ba118a9) and every own step passed; signoff run --release SIGNOFF PASS ilb_port_group (29 passed; record 24 of 24) and SIGNOFF PASS ilb_cluster (30 passed; record 25 of 25); slack is sign-off's at the top
+signoff-9c2d59e,RTL of 773a9ec,final,+5.3,0,+5.9,0,0,148495,,245805,make signoff on a fresh clone of 9c2d59e with the testbench whose latency run ends with new flowlets at 70% of every lane's rate: final DEF files equal to partition run 22 and run top-22; SIGNOFF PASS ilb_port_group (28 passed) and SIGNOFF OPEN ilb_cluster (28 passed; goal bench_lane_to_pipe_cycles 24 against 18 listed); every own step passed; slack is sign-off's at the top

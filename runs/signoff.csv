@@ -2,7 +2,7 @@ name,figure,value
 ilb_cluster,bench_descriptors_per_cycle,15.9692
 ilb_cluster,bench_idle_end_ns,3834.7
 ilb_cluster,bench_idle_start_ns,2585.2
-ilb_cluster,bench_lane_to_pipe_cycles,12
+ilb_cluster,bench_lane_to_pipe_cycles,24
 ilb_cluster,bench_occupancy_to_choice_cycles,5
 ilb_cluster,bench_partial_end_ns,2485.3
 ilb_cluster,bench_partial_start_ns,1632.3
@@ -25,7 +25,7 @@ ilb_cluster,wire_length_um,1.62508e+06
 ilb_port_group,bench_descriptors_per_cycle,15.9692
 ilb_port_group,bench_idle_end_ns,3834.7
 ilb_port_group,bench_idle_start_ns,2585.2
-ilb_port_group,bench_lane_to_pipe_cycles,12
+ilb_port_group,bench_lane_to_pipe_cycles,24
 ilb_port_group,bench_occupancy_to_choice_cycles,5
 ilb_port_group,bench_partial_end_ns,2485.3
 ilb_port_group,bench_partial_start_ns,1632.3
