@@ -85,23 +85,23 @@ as trial top-18.
 The runs of this record are listed below. Slack is the flow's own reading
 (setup at SS, hold at FF), in ps.
 
-========  ===========  ================================================  ==========  ==========
-run       partition    change                                            setup       hold
-========  ===========  ================================================  ==========  ==========
-20        first gated  RTL of ``559c846``                                +2.6        +4.8
-21        21           no load mux, frozen outline, 390 ps budget        +6.9        +0.7
-22        22           routed hold round                                 +2.1        +11.8
-top-13    20           first gated top                                   −241.4      +8.5
-top-13a   20           gather fence ±55 um                               −31.0       −0.9
-top-13b   20           gather fence ±55 um, 52 to 146 um                 global routing failed
-top-14    21           gather fence ±55 um                               stopped in routing
-top-15    22           gather fence ±55 um                               21 routing violations
-top-16    22           arbiter fence ±70 um                              stopped in repair
-top-17    22           scan stitch through clock gates                   +5.9        +2.4
-top-18b   22           hold margin 5 ps before routing                   +3.2        −14.3
-top-18    22           flat lead 24 ps                                   +5.1        +3.0
-top-19    22           SLVT cells back to LVT to a 30% share             +5.1        +3.0
-========  ===========  ================================================  ==========  ==========
+========  ===========  ============================================================  ==========  ==========
+run       partition    change                                                        setup       hold
+========  ===========  ============================================================  ==========  ==========
+20        first gated  RTL of ``559c846``                                            +2.6        +4.8
+21        21           no load mux, frozen outline, 390 ps budget                    +6.9        +0.7
+22        22           routed hold round                                             +2.1        +11.8
+top-13    20           first gated top                                               −241.4      +8.5
+top-13a   20           gather fence ±55 um                                           −31.0       −0.9
+top-13b   20           gather fence ±55 um, 52 to 146 um, global routing failed      none        none
+top-14    21           gather fence ±55 um, stopped in routing                       none        none
+top-15    22           gather fence ±55 um, 21 routing violations                    none        none
+top-16    22           arbiter fence ±70 um, stopped in repair                       none        none
+top-17    22           scan stitch through clock gates                               +5.9        +2.4
+top-18b   22           hold margin 5 ps before routing                               +3.2        −14.3
+top-18    22           flat lead 24 ps                                               +5.1        +3.0
+top-19    22           SLVT cells back to LVT to a 30% share                         +5.1        +3.0
+========  ===========  ============================================================  ==========  ==========
 
 Trial top-14 was stopped when run 21 failed sign-off. Trial top-16 was
 stopped in its last repair round, at +0.07 ps of setup, when the scan fault
